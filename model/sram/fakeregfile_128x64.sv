@@ -1,0 +1,77 @@
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [0:127];
+
+  // injected fault for the BIST runs: +stuck_macro=TEXT +stuck_bit=N +stuck_value=V.
+  // TEXT is matched against this instance's path with every character that is not a letter or digit removed,
+  // so that RTL and flattened netlist names compare alike.
+  logic        stuck_enable;
+  int unsigned stuck_bit;
+  logic        stuck_value;
+
+  function automatic string alnum_only(input string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") || (text[i] >= "0" && text[i] <= "9")) begin
+        result = {result, string'(text[i])};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    if (part.len() == 0 || part.len() > text.len()) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string pattern;
+    int value;
+    stuck_enable = 1'b0;
+    stuck_bit = 0;
+    stuck_value = 1'b0;
+    if ($value$plusargs("stuck_macro=%s", pattern)) begin
+      stuck_enable = contains(alnum_only($sformatf("%m")), alnum_only(pattern));
+    end
+    if ($value$plusargs("stuck_bit=%d", value)) begin
+      stuck_bit = value;
+    end
+    if ($value$plusargs("stuck_value=%d", value)) begin
+      stuck_value = value[0];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+      if (stuck_enable) begin
+        rdata_out[stuck_bit] <= stuck_value;
+      end
+    end
+  end
+
+endmodule
