@@ -1,0 +1,462 @@
+Interface
+=========
+
+Iserlohn-ROB takes completions from the engine cluster at its west edge and
+sends every ordering domain's descriptors to the traffic manager at its east
+edge in sequence order. Registers, counters and the memory test are reached
+through a request and acknowledge port on a separate clock at the south edge.
+Everything that can be seen at these ports is specified here. Figures that
+count cycles count rising edges of ``clk`` unless they name ``reg_clk``.
+
+Ports
+-----
+
+Every port is sampled and launched on the rising edge of its clock. Budgets
+count from the mean clock arrival at the unit's registers.
+
+================  ====  =====  ===========  ==================  =====
+Port              Dir   Width  Clock        Budget              Edge
+================  ====  =====  ===========  ==================  =====
+``clk``           in    1                                       south
+``rst_n``         in    1      async                            south
+``reg_clk``       in    1                                       south
+``reg_rst_n``     in    1      async                            south
+``cmp_valid``     in    1      ``clk``      input 376 ps        west
+``cmp_data``      in    128    ``clk``      input 376 ps        west
+``cmp_ready``     out   1      ``clk``      output 376 ps       west
+``egr_valid``     out   1      ``clk``      output 470 ps       east
+``egr_data``      out   128    ``clk``      output 470 ps       east
+``egr_credit``    in    1      ``clk``      input 470 ps        east
+``reg_req``       in    1      ``reg_clk``  input 2.25 ns       south
+``reg_we``        in    1      ``reg_clk``  input 2.25 ns       south
+``reg_addr``      in    16     ``reg_clk``  input 2.25 ns       south
+``reg_wdata``     in    32     ``reg_clk``  input 2.25 ns       south
+``reg_ack``       out   1      ``reg_clk``  output 2.25 ns      south
+``reg_rdata``     out   32     ``reg_clk``  output 2.25 ns      south
+``scan_en``       in    1      shift        input 2.25 ns       south
+``test_mode``     in    1      shift        input 2.25 ns       south
+``scan_in``       in    84     shift        input 2.25 ns       south
+``scan_out``      out   84     shift        output 2.25 ns      south
+================  ====  =====  ===========  ==================  =====
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 5 fF in the constraints. ``clk`` runs at 941 ps and ``reg_clk`` at 5 ns.
+The two clocks are asynchronous to each other.
+
+The unit has three modes, set by the pins below. Functional traffic runs only
+in ``func``.
+
+=========  ===========  =============  =====================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  =====================================
+``func``   0            0              ``clk`` 941 ps, ``reg_clk`` 5 ns
+``mbist``  0            0              as ``func``, while a march runs
+``shift``  1            1              ``clk`` and ``reg_clk`` at 10 ns
+=========  ===========  =============  =====================================
+
+Completion port
+---------------
+
+A completion is transferred at every rising edge of ``clk`` at which
+``cmp_valid`` and ``cmp_ready`` are both high. The unit places no rule on
+``cmp_valid`` and ignores ``cmp_data`` at every other edge, so an offer may
+be withdrawn or changed while ``cmp_ready`` is low. ``cmp_ready`` comes
+straight from a register. Every transferred completion is processed, and the
+outcome is one of those given under Ordering.
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+63:0       descriptor (buffer handle, length, egress queue, flags)
+79:64      sequence number
+85:80      ordering domain
+86         drop notice (1: the sequence is given up, the descriptor is
+           ignored)
+127:87     reserved, ignored
+=========  ==================================================================
+
+``cmp_ready`` is low for these causes only:
+
+* the core reset and the counter clear after it (see Resets),
+* back-pressure, while the staging buffer in front of egress is close to full
+  during a credit pause,
+* a memory test, from its start until the end of the next core reset.
+
+With credits returned at full rate and no memory test, ``cmp_ready`` stays
+high, and the unit takes one completion in every cycle. During a credit pause
+``cmp_ready`` falls before the number of completions transferred since the
+pause began exceeds the words sent in it by more than 160 (the 128 staging
+entries plus the completions in flight), and rises again when credits return.
+In-order traffic loses nothing during a pause of any length.
+
+Ordering
+--------
+
+Domain ``d`` (0 to 63) is held by slice ``d % 4`` as local domain ``d / 4``.
+With ``DOMAINS_PER_SLICE`` = D, a domain whose local number is D or more is
+unowned. D is 16 in this design, so every domain is owned.
+
+Each domain has an expected sequence number E (16 bits, 0 after a core reset)
+and a ring of 64 slots. The slot of sequence ``q`` is ``q[5:0]``, and the head
+slot is that of E. A slot is empty, filled or skipped.
+
+Judging an arrival
+~~~~~~~~~~~~~~~~~~
+
+A completion transferred at edge t is judged at the state-update stage at
+edge t + 4, against E as it stands at the start of that cycle, before the
+cycle's own pop, retirement or loss takes effect. Its offset is
+``(seq - E) mod 65536``.
+
+===========================================  ==================================
+Condition (first match)                      Outcome
+===========================================  ==================================
+domain unowned                               dropped, counted late
+offset 64 to 32,767 (ahead of the window)    dropped, counted late, recorded
+                                             as ahead (see Lost completions)
+offset 32,768 to 65,535 (behind E)           dropped, counted late
+slot already filled or skipped               dropped, counted late. The slot
+                                             keeps its content
+drop notice, offset 0 to 63                  slot becomes skipped, counted as
+                                             a skip
+descriptor, offset 0 to 63                   slot becomes filled, descriptor
+                                             stored
+===========================================  ==================================
+
+Release order
+~~~~~~~~~~~~~
+
+A filled slot leaves the ring only by a grant of the release partition. A
+grant pops the first filled slot at or after the head, and E moves past it and
+past any skipped slots directly behind it. A skipped head that no grant passes
+is retired by its slice, up to 8 slots per cycle, and E moves with it. The
+skipped slots therefore cost no egress cycle.
+
+For every domain, the words on egress carry the sequence numbers of its
+filled slots in increasing order from E, each with exactly the descriptor that
+filled the slot. No word is sent twice. Every transferred completion is
+released once, counted as a skip or counted as late. Every sequence number
+that E passes is released, skipped, or counted as a timeout.
+
+The release partition grants at most once per cycle. It serves the ready
+domains in round-robin order of domain number and keeps a domain for up to
+``BURST`` consecutive grants while it has descriptors ready. A lone ready
+domain is granted in every cycle. The interleaving of domains on egress
+follows from this rule and from cycle timing, and a testbench that checks each
+domain's own order need not predict it.
+
+Lost completions
+~~~~~~~~~~~~~~~~
+
+Each domain has a loss timer. It restarts at 0 whenever E changes. It counts
+one per cycle while all of these hold:
+
+* the head slot is empty,
+* another slot of the ring is filled or skipped, or the ahead record is valid,
+* timers are not frozen.
+
+When the timer has reached ``TIMEOUT`` the head is declared lost. A slice
+declares at most one loss in every four cycles, because the loss token turns
+round the four slices, so the unit declares at most one per cycle. The first
+loss of a slice waits at most 4 cycles for the token, and each further domain
+of the same slice whose timer has also reached ``TIMEOUT`` waits 4 cycles more.
+A loss counts one timeout and then takes one of two forms:
+
+* if the ring holds a filled or skipped slot, the head is retired (E + 1),
+* if the ring is empty and the ahead record is valid, E jumps to the recorded
+  sequence plus 1 and the record is cleared.
+
+The ahead record keeps, for each domain, the newest sequence that was dropped
+ahead of the window (offset 64 to 32,767). A new drop replaces the record when
+its offset is larger. The record is cleared at a jump and whenever E passes it
+(its offset from E is then outside 1 to 32,767). The record lets a domain
+recover from a lost completion whose followers were dropped ahead of the
+window, which would otherwise block it until its sequence numbers wrap.
+
+Timers are frozen in every cycle in which ``cmp_ready`` is low for
+back-pressure and for 8 cycles after it rises, so a completion that the
+engines held back during the pause reaches its slice before any timer moves
+on. A loss whose timer had already reached ``TIMEOUT`` before the freeze may
+or may not be declared during it.
+
+Egress port
+-----------
+
+The unit sends one word in every cycle in which ``egr_valid`` is high.
+``egr_data`` is not specified while ``egr_valid`` is low.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63:0       descriptor
+79:64      sequence number
+85:80      ordering domain
+127:86     0
+=========  ===============================================
+
+The traffic manager returns one credit in every cycle in which ``egr_credit``
+is high. At the end of a core reset the unit holds ``EGRESS_CREDITS`` (16)
+credits. It sends a word only while it holds a credit, so the words sent since
+the end of the last core reset never exceed 16 plus the credits returned in
+that time. The traffic manager must not return more credits than it has
+received words since its own reset, which is the core reset (see the
+integration notes).
+
+The credit loop, from a word's launch to the launch of the word sent on its
+returned credit, is planned at about 12 cycles when the traffic manager
+asserts ``egr_credit`` in the cycle after it samples the word. Full rate needs
+the loop to be no longer than 16 cycles, so a traffic manager that returns each
+credit within 5 cycles of sampling the word keeps one word per cycle.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A completion that fills the head of an empty domain while no other domain is
+ready, with credits held and the staging buffer empty, is launched on egress
+17 cycles after the edge at which it was transferred (the edge that launches
+``egr_valid`` is 17 edges after the transfer, and the traffic manager samples
+the word one edge later). The bound is 20 cycles. It holds also while losses
+are declared in other domains and register reads run, because counting never
+takes a grant or an input cycle. With the staging buffer bypassed, a word is
+popped from its ring exactly 8 cycles before it is launched on egress.
+
+With credits returned at full rate, the unit sustains one completion in and
+one word out per cycle over all 64 domains. A drop notice in a run costs no
+egress cycle. With a drop notice in place of every 8th completion of a domain,
+the unit sends 7 words per 8 cycles, and with filled and skipped slots
+alternating it sends 1 word per 2 cycles.
+
+Register port
+-------------
+
+Protocol
+~~~~~~~~
+
+The port uses byte addresses and 32-bit words. A request is a pulse of
+``reg_req`` for one ``reg_clk`` cycle, with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` valid in that cycle. The answer is a pulse of ``reg_ack`` for one
+cycle, with the read data on ``reg_rdata`` for a read and 0 for a write.
+``reg_rdata`` is not specified while ``reg_ack`` is low.
+
+Only one request is outstanding at a time. A request is outstanding from the
+edge that samples it up to and including the edge that samples its
+acknowledge. The master may make the next request at the first edge after the
+acknowledge. A request while another is outstanding is ignored and gets no
+acknowledge. Requests during the register reset are covered under Resets.
+
+``reg_ack`` follows a request within 24 ``reg_clk`` cycles while the core is
+out of reset and not clearing its counters. An access that arrives while the
+core is in reset waits, and is acknowledged within 24 ``reg_clk`` cycles of the
+end of the core reset. A counter read also waits for the counter clear, and is
+acknowledged within 40 ``reg_clk`` cycles of the edge at which ``rst_n`` is
+sampled high. Addresses must be word aligned, and the outcome of an access
+with ``reg_addr[1:0]`` other than 0 is not specified.
+
+Register map
+~~~~~~~~~~~~
+
+Writes to read-only or unmapped addresses are ignored and acknowledged. Reads
+of unmapped addresses, of a write-only register, and of unused bits return 0.
+
+=======  ===============  ======  ============  ==============  ==========================================
+Address  Name             Access  Reset value   Reset by        Contents
+=======  ===============  ======  ============  ==============  ==========================================
+0x0000   ``ID``           RO      0x524F4201                    constant
+0x0004   ``TIMEOUT``      RW      1024          ``reg_rst_n``   [15:0] loss timeout in core cycles.
+                                                                A write below 64 is stored as 64
+0x0008   ``BURST``        RW      8             ``reg_rst_n``   [4:0] burst limit. A write of 0 is
+                                                                stored as 1, of 17 to 31 as 16
+0x000C   ``STATUS``       RO                                    [0] completions held off (counter clear
+                                                                or back-pressure), [1] march running
+0x0010   ``BIST_CTRL``    WO                                    a write with [0] = 1 starts a march
+0x0014   ``BIST_STATUS``  RO      0             see below       [0] running, [1] done, [2] any fail
+0x0018   ``BIST_FAIL0``   RO      0             ``reg_rst_n``   [31:0] slice macros, bit 8s + m for
+                                                                macro m of slice s
+0x001C   ``BIST_FAIL1``   RO      0             ``reg_rst_n``   [3:0] release macros: staging low,
+                                                                staging high, counter 0, counter 1
+0x0020   ``BIST_CYCLES``  RO      0             ``reg_rst_n``   [15:0] core cycles of the last march
+0x1000   releases         RO      0             ``rst_n``       word 0x1000 + 8d: releases of domain d
+0x1004   timeouts         RO      0             ``rst_n``       word 0x1004 + 8d: timeouts of domain d
+0x1200   skips            RO      0             ``rst_n``       word 0x1200 + 8d: skips of domain d
+0x1204   lates            RO      0             ``rst_n``       word 0x1204 + 8d: late arrivals of d
+=======  ===============  ======  ============  ==============  ==========================================
+
+``TIMEOUT`` and ``BURST`` take effect within 8 cycles of the write. A new
+``TIMEOUT`` applies to running timers, so a timer that is already past a
+lowered value expires at its next token. A new ``BURST`` applies from the next
+grant and never reorders or loses a word.
+
+``BIST_STATUS`` bit 0 follows the march controller, which the core reset
+clears. Bits 1 and 2 are held until the next march starts or ``reg_rst_n`` is
+applied. ``BIST_FAIL0``, ``BIST_FAIL1`` and ``BIST_CYCLES`` are not specified
+from the start of a march until it is done. When it is done they hold its
+result, and they keep it through the core reset that must follow.
+
+Counters
+~~~~~~~~
+
+There are four 32-bit counters for each of the 64 domains. They wrap. Each
+counts at the point in the table.
+
+=========  =================================================================
+Counter    Counts one when
+=========  =================================================================
+releases   a word of the domain is launched on egress
+timeouts   a loss is declared for the domain (a head retirement or a jump)
+skips      a drop notice of the domain is stored as a skipped slot
+lates      an arrival of the domain is dropped for any reason
+=========  =================================================================
+
+A read returns the exact count at one instant between request and
+acknowledge. It includes every event whose cause at the ports (the launch of
+the word, or the transfer of the completion) came at least 32 core cycles
+before the ``reg_clk`` edge that sampled the request, and no event whose cause
+came after the edge that launched the acknowledge. Counting never takes a
+grant or an input cycle, and no event is lost.
+
+Memory test
+-----------
+
+A write of 1 to bit 0 of ``BIST_CTRL`` starts a March C- test over addresses
+0 to 127 of all 36 macros in parallel. The 64-word macros take part only at
+addresses below 64. The elements are: up (w0), up (r0, w1), up (r1, w0),
+down (r0, w1), down (r1, w0), up (r0). The test takes about 1,300 to 1,600
+cycles, against the bound of 12,000. A start while a march runs is ignored.
+
+When the march ends, ``BIST_STATUS`` reads done with the fail bit, and
+``BIST_FAIL0`` and ``BIST_FAIL1`` give one bit for each macro, set if any
+compare of that macro failed. ``BIST_CYCLES`` counts the core cycles from the
+edge at which the starting write is performed to the edge at which done is
+set.
+
+A march overwrites the descriptors, the staging buffer and the counters, so a
+core reset must follow it before traffic. From the edge that launches the
+acknowledge of the starting write until the end of that core reset,
+``cmp_ready`` is low and ``egr_valid`` is low. Counters must not be read in
+that time, because their values are not specified. A core reset during a march
+aborts it, and done stays 0.
+
+Scan
+----
+
+In ``shift`` mode ``test_mode`` holds every internal reset inactive and
+``scan_en`` opens every clock gate. The chains are allocated to the scan pins
+as follows.
+
+=================  ======  ==========================
+Bits               Chains  Partition
+=================  ======  ==========================
+16s to 16s + 15    16      slice s (s = 0 to 3)
+64 to 75           12      release partition
+76 to 83           8       top logic
+=================  ======  ==========================
+
+Each chain holds at most 250 flops of one clock and starts and ends at its
+own partition's scan ports. The scan description written by the flow gives
+every chain's length and polarity, because a chain may invert the shifted
+data.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and both are
+synchronized inside the unit. ``clk`` must run during either reset. No port
+accepts a transfer while the logic behind it is in reset. From power-up until
+a reset has acted, the outputs are not specified. ``cmp_ready`` and
+``egr_valid`` are low from 8 cycles after ``rst_n`` goes low, and ``reg_ack``
+is low from 3 ``reg_clk`` cycles after ``reg_rst_n`` goes low.
+
+========================  ====================================  ====================================
+Effect                    ``rst_n`` (core)                      ``reg_rst_n`` (register port)
+========================  ====================================  ====================================
+minimum length            16 ``clk`` cycles                     4 ``reg_clk`` cycles, ``clk``
+                                                                running
+clears                    rings, E (0), timers, ahead records,  ``TIMEOUT`` (1024), ``BURST`` (8),
+                          every pipeline, staging buffer,       ``BIST_STATUS`` bits 1 and 2,
+                          arbiter, credits (to 16), counters    ``BIST_FAIL0``, ``BIST_FAIL1``,
+                          (0, by the clear), march controller   ``BIST_CYCLES``, both halves of the
+                                                                register handshake
+keeps                     ``TIMEOUT``, ``BURST``, march         traffic, counters, a running march
+                          results, the register handshake
+completion port           ``cmp_ready`` low, rises 64 to 80     not affected
+                          cycles after ``rst_n`` is high
+egress port               ``egr_valid`` low until the first     not affected
+                          word after the reset. Credits during
+                          the reset and for 8 cycles after are
+                          ignored
+register port             requests are taken and wait for the   requests ignored during the reset,
+                          end of the reset                      accepted from the 4th ``reg_clk``
+                                                                edge after ``reg_rst_n`` is high
+========================  ====================================  ====================================
+
+After a core reset every domain expects sequence 0. The counter clear takes
+64 cycles after the reset has reached the release partition, and every
+counter reads 0 when it ends. A counter read made in the first cycle after
+``rst_n`` rises waits for the clear and returns 0.
+
+A register access cut off by ``reg_rst_n`` is abandoned. Its acknowledge
+either comes before the reset has acted or never. A write that is cut off may
+or may not have taken effect, but ``TIMEOUT`` and ``BURST`` hold their reset
+values after the reset in either case. A counter read that was already passed
+to the core runs to its end there and its result is discarded. An access made
+after the reset then waits up to 64 core cycles longer. A counter read that
+the core reset cuts off is made again after the clear and returns the count
+after the reset.
+
+The two resets together act as each does alone. The register port accepts
+requests from the 4th ``reg_clk`` edge after ``reg_rst_n`` is high, and they
+wait for the end of the core reset.
+
+Requests that meet
+------------------
+
+Where two requests meet on one slot, head, word or resource, the outcome is
+as in this table. Where the table says the order is free, either outcome is
+correct.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+arrival for the slot that a pop frees in   judged against E before the pop, so an arrival at
+the same state-update cycle                offset 64 is late. The same arrival one cycle later
+                                           is stored and released intact (with staging bypassed: late if
+                                           transferred 12 or more cycles before the popped word
+                                           is launched, stored if 11 or fewer)
+arrival for the slot that a skipped-head   as above: judged against E before the retirement
+retirement frees in the same cycle
+arrival (completion or drop notice) that   the arrival takes effect and no loss is declared. The
+fills the head in the cycle a loss would   timer restarts when E next changes
+be declared
+any arrival for a domain in the cycle a    the jump waits. If the arrival was stored, the next
+jump would be declared                     loss is an ordinary head retirement
+two completions with one sequence number   the first is stored, the second is late
+drop notice for a filled slot              late. The descriptor stays and is released
+arrival and grant for one domain           both take effect. The arrival is judged against E
+                                           before the pop
+loss timer at ``TIMEOUT`` while timers     order free: declared now or after the freeze
+are frozen
+losses of several slices at once           taken one per cycle by the token. All are counted
+counter read and update of the same word   the read returns the word with every increment that
+                                           is still pending. The order of the read and an update
+                                           in flight is free within the bounds under Counters
+counter read during the clear after a      waits for the clear, returns 0 plus events after it
+core reset
+``TIMEOUT`` or ``BURST`` write during      takes effect within 8 cycles, nothing lost or
+traffic                                    reordered
+march start during traffic                 words launched before the acknowledge of the start
+                                           are correct words in domain order. After it egress
+                                           and completions stop until a core reset. The words
+                                           still in the unit are lost and not counted
+march start while a march runs             ignored, acknowledged
+march start while the core is in reset     waits, then starts when the reset ends
+credit returned during a core reset or     ignored. The unit holds 16 credits after the reset
+within 8 cycles after it
+credit returned in a cycle with a word     both count. The credits held do not change
+sent
+register request while one is outstanding  ignored, no acknowledge
+request while ``reg_rst_n`` is low or in   ignored, no acknowledge. The master must not make it
+the 3 ``reg_clk`` cycles after it rises
+``reg_rst_n`` during an access             as under Resets
+``rst_n`` during an access                 the access waits and completes after the reset. A
+                                           counter read returns the count after the clear
+=========================================  ====================================================
