@@ -1,0 +1,49 @@
+{
+  "top": "rob_top",
+  "files": [
+    "rtl/rob_pkg.sv",
+    "rtl/rob_sync.sv",
+    "rtl/rob_clock_gate.sv",
+    "rtl/rob_sram_128x64.sv",
+    "rtl/rob_sram_64x64.sv",
+    "rtl/rob_desc_bank.sv",
+    "rtl/rob_slice_arrival.sv",
+    "rtl/rob_slot_state.sv",
+    "rtl/rob_slice_read.sv",
+    "rtl/rob_slice.sv",
+    "rtl/rob_arbiter.sv",
+    "rtl/rob_staging.sv",
+    "rtl/rob_credit.sv",
+    "rtl/rob_counters.sv",
+    "rtl/rob_release.sv",
+    "rtl/rob_reset.sv",
+    "rtl/rob_ingress.sv",
+    "rtl/rob_egress.sv",
+    "rtl/rob_regport.sv",
+    "rtl/rob_csr.sv",
+    "rtl/rob_mbist.sv",
+    "rtl/rob_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rob_tb",
+    "files": ["tb/rob_ref.sv", "tb/rob_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rob_ref.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rob_top/config.mk", "sdc": ["flow/constraints/rob_top.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
