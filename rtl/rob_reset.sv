@@ -1,0 +1,54 @@
+module rob_reset
+  import rob_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reg_clk,
+  input  logic               rst_n,
+  input  logic               reg_rst_n,
+  input  logic               test_mode,
+
+  output logic               core_rst_n,
+  output logic [SLICES-1:0]  slice_rst_n,
+  output logic               release_rst_n,
+  output logic               config_rst_n,
+  output logic               port_rst_n
+);
+
+  logic core_sync_n;
+  logic config_sync_n;
+  logic port_sync_n;
+
+  // pin resets into their clocks
+  rob_sync u_core_sync (
+    .clk(clk),
+    .async_in(rst_n),
+    .sync_out(core_sync_n)
+  );
+
+  rob_sync u_config_sync (
+    .clk(clk),
+    .async_in(reg_rst_n),
+    .sync_out(config_sync_n)
+  );
+
+  rob_sync u_port_sync (
+    .clk(reg_clk),
+    .async_in(reg_rst_n),
+    .sync_out(port_sync_n)
+  );
+
+  // distribution registers
+  // test_mode holds every distribution register inactive, so scan capture never resets logic behind it.
+  // The partition copies are equal by design and must be kept apart for placement.
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_sync_n | test_mode;
+    slice_rst_n <= {SLICES{core_sync_n | test_mode}};
+    release_rst_n <= core_sync_n | test_mode;
+    config_rst_n <= config_sync_n | test_mode;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    port_rst_n <= port_sync_n | test_mode;
+  end
+
+endmodule
