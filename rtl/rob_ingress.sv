@@ -20,9 +20,12 @@ module rob_ingress
   output logic [SLICES-1:0]                 arr_paused
 );
 
+  localparam int FREEZE_TAIL = 8;
+
   logic              offered;
   logic              open;
   logic              held_off;
+  logic [3:0]        freeze_count;
   logic              in_paused;
   logic [DROP_BIT:0] in_data;
   logic              transfer;
@@ -33,14 +36,29 @@ module rob_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_ready <= 1'b0;
-      held_off <= 1'b0;
       open <= 1'b0;
-      in_paused <= 1'b0;
     end else begin
       cmp_ready <= !cmp_hold && !traffic_stop;
-      held_off <= cmp_hold;
       open <= cmp_ready;
-      in_paused <= held_off;
+    end
+  end
+
+  // timer freeze
+  // The freeze runs alongside the completions, from the first cycle that the hold keeps ready low
+  // to 8 cycles after ready rises again, so a held-back completion is judged before any timer moves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_off <= 1'b0;
+      freeze_count <= '0;
+      in_paused <= 1'b0;
+    end else begin
+      held_off <= cmp_hold;
+      if (held_off) begin
+        freeze_count <= 4'(FREEZE_TAIL);
+      end else if (freeze_count != '0) begin
+        freeze_count <= freeze_count - 4'd1;
+      end
+      in_paused <= held_off || freeze_count != '0;
     end
   end
 

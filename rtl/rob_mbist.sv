@@ -65,6 +65,8 @@ module rob_mbist
   assign running = state != MBIST_IDLE;
 
   // sequencer
+  // The cycle count runs from the edge that performs the starting write, one edge before the
+  // sequencer leaves idle, to the edge that sets done.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state <= MBIST_IDLE;
@@ -85,7 +87,7 @@ module rob_mbist
             address <= '0;
             phase <= 1'b0;
             drain_count <= '0;
-            cycle_count <= 16'd1;
+            cycle_count <= 16'd2;
             traffic_stop <= 1'b1;
             state <= MBIST_SETUP;
           end

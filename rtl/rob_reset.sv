@@ -47,8 +47,7 @@ module rob_reset
     config_rst_n <= config_sync_n | test_mode;
   end
 
-  always_ff @(posedge reg_clk) begin
-    port_rst_n <= port_sync_n | test_mode;
-  end
+  // the front end takes its reset straight from the synchronizer, so reg_ack falls within 3 reg_clk cycles
+  assign port_rst_n = port_sync_n | test_mode;
 
 endmodule
