@@ -23,9 +23,9 @@ module rob_mbist
   input  logic [MACROS-1:0]           bist_fail
 );
 
-  // A read leaves the command register, passes the partition's command and collar registers,
-  // the macro and the capture flop, and sets its fail flag five edges later. The top samples the
-  // flags one edge after that. Two more cycles are allowed for margin.
+  // A read leaves the command register and passes the partition's command and collar registers,
+  // the macro, the capture flop and the sticky fail flag, which a partition may register once more
+  // on its way out. The top samples the flags eight edges after the last read, one edge spare.
   localparam int DRAIN_CYCLES = 8;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
