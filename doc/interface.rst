@@ -84,9 +84,10 @@ Bits       Field
 
 With credits returned at full rate and no memory test, ``cmp_ready`` stays
 high, and the unit takes one completion in every cycle. During a credit pause
-``cmp_ready`` falls before the number of completions transferred since the
-pause began exceeds the words sent in it by more than 160 (the 128 staging
-entries plus the completions in flight), and rises again when credits return.
+with in-order traffic, ``cmp_ready`` falls before the number of completions
+transferred since the pause began exceeds the words sent in it by more than
+192 (the 128 staging entries, the completions in flight and a margin), and
+rises again when credits return.
 In-order traffic loses nothing during a pause of any length.
 
 Ordering
@@ -364,7 +365,8 @@ synchronized inside the unit. ``clk`` must run during either reset. No port
 accepts a transfer while the logic behind it is in reset. From power-up until
 a reset has acted, the outputs are not specified. ``cmp_ready`` and
 ``egr_valid`` are low from 8 cycles after ``rst_n`` goes low, and ``reg_ack``
-is low from 3 ``reg_clk`` cycles after ``reg_rst_n`` goes low.
+is low from 3 ``reg_clk`` cycles after ``reg_rst_n`` goes low. Completions and
+words that pass the ports in those first cycles are discarded by the reset.
 
 ========================  ====================================  ====================================
 Effect                    ``rst_n`` (core)                      ``reg_rst_n`` (register port)
@@ -382,8 +384,7 @@ completion port           ``cmp_ready`` low, rises 64 to 80     not affected
                           cycles after ``rst_n`` is high
 egress port               ``egr_valid`` low until the first     not affected
                           word after the reset. Credits during
-                          the reset and for 8 cycles after are
-                          ignored
+                          the reset are ignored
 register port             requests are taken and wait for the   requests ignored during the reset,
                           end of the reset                      accepted from the 4th ``reg_clk``
                                                                 edge after ``reg_rst_n`` is high
@@ -427,8 +428,11 @@ retirement frees in the same cycle
 arrival (completion or drop notice) that   the arrival takes effect and no loss is declared. The
 fills the head in the cycle a loss would   timer restarts when E next changes
 be declared
-any arrival for a domain in the cycle a    the jump waits. If the arrival was stored, the next
-jump would be declared                     loss is an ordinary head retirement
+arrival stored into the empty ring of a    the jump waits, and the next loss is an ordinary
+domain in the cycle a jump would be        head retirement
+declared
+arrival dropped ahead of the window in     order free: the jump may use the record before or
+the cycle of a jump                        after the arrival updates it
 two completions with one sequence number   the first is stored, the second is late
 drop notice for a filled slot              late. The descriptor stays and is released
 arrival and grant for one domain           both take effect. The arrival is judged against E
@@ -449,8 +453,9 @@ march start during traffic                 words launched before the acknowledge
                                            still in the unit are lost and not counted
 march start while a march runs             ignored, acknowledged
 march start while the core is in reset     waits, then starts when the reset ends
-credit returned during a core reset or     ignored. The unit holds 16 credits after the reset
-within 8 cycles after it
+credit returned while ``rst_n`` is low      ignored. The unit holds 16 credits after the reset
+credit returned in the 8 cycles after      order free: counted or ignored. The traffic manager
+``rst_n`` rises                            must not return one, because it has received no word
 credit returned in a cycle with a word     both count. The credits held do not change
 sent
 register request while one is outstanding  ignored, no acknowledge
