@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Findings
+R1 to R14 come from that review and S1 to S3 from a second review of the fixed
+plan. Every fix below is part of the specification. A case is covered by a run
+of the top-level testbench, named by its subject, or by a layout or sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One active domain at E = 100, slots 100 to 106 filled, 107 skipped, 108
+       onwards filled. The run report counted only consecutive filled slots, so
+       after the grant for 106 the arbiter waited 5 cycles for 107 to be retired
+       and reported. The domain sent 7 words per 12 cycles against 7 per 8
+       arriving, and the ring overflowed after about 220 cycles.
+     - high
+     - The report counts the filled slots of the leading filled-or-skipped
+       stretch within 8 slots of the head. A pop passes the skipped slots
+       behind it, and a skipped head is retired up to 8 slots per cycle.
+     - Drop-notice run: a notice in place of every 8th completion sustains 7
+       words per 8 cycles, and alternating filled and skipped slots sustain 1
+       per 2.
+   * - R2
+     - Grants gated on credits left the staging buffer with only the 10 or so
+       descriptors in flight. A 150-cycle credit pause with one domain at full
+       rate froze E and dropped about 86 completions as late.
+     - medium
+     - Grants are gated only on staging room (free entries at least the grants
+       in flight plus one). Credits gate the staging read and the egress
+       register.
+     - Credit run: a pause up to the staging depth loses nothing. The credits
+       needed for full rate are given in the interface specification.
+   * - R3
+     - Each register read of the first counter macro held one grant while
+       input went on. At one read per 32 cycles the backlog grew without bound
+       and completions were dropped after about 1,000 cycles.
+     - medium
+     - The displaced increment goes to a per-counter pending count, a read
+       returns the word plus its pending counts, and no grant or input cycle is
+       taken. A threshold write-back bounds the pending width.
+     - Polling run: counter polling during the sustained workload keeps 1,000
+       words per 1,000 cycles and exact counts.
+   * - R4
+     - Full ring at E = 100. A pop of slot 36 and an arrival of 164 (the same
+       slot) in one state-update cycle. The window check repeated after the pop
+       accepted 164, and its write hit word 36 at the edge of the pop's read,
+       which the SRAM leaves undefined.
+     - medium
+     - Arrivals are judged against E at the start of the cycle, before its
+       pop.
+     - Drop-notice run: an arrival at E + 64 in the pop cycle is late, and one
+       cycle later it is stored and released intact.
+   * - R5
+     - The credit counter reset to 0. After a march and the core reset that
+       must follow it, the idle traffic manager had no credits to return and
+       egress deadlocked. A core reset in mid-traffic left the counter short
+       for good.
+     - high
+     - The counter resets to ``EGRESS_CREDITS``, the traffic manager's buffer
+       depth, and ``rst_n`` resets the egress link as a whole, including the
+       traffic manager's receive side (integration notes).
+     - Memory-test run: march, core reset, then one completion leaves within
+       20 cycles. Reset run: a mid-traffic core reset with the traffic manager
+       model reset alongside resumes at full rate.
+   * - R6
+     - Credits stop while one domain receives in-order completions. Staging
+       filled at about 128 cycles and the ring at about 192, and every later
+       completion was dropped as late while ``cmp_ready`` stayed high.
+     - medium
+     - The release partition raises ``cmp_hold`` while fewer than 19 staging
+       entries are free, and the top lowers ``cmp_ready``.
+     - Credit run: a 10,000-cycle pause with in-order traffic ends with a late
+       count of 0 and no descriptor lost.
+   * - R7
+     - After ``rst_n`` alone, a counter read reached the macro about 20 cycles
+       later, before the 64-cycle clear had reached word 40, and returned the
+       count from before the reset.
+     - medium
+     - Counter reads wait until the clear ends.
+     - Reset run: a read of word 63 in the first cycle after each reset
+       returns 0.
+   * - R8
+     - Timeout 16 and 64 domains each missing 10 sequences: about 3.8 loss
+       events per cycle against one counter update per cycle, so events were
+       lost and register reads starved.
+     - medium
+     - The timer restarts at every new head, the timeout is at least 64, a
+       slice declares a loss only with the token, and the token turns round
+       the four slices, one per cycle.
+     - Loss run: losses in all 64 domains at once are all counted.
+   * - R9
+     - A counter read is held in the ``clk`` half when ``reg_rst_n`` is
+       applied alone. The front end's next access, a write, was acknowledged by
+       the old read's acknowledge and never done.
+     - medium
+     - ``reg_rst_n`` also clears the ``clk`` half through its own
+       synchronizer, the front end ignores an acknowledge until it has seen it
+       low, the minimum length covers both halves, and the core's tracker
+       discards the old read's result.
+     - Reset run: ``reg_rst_n`` at its minimum length in each cycle of an
+       access, then an access in the first cycle after.
+   * - R10
+     - A 12 um spine carries about 560 nets at its east end against about 400
+       to 450 usable horizontal tracks after derating, followpins and feed
+       registers.
+     - high
+     - The spine is 20 um, sized from its about 665 nets (67% of 988 tracks),
+       and the die grows to about 368 x 184 um.
+     - Global route of the top with no overflow in the spine.
+   * - R11
+     - The clock port at the die centre lay under slice 3, and 250 + 300 ps
+       with the port driver and the 5% derate came to about 635 ps.
+     - medium
+     - The port is in the channel between slices 2 and 3, and the budget
+       starts at the port with its driver: top tree 210 +- 15 ps, partition
+       trees 250 +- 20 ps.
+     - Flat insertion at the slow corner with derates, every flop and SRAM
+       clock pin under 595 ps.
+   * - R12
+     - The trees were bounded only from above. A top feed register at 250 ps
+       launching into a slice register at 550 ps gave 300 ps of skew and hold
+       trouble on every feed bit, and the release egress register to the top
+       egress register lost 300 ps of setup.
+     - high
+     - Windows per level, the top's own flops at 460 +- 30 ps balanced to the
+       partitions' flops, and each partition's latency carried in its timing
+       views.
+     - Flat skew within 100 ps at the slow and fast corners, and flat timing
+       across the hierarchy.
+   * - R13
+     - The SRAM Liberty charges 1.345 pJ per edge on each of ``rclk`` and
+       ``wclk``, about 5.7 mW per macro with free-running clocks, and the
+       specification's 3 or 2 mW come on top: about 211 mW of SRAM power
+       against 106 mW planned.
+     - medium
+     - Each SRAM wrapper gates its clocks with the read and write enables, and
+       the specification's figures are added as the macro power.
+     - Sign-off power and IR drop at each level under the workload's
+       activity.
+   * - R14
+     - Four loss events in consecutive cycles each held a grant, which pushed
+       an idle domain's first completion to 21 cycles, and further with
+       register reads.
+     - medium
+     - Fixed by R3 and R8: counting never holds a grant.
+     - Latency run with concurrent losses and register reads stays within 20
+       cycles.
+   * - S1
+     - Timeout 2,000, one completion every 8 cycles, completion 100 lost. 101
+       to 163 fill the ring and 164 to 350 are dropped out of the window. After
+       the timeout the ring empties at E = 164, every later arrival is ahead of
+       the window, and the timer never starts, so the domain is blocked until
+       its 16-bit sequence wraps.
+     - high
+     - The slice records the newest arrival dropped ahead of the window
+       (offset 64 to 32,767), runs the loss timer on an empty ring with a
+       record, and at expiry moves E just past the recorded sequence and counts
+       one timeout.
+     - Loss run: a domain whose completion is lost while later ones were
+       dropped ahead of the window recovers. The ordering model checks the
+       case with the record and without it.
+   * - S2
+     - Loss timers ran while the unit itself held off the missing completion.
+       In a credit pause ``cmp_ready`` is low for back-pressure, and head 100 is
+       declared lost while completion 100 waits at the port.
+     - medium
+     - Every loss timer freezes while back-pressure holds ``cmp_ready`` low and
+       for 8 cycles after it rises (``arr_paused``).
+     - Credit run: a pause longer than the timeout with a gap at a domain's
+       head counts no timeout, and the held completion is released.
+   * - S3
+     - The port budgets ignored the neighbours' trees, which are balanced to
+       595 ps. With the top's flops at 460 ps, egress hold (-92 ps at the slow
+       corner, -65 ps at the fast one) and completion setup pass block sign-off
+       but fail or lose margin against the neighbours.
+     - high
+     - Besides the locked budgets, every core-clock port is timed for setup
+       and hold at both corners against an external clock at the neighbours'
+       latency, by the project's own check. The skew limit leaves no room to
+       move the top's tree later, so about 140 ps of hold delay is added behind
+       the 130 core-clock outputs.
+     - The project's neighbour-clock timing check on the routed top at the
+       slow and fast corners.
