@@ -1,12 +1,14 @@
 module rob_egress
   import rob_pkg::*;
-(
+#(
+  parameter int USED_WIDTH = DOMAIN_LSB + DOMAIN_WIDTH
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   traffic_stop,
 
   input  logic                   release_valid,
-  input  logic [DROP_BIT-1:0]    release_data,
+  input  logic [USED_WIDTH-1:0]  release_data,
   output logic                   egr_valid,
   output logic [WORD_WIDTH-1:0]  egr_data,
 
@@ -16,9 +18,9 @@ module rob_egress
 
   localparam int CREDIT_SETTLE = 8;
 
-  logic [DROP_BIT-1:0] data_q;
-  logic [3:0]          settle_count;
-  logic                credit_open;
+  logic [USED_WIDTH-1:0] data_q;
+  logic [3:0]            settle_count;
+  logic                  credit_open;
 
   // egress register
   // Nothing leaves after a march until the core reset, because the march has overwritten the staging buffer.
@@ -51,6 +53,6 @@ module rob_egress
     data_q <= release_data;
   end
 
-  assign egr_data = {{(WORD_WIDTH-DROP_BIT){1'b0}}, data_q};
+  assign egr_data = {{(WORD_WIDTH-USED_WIDTH){1'b0}}, data_q};
 
 endmodule

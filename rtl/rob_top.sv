@@ -29,6 +29,7 @@ module rob_top
 
   localparam int RELEASE_CHAIN_LSB = SLICES * SLICE_SCAN_CHAINS;
   localparam int TOP_CHAIN_LSB = RELEASE_CHAIN_LSB + RELEASE_SCAN_CHAINS;
+  localparam int EGRESS_USED = DOMAIN_LSB + DOMAIN_WIDTH;
 
   logic                               core_rst_n;
   logic [SLICES-1:0]                  slice_rst_n;
@@ -321,7 +322,7 @@ module rob_top
     .rst_n(core_rst_n),
     .traffic_stop(traffic_stop),
     .release_valid(release_egr_valid),
-    .release_data(release_egr_data[DROP_BIT-1:0]),
+    .release_data(release_egr_data[EGRESS_USED-1:0]),
     .egr_valid(egr_valid),
     .egr_data(egr_data),
     .egr_credit(egr_credit),
@@ -401,7 +402,7 @@ module rob_top
   // reserved bits, unused write data and the top's scan inputs
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{cmp_data[WORD_WIDTH-1:DROP_BIT+1], reg_wdata[31:16], release_egr_data[WORD_WIDTH-1:DROP_BIT], scan_in[TOP_CHAIN_LSB +: TOP_SCAN_CHAINS]};
+  assign unused_bits = ^{cmp_data[WORD_WIDTH-1:DROP_BIT+1], reg_wdata[31:16], release_egr_data[WORD_WIDTH-1:EGRESS_USED], scan_in[TOP_CHAIN_LSB +: TOP_SCAN_CHAINS]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
