@@ -16,36 +16,17 @@ module rob_egress
   output logic                   release_credit
 );
 
-  localparam int CREDIT_SETTLE = 8;
-
   logic [USED_WIDTH-1:0] data_q;
-  logic [3:0]            settle_count;
-  logic                  credit_open;
 
-  // egress register
+  // egress and credit registers
   // Nothing leaves after a march until the core reset, because the march has overwritten the staging buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egr_valid <= 1'b0;
-    end else begin
-      egr_valid <= release_valid && !traffic_stop;
-    end
-  end
-
-  // credit register
-  // Credits are ignored for 8 cycles after the core reset while the traffic manager leaves its own
-  // reset. No word can have left by then, because ready stays low through the counter clear.
-  assign credit_open = settle_count == 4'(CREDIT_SETTLE);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_count <= '0;
       release_credit <= 1'b0;
     end else begin
-      if (!credit_open) begin
-        settle_count <= settle_count + 4'd1;
-      end
-      release_credit <= egr_credit && credit_open;
+      egr_valid <= release_valid && !traffic_stop;
+      release_credit <= egr_credit;
     end
   end
 
