@@ -25,7 +25,7 @@ module rob_arbiter
   logic [SLICES*16*RUN_WIDTH-1:0] run_q;
   logic [BURST_WIDTH-1:0]         burst_q;
 
-  logic [DOMAINS-1:0]             ready_q;
+  logic [RUN_WIDTH-1:0]           in_flight [DOMAINS];
   logic [DOMAINS-1:0]             granted_q;
   logic                           granted_valid_q;
   logic [DOMAIN_WIDTH-1:0]        granted_domain_q;
@@ -38,7 +38,9 @@ module rob_arbiter
   logic [COUNT_WIDTH-1:0]         outstanding_q;
   logic [1:0]                     token_phase;
 
-  logic [DOMAINS-1:0]             ready_next;
+  logic [DOMAINS-1:0]             ready;
+  logic [DOMAINS-1:0]             leaving;
+  logic [RUN_WIDTH-1:0]           in_flight_kept [DOMAINS];
   logic [DOMAINS-1:0]             ready_above;
   logic [DOMAINS-1:0]             below_above;
   logic [DOMAINS-1:0]             below_any;
@@ -84,43 +86,34 @@ module rob_arbiter
     burst_q <= cfg_burst;
   end
 
-  // availability for the next decision. The run report in run_q lags five grants: the four
-  // already presented to the slices and the one chosen in this cycle.
+  // availability. The run report in run_q misses the grants presented in the last four
+  // cycles, which in_flight counts per domain.
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
-      logic [RUN_WIDTH:0] run;
-      logic [RUN_WIDTH:0] in_flight;
-      run = {1'b0, run_q[(d % SLICES) * 16 * RUN_WIDTH + (d / SLICES) * RUN_WIDTH +: RUN_WIDTH]};
-      in_flight = (RUN_WIDTH + 1)'(granted_q[d]);
-      for (int h = 0; h < HISTORY; h++) begin
-        in_flight = in_flight + (RUN_WIDTH + 1)'(history_valid[h] && history_domain[h] == DOMAIN_WIDTH'(d));
-      end
-      if (d / SLICES >= DOMAINS_PER_SLICE) begin
-        ready_next[d] = 1'b0;
-      end else if (grant[d]) begin
-        ready_next[d] = run > in_flight + 1'b1;
-      end else begin
-        ready_next[d] = run > in_flight;
-      end
+      logic [RUN_WIDTH-1:0] run;
+      run = run_q[(d % SLICES) * 16 * RUN_WIDTH + (d / SLICES) * RUN_WIDTH +: RUN_WIDTH];
+      ready[d] = d / SLICES < DOMAINS_PER_SLICE && run > in_flight[d];
+      leaving[d] = history_valid[HISTORY-1] && history_domain[HISTORY-1] == DOMAIN_WIDTH'(d);
+      in_flight_kept[d] = in_flight[d] - RUN_WIDTH'(leaving[d]);
     end
   end
 
   // round robin after the last granted domain. The mask of domains above the pick falls out
   // of the same prefix that finds it, so it is registered instead of decoded from last_q.
-  assign ready_above = ready_q & above_q;
+  assign ready_above = ready & above_q;
   assign below_above = any_below(ready_above);
-  assign below_any = any_below(ready_q);
+  assign below_any = any_below(ready);
   assign first_above = ready_above & ~below_above;
-  assign first_any = ready_q & ~below_any;
+  assign first_any = ready & ~below_any;
   assign any_above = |ready_above;
   assign pick = any_above ? first_above : first_any;
   assign pick_domain = any_above ? encode(first_above) : encode(first_any);
   assign pick_above = any_above ? below_above : below_any;
 
   // burst and staging room
-  assign stay = burst_open_q & |(ready_q & granted_q);
+  assign stay = burst_open_q & |(ready & granted_q);
   assign room_ok = outstanding_q < COUNT_WIDTH'(STAGING_DEPTH);
-  assign grant_valid = room_ok & |ready_q;
+  assign grant_valid = room_ok & |ready;
   assign grant = grant_valid ? (stay ? granted_q : pick) : '0;
   assign grant_domain = stay ? last_q : pick_domain;
 
@@ -138,7 +131,9 @@ module rob_arbiter
   // decision state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= '0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        in_flight[d] <= '0;
+      end
       granted_q <= '0;
       granted_valid_q <= 1'b0;
       history_valid <= '0;
@@ -148,7 +143,9 @@ module rob_arbiter
       burst_count_q <= '0;
       outstanding_q <= '0;
     end else begin
-      ready_q <= ready_next;
+      for (int d = 0; d < DOMAINS; d++) begin
+        in_flight[d] <= in_flight_kept[d] + RUN_WIDTH'(grant[d]);
+      end
       granted_q <= grant;
       granted_valid_q <= grant_valid;
       history_valid <= {history_valid[HISTORY-2:0], granted_valid_q};
