@@ -87,8 +87,8 @@ high, and the unit takes one completion in every cycle. During a credit pause
 with in-order traffic, ``cmp_ready`` falls before the number of completions
 transferred since the pause began exceeds the words sent in it by more than
 192 (the 128 staging entries, the completions in flight and a margin), and
-rises again when credits return.
-In-order traffic loses nothing during a pause of any length.
+rises again when credits return. In-order traffic loses nothing during a pause
+of any length.
 
 Ordering
 --------
@@ -135,9 +135,11 @@ skipped slots therefore cost no egress cycle.
 
 For every domain, the words on egress carry the sequence numbers of its
 filled slots in increasing order from E, each with exactly the descriptor that
-filled the slot. No word is sent twice. Every transferred completion is
-released once, counted as a skip or counted as late. Every sequence number
-that E passes is released, skipped, or counted as a timeout.
+filled the slot. No word is sent twice. Between core resets, every
+transferred completion is released once, counted as a skip or counted as late,
+and every sequence number that E passes is released, skipped or counted as a
+timeout. The one exception is a jump (see Lost completions), which passes many
+sequence numbers and counts one timeout.
 
 The release partition grants at most once per cycle. It serves the ready
 domains in round-robin order of domain number and keeps a domain for up to
@@ -161,7 +163,8 @@ declares at most one loss in every four cycles, because the loss token turns
 round the four slices, so the unit declares at most one per cycle. The first
 loss of a slice waits at most 4 cycles for the token, and each further domain
 of the same slice whose timer has also reached ``TIMEOUT`` waits 4 cycles more.
-A loss counts one timeout and then takes one of two forms:
+The token is also held back while a counter write-back is urgent (see the
+specification), which ordinary traffic never causes. A loss counts one timeout and then takes one of two forms:
 
 * if the ring holds a filled or skipped slot, the head is retired (E + 1),
 * if the ring is empty and the ahead record is valid, E jumps to the recorded
@@ -169,8 +172,8 @@ A loss counts one timeout and then takes one of two forms:
 
 The ahead record keeps, for each domain, the newest sequence that was dropped
 ahead of the window (offset 64 to 32,767). A new drop replaces the record when
-its offset is larger. The record is cleared at a jump and whenever E passes it
-(its offset from E is then outside 1 to 32,767). The record lets a domain
+its offset is larger. The record is cleared at a jump and whenever E reaches
+or passes it (its offset from E is then outside 1 to 32,767). The record lets a domain
 recover from a lost completion whose followers were dropped ahead of the
 window, which would otherwise block it until its sequence numbers wrap.
 
@@ -248,7 +251,7 @@ acknowledge. Requests during the register reset are covered under Resets.
 ``reg_ack`` follows a request within 24 ``reg_clk`` cycles while the core is
 out of reset and not clearing its counters. An access that arrives while the
 core is in reset waits, and is acknowledged within 24 ``reg_clk`` cycles of the
-end of the core reset. A counter read also waits for the counter clear, and is
+edge at which ``rst_n`` is sampled high. A counter read also waits for the counter clear, and is
 acknowledged within 40 ``reg_clk`` cycles of the edge at which ``rst_n`` is
 sampled high. Addresses must be word aligned, and the outcome of an access
 with ``reg_addr[1:0]`` other than 0 is not specified.

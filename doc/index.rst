@@ -1,0 +1,20 @@
+Iserlohn-ROB
+============
+
+Iserlohn-ROB is the egress reorder unit of a router network processor. It
+takes out-of-order completions from the packet engines and releases each
+ordering domain's descriptors to the traffic manager in sequence order, one
+per cycle at 1.0625 GHz in ASAP7.
+
+====================================================  ==========================================
+Document                                              Contents
+====================================================  ==========================================
+`Specification <specification.rst>`_                  the design, its floorplan and clocking,
+                                                      and the derivation of its sizes and margins
+`Interface <interface.rst>`_                          ports, registers, counters, resets and the
+                                                      outcome of requests that meet
+`Integration notes <integration.rst>`_                placement, clocks, resets, credits,
+                                                      latencies and hand-off views
+`Design review <design_review.rst>`_                  review findings, their fixes and the runs
+                                                      that cover them
+====================================================  ==========================================
