@@ -146,11 +146,12 @@ The arbiter grants at most once per cycle. It keeps a domain for up to
 ``BURST`` consecutive grants while the domain has descriptors available, then
 moves to the next domain in round-robin order. A domain's available count is
 its last run report less its grants still in flight. The report presented in
-cycle c reflects exactly the grants presented in cycles up to c - 3, so the
-arbiter subtracts the grants of the three cycles after that and the one it is
-deciding. The loop from a grant decision to the report that shows it is about
-5 cycles, and the saturation at 7 covers it, so one domain with a long run is
-granted in every cycle.
+cycle c reflects exactly the grants presented in cycles up to c - 3. The
+arbiter decides the grant presented in cycle c + 2 from that report, so it
+subtracts the domain's grants presented in cycles c - 2 to c + 1. With the
+grant being decided, 5 grants can be outstanding against one report, and the
+saturation at 7 covers them, so one domain with a long run is granted in every
+cycle.
 
 Grants are issued only while the staging buffer has a free entry for every
 grant in flight plus one. Credits gate only the staging read and the egress
@@ -168,7 +169,7 @@ launch of a word through the traffic manager's credit back to the launch of
 the word that uses it, passes the top credit register, the release input
 register, the counter, the staging read and capture, the release egress
 register and the top egress register. With the traffic manager's own cycle it
-is planned at about 12 cycles, within the 16 credits needed for full rate.
+is planned at about 12 cycles, so the 16 credits keep full rate.
 
 Counters
 ~~~~~~~~
