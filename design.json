@@ -11,6 +11,8 @@
     "rtl/rob_slot_state.sv",
     "rtl/rob_slice_read.sv",
     "rtl/rob_slice.sv",
+    "rtl/rob_release_bank.sv",
+    "rtl/rob_counter_pipe.sv",
     "rtl/rob_arbiter.sv",
     "rtl/rob_staging.sv",
     "rtl/rob_credit.sv",
@@ -26,24 +28,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rob_tb",
-    "files": ["tb/rob_ref.sv", "tb/rob_tb.sv"],
+    "files": [
+      "tb/rob_ref.sv",
+      "tb/rob_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rob_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rob_top/config.mk", "sdc": ["flow/constraints/rob_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rob_top/config.mk",
+    "sdc": [
+      "flow/constraints/rob_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

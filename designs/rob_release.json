@@ -5,6 +5,8 @@
     "rtl/rob_clock_gate.sv",
     "rtl/rob_sram_128x64.sv",
     "rtl/rob_sram_64x64.sv",
+    "rtl/rob_release_bank.sv",
+    "rtl/rob_counter_pipe.sv",
     "rtl/rob_arbiter.sv",
     "rtl/rob_staging.sv",
     "rtl/rob_credit.sv",
