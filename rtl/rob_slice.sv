@@ -44,4 +44,189 @@ module rob_slice
   output logic [SLICE_SCAN_CHAINS-1:0]      scan_out
 );
 
+  localparam int ADVANCE_WIDTH = $clog2(RUN_WINDOW + 1);
+
+  // reset distribution register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // memory test command register
+  logic                       bist_sel_q;
+  logic                       bist_wen_q;
+  logic                       bist_ren_q;
+  logic [BIST_ADDR_WIDTH-1:0] bist_addr_q;
+  logic                       bist_wdata_q;
+  logic                       bist_cmp_q;
+  logic                       bist_expect_q;
+  logic                       bist_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bist_sel_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_cmp_q <= 1'b0;
+      bist_clear_q <= 1'b0;
+    end else begin
+      bist_sel_q <= bist_sel;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_cmp_q <= bist_cmp;
+      bist_clear_q <= bist_clear;
+    end
+    bist_addr_q <= bist_addr;
+    bist_wdata_q <= bist_wdata;
+    bist_expect_q <= bist_expect;
+  end
+
+  // arrivals
+  logic [LOCAL_WIDTH-1:0]   lookup_domain;
+  logic [SLOT_WIDTH-1:0]    lookup_slot;
+  logic [SEQ_WIDTH-1:0]     lookup_expected;
+  logic [SEQ_WIDTH-1:0]     lookup_target;
+  logic                     lookup_occupied;
+  logic [LOCAL_WIDTH-1:0]   update_domain;
+  logic [ADVANCE_WIDTH-1:0] update_advance;
+  logic                     update_jumped;
+  logic                     arrival_accept;
+  logic                     arrival_fill;
+  logic                     arrival_head;
+  logic                     arrival_ahead;
+  logic [LOCAL_WIDTH-1:0]   arrival_domain;
+  logic [SLOT_WIDTH-1:0]    arrival_slot;
+  logic [SEQ_WIDTH-1:0]     arrival_seq;
+  logic [DESC_BANKS-1:0]    write_enable;
+  logic [6:0]               write_address;
+  logic [DESC_WIDTH-1:0]    write_data;
+
+  rob_slice_arrival u_arrival (
+    .clk(clk),
+    .reset_n(reset_n),
+    .arr_valid(arr_valid),
+    .arr_domain(arr_domain),
+    .arr_seq(arr_seq),
+    .arr_desc(arr_desc),
+    .arr_drop(arr_drop),
+    .lookup_domain(lookup_domain),
+    .lookup_slot(lookup_slot),
+    .lookup_expected(lookup_expected),
+    .lookup_target(lookup_target),
+    .lookup_occupied(lookup_occupied),
+    .update_domain(update_domain),
+    .update_advance(update_advance),
+    .update_jumped(update_jumped),
+    .arrival_accept(arrival_accept),
+    .arrival_fill(arrival_fill),
+    .arrival_head(arrival_head),
+    .arrival_ahead(arrival_ahead),
+    .arrival_domain(arrival_domain),
+    .arrival_slot(arrival_slot),
+    .arrival_seq(arrival_seq),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_data),
+    .evt_valid(evt_valid),
+    .evt_skip(evt_skip),
+    .evt_domain(evt_domain)
+  );
+
+  // slot state
+  logic                   grant_valid;
+  logic [LOCAL_WIDTH-1:0] grant_domain;
+  logic [SLOT_WIDTH-1:0]  pop_slot;
+  logic [SEQ_WIDTH-1:0]   pop_seq;
+
+  rob_slot_state u_slot_state (
+    .clk(clk),
+    .reset_n(reset_n),
+    .arr_paused(arr_paused),
+    .cfg_timeout(cfg_timeout),
+    .evt_loss_ready(evt_loss_ready),
+    .lookup_domain(lookup_domain),
+    .lookup_slot(lookup_slot),
+    .lookup_expected(lookup_expected),
+    .lookup_target(lookup_target),
+    .lookup_occupied(lookup_occupied),
+    .update_domain(update_domain),
+    .update_advance(update_advance),
+    .update_jumped(update_jumped),
+    .arrival_accept(arrival_accept),
+    .arrival_fill(arrival_fill),
+    .arrival_head(arrival_head),
+    .arrival_ahead(arrival_ahead),
+    .arrival_domain(arrival_domain),
+    .arrival_slot(arrival_slot),
+    .arrival_seq(arrival_seq),
+    .grant_valid(grant_valid),
+    .grant_domain(grant_domain),
+    .pop_slot(pop_slot),
+    .pop_seq(pop_seq),
+    .run_count(run_count),
+    .evt_loss_valid(evt_loss_valid),
+    .evt_loss_domain(evt_loss_domain)
+  );
+
+  // grants and returns
+  logic [DESC_BANKS-1:0]                 read_enable;
+  logic [6:0]                            read_address;
+  logic [DESC_BANKS-1:0][DESC_WIDTH-1:0] bank_data;
+
+  rob_slice_read u_read (
+    .clk(clk),
+    .reset_n(reset_n),
+    .gnt_valid(gnt_valid),
+    .gnt_domain(gnt_domain),
+    .grant_valid(grant_valid),
+    .grant_domain(grant_domain),
+    .pop_slot(pop_slot),
+    .pop_seq(pop_seq),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .bank_data(bank_data),
+    .ret_valid(ret_valid),
+    .ret_domain(ret_domain),
+    .ret_seq(ret_seq),
+    .ret_desc(ret_desc)
+  );
+
+  // descriptor banks
+  logic [DESC_BANKS-1:0] bank_fail;
+
+  for (genvar b = 0; b < DESC_BANKS; b++) begin : g_bank
+    rob_desc_bank u_bank (
+      .clk(clk),
+      .reset_n(reset_n),
+      .scan_en(scan_en),
+      .read_enable(read_enable[b]),
+      .read_address(read_address),
+      .write_enable(write_enable[b]),
+      .write_address(write_address),
+      .write_data(write_data),
+      .read_data(bank_data[b]),
+      .bist_sel(bist_sel_q),
+      .bist_wen(bist_wen_q),
+      .bist_ren(bist_ren_q),
+      .bist_addr(bist_addr_q),
+      .bist_wdata(bist_wdata_q),
+      .bist_cmp(bist_cmp_q),
+      .bist_expect(bist_expect_q),
+      .bist_clear(bist_clear_q),
+      .bist_fail(bank_fail[b])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bist_fail <= '0;
+    end else begin
+      bist_fail <= bank_fail;
+    end
+  end
+
+  // chains are stitched in the layout flow, so scan_in stays unread here
+  assign scan_out = '0;
+
 endmodule
