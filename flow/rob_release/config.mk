@@ -1,0 +1,45 @@
+export DESIGN_NAME = rob_release
+export DESIGN_NICKNAME = rob_release
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# constraints
+export SDC_FILE = $(FLOW_DIR)/constraints/rob_release.sdc
+
+# floorplan
+# The width is what the top leaves east of the slices (1108 sites); 499 rows
+# put cells and macros at 53% after the scan swap.
+export DIE_AREA = 0 0 61.992 136.89
+export CORE_AREA = 1.08 1.08 60.912 135.81
+export MACRO_CHANNEL = 16
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export IO_CONSTRAINTS = $(FLOW_DIR)/rob_release/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rob_release/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
