@@ -96,7 +96,8 @@ module rob_desc_bank
     expect_delay <= {expect_delay[1:0], bist_expect};
   end
 
-  assign mismatch = compare_delay[2] && read_data != {DESC_WIDTH{expect_delay[2]}};
+  // a word of the background bit is all ones or all zeros
+  assign mismatch = compare_delay[2] && (expect_delay[2] ? !(&read_data) : |read_data);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

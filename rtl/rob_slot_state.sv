@@ -201,10 +201,10 @@ module rob_slot_state
       assign ahead_take = arrival_ahead && arrival_domain == LOCAL_WIDTH'(d) && ahead_replace;
       assign ahead_live_view[d] = ahead_live;
 
-      // loss timer, counting down while the domain waits on an empty head
+      // loss timer
       assign nonempty = |occupied;
       assign waiting = !window_occupied[0] && (nonempty || ahead_live);
-      assign expired = timer == '0;
+      assign expired = timer >= timeout;
       assign arrival_here = arrival_accept && arrival_domain == LOCAL_WIDTH'(d);
 
       // an arrival that fills the head, or any arrival into an empty ring, holds the loss back
@@ -235,22 +235,23 @@ module rob_slot_state
         if (!reset_n) begin
           occupied <= '0;
           expected <= '0;
+          timer <= '0;
           ahead_valid <= 1'b0;
           advance_last <= '0;
           jumped_last <= 1'b0;
         end else begin
           occupied <= occupied_next;
           expected <= expected_next;
+          if (moved) begin
+            timer <= '0;
+          end else if (waiting && !paused && !expired) begin
+            timer <= timer + TIMEOUT_WIDTH'(1);
+          end
           ahead_valid <= ahead_take || (ahead_live && !jump);
           advance_last <= advance;
           jumped_last <= jump;
         end
         filled <= filled_next;
-        if (moved || !waiting) begin
-          timer <= timeout;
-        end else if (!paused && !expired) begin
-          timer <= timer - TIMEOUT_WIDTH'(1);
-        end
         if (ahead_take) begin
           ahead_target <= arrival_target;
         end
