@@ -264,7 +264,7 @@ module rob_slot_state
       assign jumped_view[d] = jumped_last;
 
       // a slot is never both occupied by an arrival and passed by the head in one cycle
-      assert property (@(posedge clk) disable iff (!reset_n) (set_mask & clear_mask) == '0);
+      assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (set_mask & clear_mask) == '0);
     end else begin : g_unowned
       assign expected_view[d] = '0;
       assign target_view[d] = '0;
@@ -293,7 +293,7 @@ module rob_slot_state
   assign pop_slot = expected_view[grant_domain][SLOT_WIDTH-1:0] + SLOT_WIDTH'(pop_offset_view[grant_domain]);
   assign pop_seq = expected_view[grant_domain] + SEQ_WIDTH'(pop_offset_view[grant_domain]);
 
-  assert property (@(posedge clk) disable iff (!reset_n) grant_valid |-> pop_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) grant_valid |-> pop_valid);
 
   // run report
   always_ff @(posedge clk) begin
