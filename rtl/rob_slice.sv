@@ -45,6 +45,7 @@ module rob_slice
 );
 
   localparam int ADVANCE_WIDTH = $clog2(RUN_WINDOW + 1);
+  localparam int OFFSET_WIDTH = $clog2(RUN_WINDOW);
 
   // reset distribution register
   logic reset_n;
@@ -134,10 +135,11 @@ module rob_slice
   );
 
   // slot state
-  logic                   grant_valid;
-  logic [LOCAL_WIDTH-1:0] grant_domain;
-  logic [SLOT_WIDTH-1:0]  pop_slot;
-  logic [SEQ_WIDTH-1:0]   pop_seq;
+  logic                    grant_valid;
+  logic [LOCAL_WIDTH-1:0]  grant_domain;
+  logic [SLOT_WIDTH-1:0]   pop_slot;
+  logic [SEQ_WIDTH-1:0]    pop_expected;
+  logic [OFFSET_WIDTH-1:0] pop_offset;
 
   rob_slot_state u_slot_state (
     .clk(clk),
@@ -163,7 +165,8 @@ module rob_slice
     .grant_valid(grant_valid),
     .grant_domain(grant_domain),
     .pop_slot(pop_slot),
-    .pop_seq(pop_seq),
+    .pop_expected(pop_expected),
+    .pop_offset(pop_offset),
     .run_count(run_count),
     .evt_loss_valid(evt_loss_valid),
     .evt_loss_domain(evt_loss_domain)
@@ -182,7 +185,8 @@ module rob_slice
     .grant_valid(grant_valid),
     .grant_domain(grant_domain),
     .pop_slot(pop_slot),
-    .pop_seq(pop_seq),
+    .pop_expected(pop_expected),
+    .pop_offset(pop_offset),
     .read_enable(read_enable),
     .read_address(read_address),
     .bank_data(bank_data),

@@ -10,7 +10,8 @@ module rob_slice_read
   output logic                                  grant_valid,
   output logic [LOCAL_WIDTH-1:0]                grant_domain,
   input  logic [SLOT_WIDTH-1:0]                 pop_slot,
-  input  logic [SEQ_WIDTH-1:0]                  pop_seq,
+  input  logic [SEQ_WIDTH-1:0]                  pop_expected,
+  input  logic [$clog2(RUN_WINDOW)-1:0]         pop_offset,
 
   output logic [DESC_BANKS-1:0]                 read_enable,
   output logic [6:0]                            read_address,
@@ -23,6 +24,7 @@ module rob_slice_read
 );
 
   localparam int BANK_WIDTH = $clog2(DESC_BANKS);
+  localparam int OFFSET_WIDTH = $clog2(RUN_WINDOW);
 
   // grant register
   always_ff @(posedge clk) begin
@@ -43,13 +45,14 @@ module rob_slice_read
 
   assign read_address = {grant_domain[LOCAL_WIDTH-1:BANK_WIDTH], pop_slot};
 
-  // macro read and capture stages
-  logic                   read_valid;
-  logic [LOCAL_WIDTH-1:0] read_domain;
-  logic [SEQ_WIDTH-1:0]   read_seq;
-  logic                   capture_valid;
-  logic [LOCAL_WIDTH-1:0] capture_domain;
-  logic [SEQ_WIDTH-1:0]   capture_seq;
+  // macro read and capture stages, with the popped sequence summed one stage late
+  logic                    read_valid;
+  logic [LOCAL_WIDTH-1:0]  read_domain;
+  logic [SEQ_WIDTH-1:0]    read_expected;
+  logic [OFFSET_WIDTH-1:0] read_offset;
+  logic                    capture_valid;
+  logic [LOCAL_WIDTH-1:0]  capture_domain;
+  logic [SEQ_WIDTH-1:0]    capture_seq;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -60,9 +63,10 @@ module rob_slice_read
       capture_valid <= read_valid;
     end
     read_domain <= grant_domain;
-    read_seq <= pop_seq;
+    read_expected <= pop_expected;
+    read_offset <= pop_offset;
     capture_domain <= read_domain;
-    capture_seq <= read_seq;
+    capture_seq <= read_expected + SEQ_WIDTH'(read_offset);
   end
 
   // return register

@@ -29,7 +29,8 @@ module rob_slot_state
   input  logic                          grant_valid,
   input  logic [LOCAL_WIDTH-1:0]        grant_domain,
   output logic [SLOT_WIDTH-1:0]         pop_slot,
-  output logic [SEQ_WIDTH-1:0]          pop_seq,
+  output logic [SEQ_WIDTH-1:0]          pop_expected,
+  output logic [$clog2(RUN_WINDOW)-1:0]  pop_offset,
 
   output logic [16*RUN_WIDTH-1:0]       run_count,
 
@@ -108,14 +109,11 @@ module rob_slot_state
       logic [2*GROUP_SLOTS-1:0] filled_pair;
       logic [RUN_WINDOW-1:0]    window_occupied;
       logic [RUN_WINDOW-1:0]    window_filled;
-      logic [RUN_WINDOW-1:0]    window_skipped;
 
       logic [RUN_WINDOW-1:0]    stretch;
-      logic [RUN_WINDOW-2:0]    leading_skips;
       logic [RUN_WINDOW-1:0]    pop_hot;
-      logic [RUN_WINDOW-1:0]    passed;
       logic [RUN_WINDOW-1:0]    cleared;
-      logic [PHASE_WIDTH-1:0]   pop_offset;
+      logic [PHASE_WIDTH-1:0]   first_filled;
       logic [ADVANCE_WIDTH-1:0] filled_count;
       logic [ADVANCE_WIDTH-1:0] cleared_count;
 
@@ -124,6 +122,7 @@ module rob_slot_state
       logic                     nonempty;
       logic [SEQ_WIDTH-1:0]     ahead_distance;
       logic                     ahead_live;
+      logic                     ahead_passed;
       logic                     ahead_take;
       logic                     waiting;
       logic                     expired;
@@ -140,6 +139,8 @@ module rob_slot_state
       logic [RING_SLOTS-1:0]    occupied_next;
       logic [RING_SLOTS-1:0]    filled_next;
       logic [SEQ_WIDTH-1:0]     expected_next;
+      logic [TIMEOUT_WIDTH-1:0] timer_plus;
+      logic [TIMEOUT_WIDTH-1:0] timer_next;
 
       // window of eight slots from the head, taken from two groups
       assign head = expected[SLOT_WIDTH-1:0];
@@ -151,31 +152,40 @@ module rob_slot_state
       assign window_occupied = occupied_pair[{1'b0, phase} +: RUN_WINDOW];
       // the filled plane is only meaningful where a slot is occupied
       assign window_filled = filled_pair[{1'b0, phase} +: RUN_WINDOW] & window_occupied;
-      assign window_skipped = window_occupied & ~window_filled;
-
       // stretch, first filled slot and slots passed this cycle
       assign granted = grant_valid && grant_domain == LOCAL_WIDTH'(d);
 
-      assign stretch[0] = window_occupied[0];
-      assign leading_skips[0] = window_skipped[0];
-      assign cleared[0] = passed[0];
+      // prefixes from the head: all occupied, none filled, exactly one filled
+      always_comb begin
+        logic [RUN_WINDOW-1:0] none_filled;
+        logic [RUN_WINDOW-1:0] one_filled;
+        logic [RUN_WINDOW-1:0] stretch_step;
+        logic [RUN_WINDOW-1:0] none_step;
+        logic [RUN_WINDOW-1:0] one_step;
 
-      for (genvar i = 1; i < RUN_WINDOW; i++) begin : g_position
-        assign stretch[i] = stretch[i-1] & window_occupied[i];
-        assign cleared[i] = cleared[i-1] & passed[i];
+        stretch = window_occupied;
+        none_filled = ~window_filled;
+        one_filled = window_filled;
+        for (int span = 1; span < RUN_WINDOW; span = span * 2) begin
+          stretch_step = stretch;
+          none_step = none_filled;
+          one_step = one_filled;
+          for (int i = span; i < RUN_WINDOW; i++) begin
+            stretch[i] = stretch_step[i] & stretch_step[i-span];
+            none_filled[i] = none_step[i] & none_step[i-span];
+            one_filled[i] = (one_step[i] & none_step[i-span]) | (none_step[i] & one_step[i-span]);
+          end
+        end
+
+        // a pop passes every slot up to the first filled one and the skipped ones behind it
+        cleared = stretch & (none_filled | (granted ? one_filled : '0));
+        pop_hot = window_filled & {stretch[RUN_WINDOW-2:0] & none_filled[RUN_WINDOW-2:0], 1'b1};
       end
-
-      for (genvar i = 1; i < RUN_WINDOW - 1; i++) begin : g_skip
-        assign leading_skips[i] = leading_skips[i-1] & window_skipped[i];
-      end
-
-      assign pop_hot = window_filled & {leading_skips, 1'b1};
-      assign passed = window_skipped | (granted ? pop_hot : '0);
 
       always_comb begin
-        pop_offset = '0;
+        first_filled = '0;
         for (int i = 0; i < RUN_WINDOW; i++) begin
-          pop_offset = pop_offset | (PHASE_WIDTH'(i) & {PHASE_WIDTH{pop_hot[i]}});
+          first_filled = first_filled | (PHASE_WIDTH'(i) & {PHASE_WIDTH{pop_hot[i]}});
         end
 
         // cleared is a thermometer, so its length is the position of its last one
@@ -193,11 +203,13 @@ module rob_slot_state
 
       assign count_view[d] = filled_count > ADVANCE_WIDTH'(RUN_MAX) ? RUN_WIDTH'(RUN_MAX) : filled_count[RUN_WIDTH-1:0];
       assign pop_found[d] = |pop_hot;
-      assign pop_offset_view[d] = pop_offset;
+      assign pop_offset_view[d] = first_filled;
 
-      // ahead record is live while it lies in front of the head
+      // the record stays valid while it lies in front of the head, and the head moves by at most eight
+      // slots at a time except at a jump, so the head passes it exactly when its distance is at most the advance
       assign ahead_distance = ahead_target + ~expected;
-      assign ahead_live = ahead_valid && !ahead_distance[SEQ_WIDTH-1] && ahead_distance != '0;
+      assign ahead_passed = ahead_distance[SEQ_WIDTH-1:ADVANCE_WIDTH] == '0 && ahead_distance[ADVANCE_WIDTH-1:0] <= advance;
+      assign ahead_live = ahead_valid;
       assign ahead_take = arrival_ahead && arrival_domain == LOCAL_WIDTH'(d) && ahead_replace;
       assign ahead_live_view[d] = ahead_live;
 
@@ -215,7 +227,7 @@ module rob_slot_state
       assign step = lost && nonempty;
       assign jump = lost && !nonempty;
       assign advance = step ? ADVANCE_WIDTH'(1) : cleared_count;
-      assign moved = advance != '0 || jump;
+      assign moved = cleared[0] || lost;
 
       // next slot state
       assign cleared_pair = {{GROUP_SLOTS{1'b0}}, cleared} << phase;
@@ -231,6 +243,10 @@ module rob_slot_state
       assign filled_next = (filled & occupied) | ({RING_SLOTS{arrival_fill && arrival_domain == LOCAL_WIDTH'(d)}} & ~occupied);
       assign expected_next = jump ? ahead_target : expected + SEQ_WIDTH'(advance);
 
+      // the sum is formed from the register alone, so only the select waits for the window
+      assign timer_plus = timer + TIMEOUT_WIDTH'(1);
+      assign timer_next = moved ? '0 : (waiting && !paused && !expired ? timer_plus : timer);
+
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           occupied <= '0;
@@ -242,12 +258,8 @@ module rob_slot_state
         end else begin
           occupied <= occupied_next;
           expected <= expected_next;
-          if (moved) begin
-            timer <= '0;
-          end else if (waiting && !paused && !expired) begin
-            timer <= timer + TIMEOUT_WIDTH'(1);
-          end
-          ahead_valid <= ahead_take || (ahead_live && !jump);
+          timer <= timer_next;
+          ahead_valid <= ahead_take || (ahead_valid && !jump && !ahead_passed);
           advance_last <= advance;
           jumped_last <= jump;
         end
@@ -291,7 +303,8 @@ module rob_slot_state
 
   assign pop_valid = pop_found[grant_domain];
   assign pop_slot = expected_view[grant_domain][SLOT_WIDTH-1:0] + SLOT_WIDTH'(pop_offset_view[grant_domain]);
-  assign pop_seq = expected_view[grant_domain] + SEQ_WIDTH'(pop_offset_view[grant_domain]);
+  assign pop_expected = expected_view[grant_domain];
+  assign pop_offset = pop_offset_view[grant_domain];
 
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) grant_valid |-> pop_valid);
 
