@@ -1,41 +1,41 @@
 module rob_slot_state
   import rob_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          reset_n,
+  input  logic                                    clk,
+  input  logic                                    reset_n,
 
-  input  logic                          arr_paused,
-  input  logic [TIMEOUT_WIDTH-1:0]      cfg_timeout,
-  input  logic                          evt_loss_ready,
+  input  logic                                    arr_paused,
+  input  logic [TIMEOUT_WIDTH-1:0]                cfg_timeout,
+  input  logic                                    evt_loss_ready,
 
-  input  logic [LOCAL_WIDTH-1:0]        lookup_domain,
-  input  logic [SLOT_WIDTH-1:0]         lookup_slot,
-  output logic [SEQ_WIDTH-1:0]          lookup_expected,
-  output logic [SEQ_WIDTH-1:0]          lookup_target,
-  output logic                          lookup_occupied,
+  input  logic [LOCAL_WIDTH-1:0]                  lookup_domain,
+  input  logic [SLOT_WIDTH-1:0]                   lookup_slot,
+  output logic [SEQ_WIDTH-1:0]                    lookup_expected,
+  output logic [SEQ_WIDTH-1:0]                    lookup_target,
+  output logic                                    lookup_occupied,
 
-  input  logic [LOCAL_WIDTH-1:0]        update_domain,
-  output logic [$clog2(RUN_WINDOW+1)-1:0] update_advance,
-  output logic                          update_jumped,
+  input  logic [LOCAL_WIDTH-1:0]                  update_domain,
+  output logic [$clog2(RUN_WINDOW+1)-1:0]         update_advance,
+  output logic                                    update_jumped,
 
-  input  logic                          arrival_accept,
-  input  logic                          arrival_fill,
-  input  logic                          arrival_head,
-  input  logic                          arrival_ahead,
-  input  logic [LOCAL_WIDTH-1:0]        arrival_domain,
-  input  logic [SLOT_WIDTH-1:0]         arrival_slot,
-  input  logic [SEQ_WIDTH-1:0]          arrival_seq,
+  input  logic                                    arrival_accept,
+  input  logic                                    arrival_fill,
+  input  logic                                    arrival_head,
+  input  logic                                    arrival_ahead,
+  input  logic [LOCAL_WIDTH-1:0]                  arrival_domain,
+  input  logic [SLOT_WIDTH-1:0]                   arrival_slot,
+  input  logic [SEQ_WIDTH-1:0]                    arrival_seq,
 
-  input  logic                          grant_valid,
-  input  logic [LOCAL_WIDTH-1:0]        grant_domain,
-  output logic [SLOT_WIDTH-1:0]         pop_slot,
-  output logic [SEQ_WIDTH-1:0]          pop_expected,
-  output logic [$clog2(RUN_WINDOW)-1:0]  pop_offset,
+  input  logic                                    grant_valid,
+  input  logic [LOCAL_WIDTH-1:0]                  grant_domain,
+  output logic [SLOT_WIDTH-1:0]                   pop_slot,
+  output logic [SEQ_WIDTH-1:0]                    pop_expected,
+  output logic [$clog2(RUN_WINDOW)-1:0]           pop_offset,
 
-  output logic [16*RUN_WIDTH-1:0]       run_count,
+  output logic [16*RUN_WIDTH-1:0]                 run_count,
 
-  output logic                          evt_loss_valid,
-  output logic [LOCAL_WIDTH-1:0]        evt_loss_domain
+  output logic                                    evt_loss_valid,
+  output logic [LOCAL_WIDTH-1:0]                  evt_loss_domain
 );
 
   localparam int LOCAL_DOMAINS = 1 << LOCAL_WIDTH;
@@ -69,7 +69,7 @@ module rob_slot_state
   logic [RUN_WIDTH-1:0]     count_view [LOCAL_DOMAINS];
   logic [LOCAL_DOMAINS-1:0] pop_found;
   logic [PHASE_WIDTH-1:0]   pop_offset_view [LOCAL_DOMAINS];
-  logic [LOCAL_DOMAINS-1:0] ahead_live_view;
+  logic [LOCAL_DOMAINS-1:0] ahead_valid_view;
   logic [LOCAL_DOMAINS-1:0] loss_candidate;
   logic [LOCAL_DOMAINS-1:0] loss_select;
 
@@ -85,7 +85,7 @@ module rob_slot_state
 
   assign arrival_target = arrival_seq + SEQ_WIDTH'(1);
   assign arrival_lead = arrival_seq - target_view[arrival_domain];
-  assign ahead_replace = !ahead_live_view[arrival_domain] || (!arrival_lead[SEQ_WIDTH-1] && arrival_lead != {1'b0, {(SEQ_WIDTH-1){1'b1}}});
+  assign ahead_replace = !ahead_valid_view[arrival_domain] || (!arrival_lead[SEQ_WIDTH-1] && arrival_lead != {1'b0, {(SEQ_WIDTH-1){1'b1}}});
 
   // one loss per cycle, lowest domain first
   assign loss_select = loss_candidate & (~loss_candidate + LOCAL_DOMAINS'(1));
@@ -119,9 +119,9 @@ module rob_slot_state
 
       logic                     granted;
       logic                     arrival_here;
+      logic                     fill_here;
       logic                     nonempty;
       logic [SEQ_WIDTH-1:0]     ahead_distance;
-      logic                     ahead_live;
       logic                     ahead_passed;
       logic                     ahead_take;
       logic                     waiting;
@@ -150,8 +150,10 @@ module rob_slot_state
       assign occupied_pair = {occupied[{next_group, PHASE_WIDTH'(0)} +: GROUP_SLOTS], occupied[{group, PHASE_WIDTH'(0)} +: GROUP_SLOTS]};
       assign filled_pair = {filled[{next_group, PHASE_WIDTH'(0)} +: GROUP_SLOTS], filled[{group, PHASE_WIDTH'(0)} +: GROUP_SLOTS]};
       assign window_occupied = occupied_pair[{1'b0, phase} +: RUN_WINDOW];
+
       // the filled plane is only meaningful where a slot is occupied
       assign window_filled = filled_pair[{1'b0, phase} +: RUN_WINDOW] & window_occupied;
+
       // stretch, first filled slot and slots passed this cycle
       assign granted = grant_valid && grant_domain == LOCAL_WIDTH'(d);
 
@@ -209,13 +211,12 @@ module rob_slot_state
       // slots at a time except at a jump, so the head passes it exactly when its distance is at most the advance
       assign ahead_distance = ahead_target + ~expected;
       assign ahead_passed = ahead_distance[SEQ_WIDTH-1:ADVANCE_WIDTH] == '0 && ahead_distance[ADVANCE_WIDTH-1:0] <= advance;
-      assign ahead_live = ahead_valid;
       assign ahead_take = arrival_ahead && arrival_domain == LOCAL_WIDTH'(d) && ahead_replace;
-      assign ahead_live_view[d] = ahead_live;
+      assign ahead_valid_view[d] = ahead_valid;
 
       // loss timer
       assign nonempty = |occupied;
-      assign waiting = !window_occupied[0] && (nonempty || ahead_live);
+      assign waiting = !window_occupied[0] && (nonempty || ahead_valid);
       assign expired = timer >= timeout;
       assign arrival_here = arrival_accept && arrival_domain == LOCAL_WIDTH'(d);
 
@@ -240,7 +241,8 @@ module rob_slot_state
 
       assign set_mask = arrival_here ? arrival_mask : '0;
       assign occupied_next = (occupied | set_mask) & ~clear_mask;
-      assign filled_next = (filled & occupied) | ({RING_SLOTS{arrival_fill && arrival_domain == LOCAL_WIDTH'(d)}} & ~occupied);
+      assign fill_here = arrival_fill && arrival_domain == LOCAL_WIDTH'(d);
+      assign filled_next = (filled & occupied) | ({RING_SLOTS{fill_here}} & ~occupied);
       assign expected_next = jump ? ahead_target : expected + SEQ_WIDTH'(advance);
 
       // the sum is formed from the register alone, so only the select waits for the window
@@ -286,7 +288,7 @@ module rob_slot_state
       assign count_view[d] = '0;
       assign pop_found[d] = 1'b0;
       assign pop_offset_view[d] = '0;
-      assign ahead_live_view[d] = 1'b0;
+      assign ahead_valid_view[d] = 1'b0;
       assign loss_candidate[d] = 1'b0;
     end
   end
