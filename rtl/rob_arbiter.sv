@@ -196,6 +196,6 @@ module rob_arbiter
 
   assign room_low = outstanding_q > COUNT_WIDTH'(STAGING_DEPTH - HOLD_ROOM);
 
-  grant_room : assert property (@(posedge clk) disable iff (!rst_n) outstanding_q <= COUNT_WIDTH'(STAGING_DEPTH));
+  grant_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) outstanding_q <= COUNT_WIDTH'(STAGING_DEPTH));
 
 endmodule

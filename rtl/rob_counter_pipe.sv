@@ -320,6 +320,6 @@ module rob_counter_pipe
     .bist_fail(bist_fail)
   );
 
-  pending_room : assert property (@(posedge clk) disable iff (!rst_n) overflow == '0);
+  pending_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) overflow == '0);
 
 endmodule

@@ -238,7 +238,7 @@ module rob_counters
     end
   end
 
-  one_loss : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(loss_valid));
-  one_event : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(event_valid));
+  one_loss : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(loss_valid));
+  one_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(event_valid));
 
 endmodule

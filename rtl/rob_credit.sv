@@ -55,7 +55,7 @@ module rob_credit
 
   assign egr_data = {{(WORD_WIDTH-ENTRY_WIDTH){1'b0}}, egress_entry};
 
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(credit_in && credits == CREDIT_WIDTH'(EGRESS_CREDITS) && !pop));
 
 endmodule

@@ -193,8 +193,8 @@ module rob_staging
   assign head_valid = queue_count != '0;
   assign head_entry = queue[queue_read];
 
-  one_return : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(return_valid));
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(sram_write && stored == (STAGING_ADDR_WIDTH + 1)'(STAGING_DEPTH)));
-  queue_bound : assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !pop));
+  one_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(return_valid));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sram_write && stored == (STAGING_ADDR_WIDTH + 1)'(STAGING_DEPTH)));
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !pop));
 
 endmodule
