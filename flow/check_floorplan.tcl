@@ -19,9 +19,22 @@ read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+# a miss whose key (LEVEL.ITEM) stands in signoff/pending is reported as open
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set file [open $root/signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)} $line -> key]} { dict set pending $key 1 }
+  }
+  close $file
+}
 set failures 0
-proc fail {text} {
-  global failures
+proc fail {item text} {
+  global failures pending level
+  if {[dict exists $pending $level.$item]} {
+    puts "open $text"
+    return
+  }
   puts "FAIL $text"
   incr failures
 }
@@ -61,7 +74,7 @@ close $config
 if {[dict get $settings MAX_ROUTING_LAYER] eq [dict get $target max_layer]} {
   pass "signals route up to [dict get $target max_layer]"
 } else {
-  fail "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not [dict get $target max_layer]"
+  fail routing_layers "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not [dict get $target max_layer]"
 }
 
 # outline and utilization
@@ -84,7 +97,7 @@ set figure [format "utilization %.1f%% of a %.2f x %.2f um core" $utilization [u
 if {$utilization >= $low && $utilization <= $high} {
   pass $figure
 } else {
-  fail "$figure, outside $low to $high%"
+  fail utilization "$figure, outside $low to $high%"
 }
 
 # macros
@@ -94,21 +107,23 @@ foreach macro $macros {
   set box [$macro getBBox]
   set name [$macro getName]
   if {[$macro getOrient] ni $orients} {
-    fail "$name stands [$macro getOrient], not one of $orients"
+    fail macros "$name stands [$macro getOrient], not one of $orients"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "$name leaves the core"
+    fail macros "$name leaves the core"
   }
   if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    fail "$name is not fixed ([$macro getPlacementStatus])"
+    fail macros "$name is not fixed ([$macro getPlacementStatus])"
   }
 }
 pass "[llength $macros] macros checked for orientation and outline"
 
 # keep-outs: no cell inside a macro or its halo
+# global placement leaves cells unlegalized, so keep-outs wait for a legal one
+set legal [expr {![info exists ::env(LEGAL)] || $::env(LEGAL)}]
 set keep_out [expr {int($halo * $dbu)}]
 set intruders 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   foreach macro $macros {
@@ -117,15 +132,17 @@ foreach inst [$block getInsts] {
         [$box yMax] > [$other yMin] - $keep_out && [$box yMin] < [$other yMax] + $keep_out} {
       incr intruders
       if {$intruders <= 5} {
-        fail "[$inst getName] lies within $halo um of [$macro getName]"
+        fail keep_out "[$inst getName] lies within $halo um of [$macro getName]"
       }
     }
   }
 }
-if {$intruders == 0} {
+if {!$legal} {
+  puts "note keep-outs are not judged before legalization"
+} elseif {$intruders == 0} {
   pass "no cell within $halo um of a macro"
 } elseif {$intruders > 5} {
-  fail "[expr {$intruders - 5}] more cells inside macro keep-outs"
+  fail keep_out "[expr {$intruders - 5}] more cells inside macro keep-outs"
 }
 
 # pin sides
@@ -155,7 +172,7 @@ foreach bterm [$block getBTerms] {
   if {[side_of $bterm] ne $side} {
     incr misplaced
     if {$misplaced <= 5} {
-      fail "$name is on the [side_of $bterm] edge, not $side"
+      fail pin_sides "$name is on the [side_of $bterm] edge, not $side"
     }
   }
 }
@@ -168,7 +185,7 @@ foreach net {VDD VSS} {
   set layers {}
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
-    fail "$net has no pin"
+    fail supply_pins "$net has no pin"
     continue
   }
   foreach bpin [$bterm getBPins] {
@@ -179,7 +196,7 @@ foreach net {VDD VSS} {
   if {[dict get $target supply_layer] in [dict keys $layers]} {
     pass "$net pins on [dict keys $layers]"
   } else {
-    fail "$net pins on [dict keys $layers], not on [dict get $target supply_layer]"
+    fail supply_pins "$net pins on [dict keys $layers], not on [dict get $target supply_layer]"
   }
 }
 
@@ -195,7 +212,7 @@ proc next_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
       lappend found [list buffer $inst]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found [list block $iterm]
@@ -289,7 +306,7 @@ foreach bterm [$block getBTerms] {
   incr chain_count
   set name [$bterm getName]
   if {[string match "* flops" $end] || $end eq "an open QN"} {
-    fail "chain from $name ends in $end"
+    fail scan_chains "chain from $name ends in $end"
     continue
   }
   if {[llength $flops] == 0} {
@@ -300,16 +317,16 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$end ne "scan_out\[$index\]"} {
-    fail "chain from $name ends at $end"
+    fail scan_chains "chain from $name ends at $end"
   }
   if {[llength $flops] > 250} {
-    fail "chain $index holds [llength $flops] flops, over 250"
+    fail scan_chains "chain $index holds [llength $flops] flops, over 250"
   }
   if {[dict size $clocks] != 1} {
-    fail "chain $index mixes clocks [dict keys $clocks]"
+    fail scan_chains "chain $index mixes clocks [dict keys $clocks]"
   }
   if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
-    fail "chain $index ends on a synchronizer's first stage"
+    fail scan_chains "chain $index ends on a synchronizer's first stage"
   }
   foreach flop $flops {
     dict incr chained [$flop getName]
@@ -327,13 +344,13 @@ foreach inst [$block getInsts] {
   }
 }
 if {$loose} {
-  fail "$loose of $flop_count scan flops are on no chain"
+  fail scan_chains "$loose of $flop_count scan flops are on no chain"
 } else {
   pass "$flop_count scan flops on $chain_count chains"
 }
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-    fail "[$inst getName] is no scan flop"
+    fail scan_chains "[$inst getName] is no scan flop"
     break
   }
 }

@@ -8,6 +8,6 @@ foreach lef [concat [glob $platform/lef/fakeregfile_*.lef] $::env(EXTRA_LEFS)] {
 }
 read_def $::env(DEF)
 # cells and macros show only with the supply nets and routing hidden
-save_image -width 900 \
+save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE)

@@ -25,7 +25,7 @@ proc clock_root {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [$inst getName]
@@ -125,7 +125,7 @@ foreach clock $order {
 set partner {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regsub {stage1(\[\d+\])} $name {stage2\1} second] && [$block findInst $second] ne "NULL"} {
+  if {[regsub {stage1(\[\d+\])?} $name {stage2\1} second] && [$block findInst $second] ne "NULL"} {
     dict set partner $name $second
   }
 }

@@ -58,8 +58,8 @@ set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan enable
-# scan_en changes only between shift and capture at the 10 ns shift clock, so
-# where it is not held its tree gets the whole core cycle.
 if {$mode eq "merged"} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  # scan_en changes only between shift and capture at the 10 ns shift clock,
+  # so the layout holds it low and buffers its tree by load and slew alone
+  set_case_analysis 0 [get_ports scan_en]
 }

@@ -1,0 +1,113 @@
+# Fails on an SDC name that matches nothing, an unconstrained endpoint, an
+# illegal macro or an unconnected supply, for one level and mode.
+set level $::env(LEVEL)
+set root [file normalize [file dirname [info script]]/..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libdir $platform/lib/NLDM
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef [glob $platform/lef/fakeregfile_*.lef] {
+  read_lef $lef
+}
+foreach flavour {R L SL} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $libdir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*]] 0]
+  }
+}
+foreach lib [glob $libdir/fakeregfile_*.lib] {
+  read_liberty $lib
+}
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach lef $::env(EXTRA_LEFS) { read_lef $lef }
+  foreach lib $::env(EXTRA_LIBS) { read_liberty $lib }
+}
+read_def $::env(DEF)
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+# constraints, with every query that finds nothing recorded
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+if {$mode ne ""} {
+  set ::unmatched {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query ::ci_$query
+    proc ::$query {args} [format {
+      set found [::ci_%s -quiet {*}[lsearch -all -inline -not $args -quiet]]
+      if {![llength $found]} { lappend ::unmatched "%s $args" }
+      return $found
+    } $query $query]
+  }
+  if {$mode ne "merged"} {
+    set ::env(SIGNOFF_MODE) $mode
+  }
+  read_sdc $root/flow/constraints/$level.sdc
+  foreach query $::unmatched {
+    fail "mode $mode: $query matches nothing"
+  }
+
+  # unconstrained endpoints and other setup faults
+  with_output_to_variable report { check_setup -verbose }
+  foreach line [split $report \n] {
+    if {[string match -nocase *warning* $line] || [string match -nocase *unconstrained* $line]} {
+      fail "mode $mode: $line"
+    }
+  }
+}
+
+# macros
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    fail "[$inst getName] is not placed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "[$inst getName] leaves the die"
+  }
+  foreach other $macros {
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+# supplies
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  fail "$open_pins supply pins are on no net"
+}
+# cells sit on the rails only once legalized, so the grid is traced on the
+# floorplan (macros and taps) or on a detailed placement
+if {[info exists ::env(GRID)] && $::env(GRID)} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result] || !$result} {
+      fail "$net grid does not reach every instance"
+    }
+  }
+}
+
+if {$failures} {
+  puts "$level [expr {$mode eq "" ? "grid" : $mode}]: $failures failures"
+  exit 1
+}
+puts "$level [expr {$mode eq "" ? "grid" : $mode}]: constraints, macros and supplies pass"

@@ -1,0 +1,25 @@
+#!/bin/sh
+# stage.sh STAMP INPUT... -- COMMAND... runs COMMAND unless STAMP holds the
+# key of the same input contents and command
+set -eu
+stamp=$1
+shift
+key_input=""
+while [ "$#" -gt 0 ] && [ "$1" != "--" ]; do
+  if [ -f "$1" ]; then
+    key_input="$key_input $1 $(sha256sum < "$1" | cut -c1-64)"
+  else
+    key_input="$key_input $1 missing"
+  fi
+  shift
+done
+shift
+key=$(printf '%s %s' "$key_input" "$*" | sha256sum | cut -c1-64)
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
+  echo "$(basename "$(dirname "$stamp")")/$(basename "$stamp"): inputs unchanged, kept"
+  exit 0
+fi
+rm -f "$stamp"
+mkdir -p "$(dirname "$stamp")"
+"$@"
+echo "$key" > "$stamp"
