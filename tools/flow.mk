@@ -1,0 +1,123 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(FLOW_ROOT)/build
+NUM_CORES := 4
+STAGE := $(FLOW_ROOT)/flow/stage.sh
+LAYPNR := $(shell command -v laypnr)
+OPENROAD := $(shell command -v openroad)
+RTL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+
+# the platform's list, plus DFFHQx4, which has no scan twin
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LEVELS := rob_slice rob_release rob_top
+PARTITIONS := rob_slice rob_release
+
+# pictures at about 4.5 pixels a micron show the cells of a partition
+IMAGE_WIDTH_rob_slice := 600
+IMAGE_WIDTH_rob_release := 280
+IMAGE_WIDTH_rob_top := 800
+
+# ORFS on one level: $(call orfs,LEVEL). Synthesis is done before, so the
+# flow's own synthesis files are made to look current.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+results = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+
+# DEF beside a database: $(call def,ODB,DEF)
+def = ODB=$(1) DEF=$(2) $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_def.tcl > $(2).log 2>&1
+
+define level_rules
+
+# synthesis
+$(1)_SYNTH_INPUTS := $(RTL) $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/tools/synth.tcl \
+  $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p)_slow.lib))
+
+.PHONY: synth-$(1)
+synth-$(1): $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
+	@$(STAGE) $(BUILD_DIR)/$(1)/synth.stamp $$($(1)_SYNTH_INPUTS) -- \
+	  sh -c 'mkdir -p $(BUILD_DIR)/$(1)/synth && gatesyn $(FLOW_ROOT)/tools/synth.tcl $(1) $(BUILD_DIR)/$(1)/synth $(if $(filter rob_top,$(1)),$(BUILD_DIR)/views) > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }; grep -E "FLOW-040" $(BUILD_DIR)/$(1)/synth/synth.log'
+
+# floorplan: macros, pins, taps, grid and the scan flop swap
+$(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth.stamp $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \
+  $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).stamp)) \
+  $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
+  $(wildcard $(FLOW_ROOT)/flow/pdn_*.tcl)
+
+.PHONY: floorplan-$(1)
+floorplan-$(1): synth-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/floorplan.stamp $$($(1)_FLOORPLAN_INPUTS) -- \
+	  sh -c 'mkdir -p $(call results,$(1)) && \
+	    touch $(call results,$(1))/clock_period.txt && \
+	    touch $(call results,$(1))/1_1_yosys_canonicalize.rtlil && \
+	    cp $(BUILD_DIR)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v && \
+	    cp $(FLOW_ROOT)/flow/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc && \
+	    { $(call orfs,$(1)) do-1_synth do-floorplan > $(BUILD_DIR)/$(1)/floorplan.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/floorplan.log; exit 1; }; } && \
+	    $(call def,$(call results,$(1))/2_floorplan.odb,$(BUILD_DIR)/$(1)/floorplan.def)'
+
+# first placement: stitch, pins and timing-driven global placement
+.PHONY: global-place-$(1)
+global-place-$(1): floorplan-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/global_place.stamp $(BUILD_DIR)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/scan_stitch.tcl -- \
+	  sh -c '{ $(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(BUILD_DIR)/$(1)/global_place.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/global_place.log; exit 1; }; } && \
+	    $(call def,$(call results,$(1))/3_3_place_gp.odb,$(BUILD_DIR)/$(1)/global_place.def)'
+
+# repair, detailed placement and timing repair
+.PHONY: place-$(1)
+place-$(1): global-place-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/place.stamp $(BUILD_DIR)/$(1)/global_place.stamp -- \
+	  sh -c '{ $(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing > $(BUILD_DIR)/$(1)/place.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/place.log; exit 1; }; } && \
+	    $(call def,$(call results,$(1))/3_6_place_repair_timing.odb,$(BUILD_DIR)/$(1)/place.def)'
+
+# picture of the placed level
+.PHONY: image-$(1)
+image-$(1): place-$(1)
+	DEF=$(BUILD_DIR)/$(1)/place.def IMAGE=$(FLOW_ROOT)/doc/images/$(1).png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
+	  EXTRA_LEFS="$(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).lef))" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_ROOT)/flow/save_image.tcl > $(BUILD_DIR)/$(1)/image.log 2>&1
+
+# floorplan and scan targets, and the placed timing at the slow corner
+.PHONY: check-$(1)
+check-$(1): place-$(1)
+	@$(FLOW_ROOT)/flow/check.sh $(1) $(BUILD_DIR)/$(1)/place.def
+	@LEVEL=$(1) CORNER_NAME=slow VIEWS=$(BUILD_DIR)/views ODB=$(call results,$(1))/3_6_place_repair_timing.odb \
+	  $(LAYPNR) -exit $(FLOW_ROOT)/flow/report_timing.tcl > $(BUILD_DIR)/$(1)/timing_slow.txt 2>&1
+	@grep -E '^(worst slack|tns|setup violations|hold violations)' $(BUILD_DIR)/$(1)/timing_slow.txt
+
+endef
+
+# timing views of a placed partition, one corner a session
+define view_rules
+.PHONY: views-$(1)
+views-$(1): place-$(1)
+	@$(STAGE) $(BUILD_DIR)/views/$(1).stamp $(BUILD_DIR)/$(1)/place.stamp $(FLOW_ROOT)/flow/write_views.tcl -- \
+	  sh -c 'mkdir -p $(BUILD_DIR)/views && for corner in slow fast; do \
+	    LEVEL=$(1) CORNER_NAME=$$$$corner VIEWS=$(BUILD_DIR)/views ODB=$(call results,$(1))/3_6_place_repair_timing.odb \
+	    $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_views.tcl > $(BUILD_DIR)/views/$(1)_$$$$corner.log 2>&1 || exit 1; done'
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# CI: the slice through global placement, held to its constraints in every
+# timed mode, its macros, supplies, floorplan and scan targets
+CI_MODES := merged func mbist
+.PHONY: ci-flow
+ci-flow: global-place-rob_slice
+	@mkdir -p $(BUILD_DIR)/rob_slice/ci
+	@for mode in $(CI_MODES); do \
+	  status=0; LEVEL=rob_slice MODE=$$mode DEF=$(BUILD_DIR)/rob_slice/global_place.def \
+	    $(OPENROAD) -exit $(FLOW_ROOT)/flow/ci_checks.tcl > $(BUILD_DIR)/rob_slice/ci/$$mode.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|rob_slice)' $(BUILD_DIR)/rob_slice/ci/$$mode.log || true; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@status=0; LEVEL=rob_slice GRID=1 DEF=$(BUILD_DIR)/rob_slice/floorplan.def \
+	  $(OPENROAD) -exit $(FLOW_ROOT)/flow/ci_checks.tcl > $(BUILD_DIR)/rob_slice/ci/grid.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|rob_slice)' $(BUILD_DIR)/rob_slice/ci/grid.log || true; exit $$status
+	@$(FLOW_ROOT)/flow/check.sh rob_slice $(BUILD_DIR)/rob_slice/global_place.def 0
