@@ -1,0 +1,163 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(CHECKS_ROOT)/build
+CHECKS := $(BUILD_DIR)/checks
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+POPPY_CHECK := $(CHECKS_ROOT)/tools/poppy_check.sh
+
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+SRAM_MODELS := $(CHECKS_ROOT)/model/sram/fakeregfile_128x64.sv $(CHECKS_ROOT)/model/sram/fakeregfile_64x64.sv
+CELL_LEFS := $(foreach flavour,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+PARTITION_LEFS := $(BUILD_DIR)/views/rob_slice.lef $(BUILD_DIR)/views/rob_release.lef
+
+# sources of a level under a root: $(call level_files,ROOT,DESCRIPTION)
+level_files = $(addprefix $(1)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(2)))
+top_files = $(call level_files,$(1),$(CHECKS_ROOT)/design.json)
+slice_files = $(call level_files,$(1),$(CHECKS_ROOT)/designs/rob_slice.json)
+release_files = $(call level_files,$(1),$(CHECKS_ROOT)/designs/rob_release.json)
+
+XPROP_BENCH := $(CHECKS_ROOT)/tests/xprop/rob_xprop_watch.sv $(CHECKS_ROOT)/tests/xprop/rob_xprop_slice.sv
+SCAN_BENCH := $(CHECKS_ROOT)/tests/scan/rob_scan_shift.sv
+
+# netlist written from a level's DEF: $(call write_netlist,LEVEL,STAGE)
+write_netlist = mkdir -p $(CHECKS)/netlists && \
+  DEF=$(BUILD_DIR)/$(1)/$(2).def NETLIST=$(CHECKS)/netlists/$(1).$(2).v \
+  EXTRA_LEFS="$(if $(filter rob_top,$(1)),$(PARTITION_LEFS))" \
+  openroad -exit $(CHECKS_ROOT)/scripts/write_netlist.tcl > $(CHECKS)/netlists/$(1).$(2).log 2>&1 || \
+  { tail -3 $(CHECKS)/netlists/$(1).$(2).log; echo "FAIL no netlist from $(1)/$(2).def"; exit 1; }
+
+# netlists for the four-state check: the synthesized ones, or those of a DEF stage
+XPROP_STAGE ?= synth
+xprop_netlist = $(if $(filter synth,$(XPROP_STAGE)),$(BUILD_DIR)/$(1)/synth/$(1).v,$(CHECKS)/netlists/$(1).$(XPROP_STAGE).v)
+xprop_prepare = $(if $(filter synth,$(XPROP_STAGE)),true,$(call write_netlist,$(1),$(XPROP_STAGE)))
+xprop_stage_target = $(if $(filter synth,$(XPROP_STAGE)),synth,$(subst _,-,$(XPROP_STAGE)))
+
+.PHONY: check-xprop check-xprop-rtl check-xprop-rob_slice check-xprop-rob_release check-xprop-rob_top
+.PHONY: check-scan check-slvt eqcheck-rob_slice selftest-checks cell-models
+
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS): $(CHECKS_ROOT)/scripts/cell_models.py
+	python3 $(CHECKS_ROOT)/scripts/cell_models.py $(ASAP7)/verilog/stdcell $@
+
+# four-state reset check
+check-xprop: check-xprop-rtl check-xprop-rob_slice check-xprop-rob_release check-xprop-rob_top
+
+check-xprop-rtl:
+	@$(POPPY_CHECK) $(CHECKS)/xprop/rtl_rob_top.log "xprop rtl rob_top" rob_xprop_tb \
+	  $(call top_files,$(CHECKS_ROOT)) $(CHECKS_ROOT)/model/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_xprop_tb.sv
+	@$(POPPY_CHECK) $(CHECKS)/xprop/rtl_rob_slice.log "xprop rtl rob_slice" rob_slice_xprop_tb \
+	  $(call slice_files,$(CHECKS_ROOT)) $(CHECKS_ROOT)/model/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_slice_xprop_tb.sv
+	@$(POPPY_CHECK) $(CHECKS)/xprop/rtl_rob_release.log "xprop rtl rob_release" rob_release_xprop_tb \
+	  $(call release_files,$(CHECKS_ROOT)) $(CHECKS_ROOT)/model/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_release_xprop_tb.sv
+
+check-xprop-rob_slice: $(xprop_stage_target)-rob_slice $(CELL_MODELS)
+	@$(call xprop_prepare,rob_slice)
+	@$(POPPY_CHECK) $(CHECKS)/xprop/$(XPROP_STAGE)_rob_slice.log "xprop $(XPROP_STAGE) rob_slice" rob_slice_xprop_tb \
+	  $(CHECKS_ROOT)/rtl/rob_pkg.sv $(CELL_MODELS) $(SRAM_MODELS) $(call xprop_netlist,rob_slice) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_slice_xprop_tb.sv
+
+check-xprop-rob_release: $(xprop_stage_target)-rob_release $(CELL_MODELS)
+	@$(call xprop_prepare,rob_release)
+	@$(POPPY_CHECK) $(CHECKS)/xprop/$(XPROP_STAGE)_rob_release.log "xprop $(XPROP_STAGE) rob_release" rob_release_xprop_tb \
+	  $(CHECKS_ROOT)/rtl/rob_pkg.sv $(CELL_MODELS) $(SRAM_MODELS) $(call xprop_netlist,rob_release) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_release_xprop_tb.sv
+
+# the top runs flat, with the partitions' netlists in place of their boxes
+check-xprop-rob_top: $(foreach level,rob_slice rob_release rob_top,$(xprop_stage_target)-$(level)) $(CELL_MODELS)
+	@$(foreach level,rob_slice rob_release rob_top,$(call xprop_prepare,$(level)) && ) true
+	@$(POPPY_CHECK) $(CHECKS)/xprop/$(XPROP_STAGE)_rob_top.log "xprop $(XPROP_STAGE) rob_top" rob_xprop_tb \
+	  $(CHECKS_ROOT)/rtl/rob_pkg.sv $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(foreach level,rob_top rob_slice rob_release,$(call xprop_netlist,$(level))) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_xprop_tb.sv
+
+# scan shift through every chain of the stitched netlist
+SCAN_STAGE ?= place
+SCAN_LEVELS := rob_slice rob_release rob_top
+scan_parts = $(if $(filter rob_top,$(1)),rob_top rob_slice rob_release,$(1))
+
+# $(call scan_check,LEVEL,OUT,NETLISTS): trace the chains, then shift through them
+scan_check = status=0; \
+  timeout 600 python3 $(CHECKS_ROOT)/scripts/scan_chains.py --top $(1) $(addprefix --lef ,$(CELL_LEFS)) \
+    --table $(2)/$(1).chains $(3) > $(2)/$(1).trace 2>&1 || status=1; \
+  grep -v '^ok' $(2)/$(1).trace; \
+  $(POPPY_CHECK) $(2)/$(1).shift.log "scan shift $(1)" $(1)_scan_tb \
+    $(CHECKS_ROOT)/rtl/rob_pkg.sv $(CELL_MODELS) $(SRAM_MODELS) $(3) \
+    $(SCAN_BENCH) $(CHECKS_ROOT)/tests/scan/$(1)_scan_tb.sv +chains=$(2)/$(1).chains || status=1; \
+  exit $$status
+
+define scan_rules
+.PHONY: check-scan-$(1)
+check-scan-$(1): $(foreach part,$(call scan_parts,$(1)),$(subst _,-,$(SCAN_STAGE))-$(part)) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	@$(foreach part,$(call scan_parts,$(1)),$(call write_netlist,$(part),$(SCAN_STAGE)) && ) true
+	@$$(call scan_check,$(1),$(CHECKS)/scan,$(foreach part,$(call scan_parts,$(1)),$(CHECKS)/netlists/$(part).$(SCAN_STAGE).v))
+endef
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
+
+check-scan: $(foreach level,$(SCAN_LEVELS),check-scan-$(level))
+
+# share of SLVT cells; the top's figure covers the whole design
+SLVT_STAGE ?= place
+check-slvt-rob_slice: $(subst _,-,$(SLVT_STAGE))-rob_slice
+	@python3 $(CHECKS_ROOT)/scripts/slvt_share.py rob_slice=$(BUILD_DIR)/rob_slice/$(SLVT_STAGE).def
+
+check-slvt-rob_release: $(subst _,-,$(SLVT_STAGE))-rob_release
+	@python3 $(CHECKS_ROOT)/scripts/slvt_share.py rob_release=$(BUILD_DIR)/rob_release/$(SLVT_STAGE).def
+
+check-slvt-rob_top: $(foreach level,rob_slice rob_release rob_top,$(subst _,-,$(SLVT_STAGE))-$(level))
+	@python3 $(CHECKS_ROOT)/scripts/slvt_share.py --top rob_top \
+	  $(foreach level,rob_slice rob_release rob_top,$(level)=$(BUILD_DIR)/$(level)/$(SLVT_STAGE).def)
+
+.PHONY: check-slvt-rob_slice check-slvt-rob_release check-slvt-rob_top
+check-slvt: check-slvt-rob_top
+
+# equivalence of the last netlist of the CI flow, the slice after global placement
+eqcheck-rob_slice: global-place-rob_slice
+	@$(call write_netlist,rob_slice,global_place)
+	@$(CHECKS_ROOT)/tools/eqcheck.sh $(CHECKS)/eqcheck/rob_slice rob_slice \
+	  $(CHECKS)/netlists/rob_slice.global_place.v $(BUILD_DIR)/rob_slice/synth/stages \
+	  $(call slice_files,$(CHECKS_ROOT))
+
+# every check on its bad case must fail with its own message
+SELFTEST := $(CHECKS)/selftest
+CASES := $(CHECKS_ROOT)/tests/cases
+expect_fail = if ( $(2) ) > $(SELFTEST)/$(1).log 2>&1; then \
+    echo "FAIL selftest $(1): the check passed its bad case"; failures=$$((failures + 1)); \
+  elif grep -q -- $(3) $(SELFTEST)/$(1).log; then \
+    echo "caught $(1): $$(grep -m1 -- $(3) $(SELFTEST)/$(1).log | cut -c1-100)"; \
+  else \
+    echo "FAIL selftest $(1): failed without $(3), see $(SELFTEST)/$(1).log"; failures=$$((failures + 1)); \
+  fi
+
+selftest-checks: $(CELL_MODELS)
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@cp -r $(CHECKS_ROOT)/rtl $(SELFTEST)/rtl
+	@patch -s -d $(SELFTEST) -p1 < $(CASES)/xprop_unreset_fail_flag.patch
+	@failures=0; \
+	$(call expect_fail,xprop_unreset_fail_flag,$(POPPY_CHECK) $(SELFTEST)/xprop.log xprop rob_xprop_tb \
+	  $(call top_files,$(SELFTEST)) $(CHECKS_ROOT)/model/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
+	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_xprop_tb.sv,'u_slice0.bist_fail is'); \
+	$(call expect_fail,xprop_missing_netlist,$(POPPY_CHECK) $(SELFTEST)/xprop_missing.log xprop rob_slice_xprop_tb \
+	  $(SELFTEST)/missing.v $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_slice_xprop_tb.sv,'no file'); \
+	$(call expect_fail,scan_fork,python3 $(CHECKS_ROOT)/scripts/scan_chains.py --top rob_slice \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(CASES)/scan_fork.v,'chain 5: forks'); \
+	$(call expect_fail,scan_chain_limit,python3 $(CHECKS_ROOT)/scripts/scan_chains.py --top rob_slice --limit 1 \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(CASES)/scan_enable_tied_low.v,'over 1'); \
+	$(call expect_fail,scan_enable_tied_low,$(call scan_check,rob_slice,$(SELFTEST),$(CASES)/scan_enable_tied_low.v),'chain 5 gives'); \
+	$(call expect_fail,scan_no_table,$(POPPY_CHECK) $(SELFTEST)/no_table.log "scan shift" rob_slice_scan_tb \
+	  $(CHECKS_ROOT)/rtl/rob_pkg.sv $(CELL_MODELS) $(CASES)/scan_enable_tied_low.v $(SCAN_BENCH) \
+	  $(CHECKS_ROOT)/tests/scan/rob_slice_scan_tb.sv +chains=$(SELFTEST)/missing.chains,'cannot open'); \
+	$(call expect_fail,slvt_over_limit,python3 $(CHECKS_ROOT)/scripts/slvt_share.py \
+	  rob_slice=$(CASES)/slvt_over_limit.def,'42.9%'); \
+	$(call expect_fail,slvt_truncated,head -12 $(CASES)/slvt_over_limit.def > $(SELFTEST)/truncated.def && \
+	  python3 $(CHECKS_ROOT)/scripts/slvt_share.py rob_slice=$(SELFTEST)/truncated.def,'no complete COMPONENTS'); \
+	$(call expect_fail,eqcheck_wrong_gate,$(CHECKS_ROOT)/tools/eqcheck.sh $(SELFTEST)/eqcheck rob_case \
+	  $(CASES)/equivalence_wrong_gate.v none $(CASES)/equivalence_case.sv,'NOT-EQUIVALENT'); \
+	$(call expect_fail,eqcheck_missing_netlist,$(CHECKS_ROOT)/tools/eqcheck.sh $(SELFTEST)/eqcheck_missing rob_case \
+	  $(SELFTEST)/missing.v none $(CASES)/equivalence_case.sv,'no netlist'); \
+	if [ $$failures -ne 0 ]; then echo "FAIL selftest: $$failures checks missed their bad case"; exit 1; fi; \
+	echo "PASS selftest: every check failed on its bad case"
