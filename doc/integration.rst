@@ -21,7 +21,7 @@ west     ``cmp_valid``, ``cmp_data``, ``cmp_ready``          130
 east     ``egr_valid``, ``egr_data``, ``egr_credit``         130
 south    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,     257
          register port (83), ``scan_en``, ``test_mode``,
-         ``scan_in`` and ``scan_out`` (84 each)
+         ``scan_in`` and ``scan_out`` (98 each)
 =======  ==================================================  =====
 
 ``clk`` enters the south edge in the channel between the two southern slices,
@@ -146,8 +146,8 @@ The memory test runs from the register port:
 Test
 ----
 
-Scan is full, with 84 chains of at most 250 flops: 16 for each slice, 12 for
-the release partition and 8 for the top logic, allocated to the scan pins as
+Scan is full, with 98 chains of at most 250 flops: 18 for each slice, 20 for
+the release partition and 6 for the top logic, allocated to the scan pins as
 the interface specification gives. ``shift`` mode sets ``scan_en`` and
 ``test_mode`` to 1 and runs both clocks at 10 ns. In ``func`` and ``mbist`` both
 pins must be 0. The scan description written by the flow gives every chain's

@@ -35,8 +35,8 @@ Port              Dir   Width  Clock        Budget              Edge
 ``reg_rdata``     out   32     ``reg_clk``  output 2.25 ns      south
 ``scan_en``       in    1      shift        input 2.25 ns       south
 ``test_mode``     in    1      shift        input 2.25 ns       south
-``scan_in``       in    84     shift        input 2.25 ns       south
-``scan_out``      out   84     shift        output 2.25 ns      south
+``scan_in``       in    98     shift        input 2.25 ns       south
+``scan_out``      out   98     shift        output 2.25 ns      south
 ================  ====  =====  ===========  ==================  =====
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
@@ -350,9 +350,9 @@ as follows.
 =================  ======  ==========================
 Bits               Chains  Partition
 =================  ======  ==========================
-16s to 16s + 15    16      slice s (s = 0 to 3)
-64 to 75           12      release partition
-76 to 83           8       top logic
+18s to 18s + 17    18      slice s (s = 0 to 3)
+72 to 91           20      release partition
+92 to 97           6       top logic
 =================  ======  ==========================
 
 Each chain holds at most 250 flops of one clock and starts and ends at its

@@ -379,14 +379,14 @@ Scan is full. The clock gates take ``scan_en`` as their test enable, and
 ``test_mode`` holds the internal resets inactive while shifting. Chains hold at
 most 250 flops, use one clock each, and start and end at their own partition's
 scan ports, so the chain count of a level is its flop count over 250, rounded
-up. The estimates give the counts in the package.
+up, with a few chains in hand. The first synthesis set the counts in the package.
 
 =========  ======================  ================  ==========
-Level      Flops (estimate)        Chains            Capacity
+Level      Flops (synthesis)       Chains            Capacity
 =========  ======================  ================  ==========
-slice      about 3,900             16                4,000
-release    about 2,900             12                3,000
-top        about 1,300             8                 2,000
+slice      4,036                   18                4,500
+release    4,561                   20                5,000
+top        about 820               6                 1,500
 =========  ======================  ================  ==========
 
 The slice estimate counts 2,048 slot-state flops, 768 for E, timers and ahead

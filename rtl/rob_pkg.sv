@@ -41,9 +41,9 @@ package rob_pkg;
   localparam int MACROS = 36;
 
   // scan chains per level
-  localparam int SLICE_SCAN_CHAINS = 16;
-  localparam int RELEASE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SLICE_SCAN_CHAINS = 18;
+  localparam int RELEASE_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + RELEASE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // register map (byte addresses)
