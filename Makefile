@@ -3,11 +3,12 @@ SHELL := bash
 LEVELS := rob_slice rob_release rob_top
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all ci bench mutants coverage early model signoff clean
+.PHONY: all ci ci-steps bench mutants coverage early model signoff clean
 
 all: signoff
 
 -include tools/flow.mk
+-include tools/checks.mk
 
 bench:
 	for level in $(LEVELS); do \
@@ -24,3 +25,21 @@ model:
 
 clean:
 	rm -rf build/*
+
+# every level's constraints before routing: the slice on its placed layout,
+# the other levels on their synthesized netlists
+early: global-place-rob_slice synth-rob_release synth-rob_top
+	signoff run signoff/rob_slice.toml --early build/rob_slice/global_place.def --out build/signoff/early-rob_slice
+	signoff run signoff/rob_release.toml --early build/rob_release/synth/rob_release.v --out build/signoff/early-rob_release
+	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v --out build/signoff/early-rob_top
+
+CI_STEPS := bench ci-flow eqcheck-rob_slice early check-xprop-rtl selftest-checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
