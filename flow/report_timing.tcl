@@ -4,7 +4,7 @@ set corner $::env(CORNER_NAME)
 set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir $platform/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 
 foreach flavour {R L SL} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {

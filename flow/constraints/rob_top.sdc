@@ -89,17 +89,6 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2250 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# register port reset into the core clock
-# reg_rst_n is asynchronous and also enters a core clock synchronizer. Its
-# register port budget says nothing about that branch, so the branch is
-# timed from a core clock edge at the pin and bounded to one cycle.
-set_input_delay {*}$core -max 0 -add_delay [get_ports reg_rst_n]
-set_input_delay {*}$core -min 0 -add_delay [get_ports reg_rst_n]
-# the register clock launch of that branch is replaced by the core clock one above
-set_false_path -from [get_clocks reg_clk] -through [get_ports reg_rst_n] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
-set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks clk]
-
 # core reset
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
@@ -110,9 +99,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # test ports on the south edge
 # They carry data only in shift, where the budget applies. Elsewhere they
-# get no outside time, so only the top's wiring to the partitions is held to
-# the cycle. The stitch gives the register clock's flops the last chain.
-set test_budget [expr {$mode eq "shift" ? 2250 : 0}]
+# get 100 ps of outside time, so that the top's wiring to the partitions is
+# still held to the cycle. The stitch gives the register clock's flops the
+# last chain.
+set test_budget [expr {$mode eq "shift" ? 2250 : 100}]
 set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
@@ -120,10 +110,12 @@ for {set bit 0} {$bit < $register_chain} {incr bit} {
   lappend core_scan_in [get_ports "scan_in\[$bit\]"]
   lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core -max $test_budget [concat [get_ports {scan_en test_mode}] $core_scan_in]
-set_input_delay {*}$core -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
-set_input_delay {*}$register -max $test_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$core -max 2250 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$register -max 2250 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core -max $test_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$register -max $test_budget [get_ports "scan_in\[$register_chain\]"]
 set_input_delay {*}$register -min 0 [get_ports "scan_in\[$register_chain\]"]
 set_output_delay {*}$core -max $test_budget $core_scan_out
