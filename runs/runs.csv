@@ -1,0 +1,12 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+first_synthesis,rob_slice,synthesis,-23,,,,,5367.0,24467 cells 4033 registers; estimate
+first_synthesis,rob_release,synthesis,-37,,,,,3917.0,21913 cells 4561 registers; estimate
+first_synthesis,rob_top,synthesis,,,,,,,2266 cells 823 registers; partitions as black boxes
+slice_scan_enable,rob_slice,placement,-36.1,-80066,1.4,,,5840,scan_en at the functional budget
+slice_place,rob_slice,global placement,33.8,0,-3.1,0.0998,,5838,placement density overflow; 53.7% at global placement
+slice_place,rob_slice,placement,15.6,0,0.4,,,5865,after timing repair; 54.4% utilization; 4036 flops
+release_place,rob_release,global placement,-64.9,-64.9,-1.4,0.0990,,4436,placement density overflow
+release_place,rob_release,placement,38.5,0,0.2,,,4448,after timing repair; 55.2% utilization
+top_first_placement,rob_top,placement,-1366.5,-1851.9,0.4,,,54378,cmp pins at the south-west corner; scan_en timed
+top_place,rob_top,global placement,-1366.7,-7471.4,0.5,0.0984,,54359,area includes the partitions
+top_place,rob_top,placement,-1366.3,-1366.3,0.4,,,54397,only reg_rst_n into the core clock synchronizer fails; +119.2 without it

@@ -1,0 +1,73 @@
+Top placement with the partitions as blocks
+===========================================
+
+The top was placed with the four slices and the release as blocks, timed by
+the slow and fast views of the placed partitions. Its first placement missed
+the core clock on four groups of paths at the slow corner:
+
+=========================================== ========== ==================
+Endpoint                                    Slack (ps) Cause
+=========================================== ========== ==================
+``u_reset.u_config_sync.stage1/D``          -1,366     reset crossing
+``u_slice0/scan_en``, ``u_slice2/scan_en``  -128       scan enable budget
+``cmp_ready``                               -26        pin placement
+``u_ingress.in_data[36]/D``                 -26        pin placement
+=========================================== ========== ==================
+
+Pin placement
+-------------
+
+The completion pins had gathered at the south end of the west edge, where
+the first placement without pins had left the input registers, and the
+input and ready paths then crossed about 300 um in six repeaters:
+
+.. code-block:: text
+
+                      376.0  376.0 ^ input external delay
+     1    8.2   41.8   15.3  391.3 ^ cmp_data[36] (in)
+     1   20.2  109.6   97.1  809.3 ^ rebuffer10817/Y (BUFx3_ASAP7_75t_R)
+                             892.8   data arrival time
+                             -25.8   slack (VIOLATED)
+
+The completion pins are now held within 40 um of the spine on the west
+edge, and the egress pins within 40 um of the release's egress pins on the
+east edge. The scan enable was held low where no mode is named, as in the
+partitions (``slice_scan_enable.rst``). Both changes went into one run.
+
+Register port reset
+-------------------
+
+``reg_rst_n`` is a register port input, so the specification's 2.25 ns
+budget applies to it against ``reg_clk``. It also enters a core clock
+synchronizer straight from the pin, and the crossing's 941 ps bound counts
+from the same external delay, so this path cannot meet:
+
+.. code-block:: text
+
+   Startpoint: reg_rst_n (input port clocked by reg_clk)
+   Endpoint: u_reset.u_config_sync.stage1$_DFF_P_
+   2250.00 2250.00 ^ input external delay
+           2252.27   data arrival time
+    941.00  941.00   max_delay
+           -1339.94   slack (VIOLATED)
+
+An exception that timed this branch from a core clock edge made the path
+meet, but sign-off's early check then found the crossing unbounded, so it
+was taken out. The path stays open. Feeding the core clock synchronizer
+from the register clock side's synchronized reset instead of the pin would
+start the crossing at a flop and remove the conflict.
+
+======================== ========= ========= ========= ============
+Run                      WNS (ps)  TNS (ps)  Hold (ps) Cells
+======================== ========= ========= ========= ============
+first placement          -1,366.5  -1,851.9  +0.4      12,477
+pins and scan_en fixed   -1,366.3  -1,366.3  +0.4      11,810
+without the reset path   +119.2    0         +8.7      11,810
+======================== ========= ========= ========= ============
+
+The last row is the same layout, read without the reset path (worst core
+clock endpoint, ``u_ingress.offered``). Hold is the fast corner at placement
+in the first two rows and the slow corner in the last. The top's own logic
+is 2,267 cells after synthesis; the rest are port and repair buffers for the
+wires between the partitions. Nothing was routed, and the spine's routing
+capacity was not measured.
