@@ -97,7 +97,7 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1): place-$(1)
 	@$(STAGE) $(BUILD_DIR)/views/$(1).stamp $(BUILD_DIR)/$(1)/place.stamp $(FLOW_ROOT)/flow/write_views.tcl -- \
-	  sh -c 'mkdir -p $(BUILD_DIR)/views && for corner in slow fast; do \
+	  sh -c 'mkdir -p $(BUILD_DIR)/views && for corner in slow typical fast; do \
 	    LEVEL=$(1) CORNER_NAME=$$$$corner VIEWS=$(BUILD_DIR)/views ODB=$(call results,$(1))/3_6_place_repair_timing.odb \
 	    $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_views.tcl > $(BUILD_DIR)/views/$(1)_$$$$corner.log 2>&1 || exit 1; done'
 endef
