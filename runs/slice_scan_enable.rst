@@ -43,3 +43,13 @@ scan_en held low         +15.6     0         +0.4      5,865 um2
 The second row is from a later RTL (4,036 flops). Both are after timing
 repair at placement, with ideal clocks and placement parasitics, slow
 corner for setup and fast corner for hold. Nothing was routed.
+
+Trees and flavours after placement
+----------------------------------
+
+Traced on the placed DEFs, the scan enable trees hold 232 buffers in the
+slice (largest fanout 45), 274 in the release (65) and 53 in the top (32).
+SLVT cells are 14.2% of the slice's cells (taps left out), 1.2% of the
+release's and 13.5% of the top's, against the specification's 32%. Of the
+slice's 696 named descriptor bank cells, 655 stand in the four macro
+channels, among them 471 of the 512 read capture flops.

@@ -67,7 +67,7 @@ without the reset path   +119.2    0         +8.7      11,810
 
 The last row is the same layout, read without the reset path (worst core
 clock endpoint, ``u_ingress.offered``). Hold is the fast corner at placement
-in the first two rows and the slow corner in the last. The top's own logic
-is 2,267 cells after synthesis; the rest are port and repair buffers for the
-wires between the partitions. Nothing was routed, and the spine's routing
-capacity was not measured.
+in the first two rows and the slow corner in the last. Of the 11,810 cells,
+5,662 are taps and end caps in the top's rows, 2,267 come from synthesis and
+about 3,900 are port and repair buffers on the wires between the partitions.
+Nothing was routed, and the spine's routing capacity was not measured.
