@@ -71,3 +71,19 @@ in the first two rows and the slow corner in the last. Of the 11,810 cells,
 5,662 are taps and end caps in the top's rows, 2,267 come from synthesis and
 about 3,900 are port and repair buffers on the wires between the partitions.
 Nothing was routed, and the spine's routing capacity was not measured.
+
+Register placement
+------------------
+
+The placed top meets the core clock, but its registers do not stand where
+the plan puts them. All 87 input registers, the 340 feed registers and the
+register port, CSR, BIST and reset registers were placed in the south-east
+region below the release, and 72 of the 86 egress registers in the east
+strip. The completion paths cross the die in repeaters for this reason.
+
+Holding the register groups to their regions was tried with inclusive ODB
+regions for the input strip, the egress strip and the south-east region.
+Global placement stopped on each strip region with GPL-0303 ("no free row
+area"), although 1,319 um2 of rows lay inside the input strip region, and
+the south-east region alone was accepted. The attempt was taken out; the
+registers' placement is open.
