@@ -10,3 +10,4 @@ release_place,rob_release,placement,38.5,0,0.2,,,4448,after timing repair; 55.2%
 top_first_placement,rob_top,placement,-1366.5,-1851.9,0.4,,,54378,cmp pins at the south-west corner; scan_en timed
 top_place,rob_top,global placement,-1366.7,-7471.4,0.5,0.0984,,54359,area includes the partitions
 top_place,rob_top,placement,-1366.3,-1366.3,0.4,,,54397,only reg_rst_n into the core clock synchronizer fails; +119.2 without it
+top_place_rerun,rob_top,placement,-1366.4,-1366.4,,,,,rerun after the views were rewritten; +62.8 without the reset path

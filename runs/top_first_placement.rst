@@ -63,10 +63,14 @@ Run                      WNS (ps)  TNS (ps)  Hold (ps) Cells
 first placement          -1,366.5  -1,851.9  +0.4      12,477
 pins and scan_en fixed   -1,366.3  -1,366.3  +0.4      11,810
 without the reset path   +119.2    0         +8.7      11,810
+rerun, same, new views   +62.8     0         +8.7
 ======================== ========= ========= ========= ============
 
-The last row is the same layout, read without the reset path (worst core
-clock endpoint, ``u_ingress.offered``). Hold is the fast corner at placement
+The third row is the same layout, read without the reset path (worst core
+clock endpoint, ``u_ingress.offered``). The last row is a placement of the
+same top after the partition views were written again, with a typical view
+added; its worst core clock endpoint is ``u_ingress.in_data[42]``. Whether
+the views or the placement itself moved the figure was not found out. Hold is the fast corner at placement
 in the first two rows and the slow corner in the last. Of the 11,810 cells,
 5,662 are taps and end caps in the top's rows, 2,267 come from synthesis and
 about 3,900 are port and repair buffers on the wires between the partitions.
