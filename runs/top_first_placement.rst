@@ -69,8 +69,9 @@ rerun, same, new views   +62.8     0         +8.7
 The third row is the same layout, read without the reset path (worst core
 clock endpoint, ``u_ingress.offered``). The last row is a placement of the
 same top after the partition views were written again, with a typical view
-added; its worst core clock endpoint is ``u_ingress.in_data[42]``. Whether
-the views or the placement itself moved the figure was not found out. Hold is the fast corner at placement
+added; its worst core clock endpoint is ``u_ingress.in_data[42]``. A second
+placement from the same inputs gave the same figures, so the rewritten
+views moved it. Hold is the fast corner at placement
 in the first two rows and the slow corner in the last. Of the 11,810 cells,
 5,662 are taps and end caps in the top's rows, 2,267 come from synthesis and
 about 3,900 are port and repair buffers on the wires between the partitions.
