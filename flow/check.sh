@@ -1,5 +1,4 @@
 #!/bin/sh
-# check.sh LEVEL DEF [LEGAL] runs the floorplan check and prints its verdicts
 level=$1
 def=$2
 legal=${3:-1}

@@ -1,5 +1,3 @@
-# usage: LEVEL=rob_slice DEF=build/rob_slice/place.def openroad -exit flow/check_floorplan.tcl
-# Holds a placed level and its flow settings to the floorplan and scan targets.
 set level $::env(LEVEL)
 set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -201,7 +199,7 @@ foreach net {VDD VSS} {
 }
 
 # scan chains
-# A chain is traced from its scan_in port through flops (SI to QN) and
+# a chain is traced from its scan_in port through flops (SI to QN) and
 # through the buffers and inverters that repair puts on its nets.
 proc next_loads {net} {
   set found {}

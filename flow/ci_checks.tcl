@@ -1,5 +1,3 @@
-# Fails on an SDC name that matches nothing, an unconstrained endpoint, an
-# illegal macro or an unconnected supply, for one level and mode.
 set level $::env(LEVEL)
 set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails and straps
-# The M6 straps are the partition's supply pins, which the top reaches from M7.
+# the M6 straps are the partition's supply pins, which the top reaches from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,7 +16,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register files
-# Their supply pins are M4 rows across the macro, which the M5 straps cross.
+# their supply pins are M4 rows across the macro, which the M5 straps cross.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails and straps
-# The top's own cells use the partitions' M5 and M6 straps. M7 joins them and
+# the top's own cells use the partitions' M5 and M6 straps. M7 joins them and
 # the partitions' M6 pins to the M8 and M9 mesh, whose M9 straps carry the
 # bumps at 40 um per rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -25,6 +25,6 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
-# Their supply pins are the M6 straps, which the M7 straps cross.
+# their supply pins are the M6 straps, which the M7 straps cross.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -default -orient {R0 MX} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,4 +1,4 @@
-# Chains are stitched by location after a first placement. Each clock gets
+# chains are stitched by location after a first placement. Each clock gets
 # its own chains, at most 250 flops each, from a free scan_in port to the
 # scan_out port of the same index. A chain runs away from the port edge along
 # one half of its strip and comes back along the other half.

@@ -1,4 +1,4 @@
-# Every DFFHQN becomes an SDFH of the same drive and flavour. The two masters
+# every DFFHQN becomes an SDFH of the same drive and flavour. The two masters
 # differ in their pins, so each flop is rebuilt under its own name.
 set block [ord::get_db_block]
 set db [ord::get_db]

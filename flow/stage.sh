@@ -1,6 +1,5 @@
 #!/bin/sh
-# stage.sh STAMP INPUT... -- COMMAND... runs COMMAND unless STAMP holds the
-# key of the same input contents and command
+# a stage runs only when the contents of its inputs or its command changed
 set -eu
 stamp=$1
 shift

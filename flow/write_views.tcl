@@ -1,4 +1,4 @@
-# One corner per session, because with several corners loaded every view
+# one corner per session, because with several corners loaded every view
 # gets the slow clock-to-output. The SDC is read without its port drivers,
 # which write_timing_model would otherwise count into every arc.
 set level $::env(LEVEL)

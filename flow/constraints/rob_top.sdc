@@ -24,7 +24,7 @@ set_timing_derate -late 1.05
 
 # clock crossings
 # clk and reg_clk are asynchronous and meet only at two-flop synchronizers.
-# The bound keeps each crossing wire within one core cycle, so that the first
+# the bound keeps each crossing wire within one core cycle, so that the first
 # stage keeps its settling time; hold has no meaning between the two clocks.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -98,7 +98,7 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # test ports on the south edge
-# They carry data only in shift, where the budget applies. Elsewhere they
+# they carry data only in shift, where the budget applies. Elsewhere they
 # get 100 ps of outside time, so that the top's wiring to the partitions is
 # still held to the cycle. The stitch gives the register clock's flops the
 # last chain.

@@ -19,7 +19,7 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export SDC_FILE = $(FLOW_DIR)/constraints/rob_release.sdc
 
 # floorplan
-# The width is what the top leaves east of the slices (1108 sites); 499 rows
+# the width is what the top leaves east of the slices (1108 sites); 499 rows
 # put cells and macros at 53% after the scan swap.
 export DIE_AREA = 0 0 61.992 136.89
 export CORE_AREA = 1.08 1.08 60.912 135.81

@@ -1,4 +1,4 @@
-# The staging pair stands in the north-east corner, on the way from the
+# the staging pair stands in the north-east corner, on the way from the
 # returns to the egress pins, and the counter pair in the south-east corner,
 # below the events and counter reads. Each pair faces its pin edges across a
 # shared channel: macro pins are on the west side, so the west macro is MY.

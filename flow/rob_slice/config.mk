@@ -18,7 +18,7 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export SDC_FILE = $(FLOW_DIR)/constraints/rob_slice.sdc
 
 # floorplan
-# The core is eight macro widths and four 16 um channels wide (2424 sites)
+# the core is eight macro widths and four 16 um channels wide (2424 sites)
 # and 305 rows tall, which puts cells and macros at 53% after the scan swap.
 export DIE_AREA = 0 0 133.056 84.51
 export CORE_AREA = 1.08 1.08 131.976 83.43

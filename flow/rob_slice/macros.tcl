@@ -1,4 +1,4 @@
-# Descriptor banks stand along the north edge, away from the spine, in pairs
+# descriptor banks stand along the north edge, away from the spine, in pairs
 # whose pin edges face a shared channel. The macro pins are on its west side,
 # so the west macro of a pair is mirrored (MY) and the east one stays R0.
 set block [ord::get_db_block]

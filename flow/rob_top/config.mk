@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(VIEWS)/rob_slice_slow.lib $(VIEWS)/rob_release_slow.l
 export SDC_FILE = $(FLOW_DIR)/constraints/rob_top.sdc
 
 # floorplan
-# The core holds two slice rows with a 20.25 um spine between them (701 rows)
+# the core holds two slice rows with a 20.25 um spine between them (701 rows)
 # and is 7090 sites wide, so the die is 387.18 x 193.59 um, exactly 2:1.
 export DIE_AREA = 0 0 387.18 193.59
 export CORE_AREA = 2.16 2.16 385.02 191.43

@@ -1,4 +1,4 @@
-# Slices stand as a 2 x 2 block in the west with the spine between their
+# slices stand as a 2 x 2 block in the west with the spine between their
 # rows. The north row (slices 0 and 1) stays R0 and the south row (2 and 3)
 # is mirrored (MX), so every slice's ports face the spine. The release stands
 # east of the slices, flush with the north edge of the core, and leaves the
