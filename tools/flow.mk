@@ -39,7 +39,7 @@ $(1)_SYNTH_INPUTS := $(RTL) $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/
 .PHONY: synth-$(1)
 synth-$(1): $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
 	@$(STAGE) $(BUILD_DIR)/$(1)/synth.stamp $$($(1)_SYNTH_INPUTS) -- \
-	  sh -c 'mkdir -p $(BUILD_DIR)/$(1)/synth && gatesyn $(FLOW_ROOT)/tools/synth.tcl $(1) $(BUILD_DIR)/$(1)/synth $(if $(filter rob_top,$(1)),$(BUILD_DIR)/views) > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }; grep -E "FLOW-040" $(BUILD_DIR)/$(1)/synth/synth.log'
+	  sh -c 'mkdir -p $(BUILD_DIR)/$(1)/synth && gatesyn $(FLOW_ROOT)/tools/synth.tcl $(1) $(BUILD_DIR)/$(1)/synth $(if $(filter rob_top,$(1)),$(BUILD_DIR)/views) > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }; grep -E "FLOW-040" $(BUILD_DIR)/$(1)/synth/synth.log || true'
 
 # floorplan: macros, pins, taps, grid and the scan flop swap
 $(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth.stamp $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \

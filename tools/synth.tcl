@@ -23,7 +23,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # cells
-# Flops map to DFFHQN only, because the scan swap turns them into SDFH, which
+# flops map to DFFHQN only, because the scan swap turns them into SDFH, which
 # has no Q output. Scan flops and clock gates come later from the scan step,
 # apart from the gates that the RTL instantiates.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
