@@ -95,7 +95,9 @@ Ordering
 
 Domain ``d`` (0 to 63) is held by slice ``d % 4`` as local domain ``d / 4``.
 With ``DOMAINS_PER_SLICE`` = D, a domain whose local number is D or more is
-unowned. D is 16 in this design, so every domain is owned.
+unowned. D is 15 in this design, so domains 60 to 63 are unowned. Their
+completions are dropped and counted as late, and no descriptor of theirs is
+ever sent.
 
 Each domain has an expected sequence number E (16 bits, 0 after a core reset)
 and a ring of 64 slots. The slot of sequence ``q`` is ``q[5:0]``, and the head

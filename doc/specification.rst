@@ -74,9 +74,13 @@ Domains and rings
 Domain ``d`` belongs to slice ``d % 4`` with local number ``l = d / 4``, so
 the global number is ``4l + s``. With ``DOMAINS_PER_SLICE`` = D, local numbers
 of D or more are unowned. Their arrivals are dropped and counted as late, and
-their run reports are 0. D is 16. After the first synthesis it may be lowered
-to 12, but not raised, because four slices of more than 16 domains need more
-than the 64 domain numbers and more than the 1,024 words of eight macros.
+their run reports are 0. D may lie between 12 and 16. It is never raised
+above 16, because four slices of more than 16 domains need more than the 64
+domain numbers and more than the 1,024 words of eight macros. The first
+synthesis of the slice gave 23,437 cells at D = 16, 22,363 at 15 and 20,841
+at 14, against the estimate of 22,000, so D is 15. Local domain 15 of every
+slice, which is global domains 60 to 63, is unowned. Throughput does not
+depend on D.
 
 Each domain is a ring of 64 slots indexed by ``seq[5:0]``. Slot state is two
 bits in flops (0 empty, 1 filled, 2 skipped). Local domain ``l`` keeps its

@@ -1,7 +1,7 @@
 package rob_pkg;
 
   // sizing
-  localparam int DOMAINS_PER_SLICE = 16;
+  localparam int DOMAINS_PER_SLICE = 15;
   localparam int SLICES = 4;
   localparam int LOCAL_WIDTH = 4;
   localparam int DOMAIN_WIDTH = 6;

@@ -11,3 +11,4 @@ top_first_placement,rob_top,placement,-1366.5,-1851.9,0.4,,,54378,cmp pins at th
 top_place,rob_top,global placement,-1366.7,-7471.4,0.5,0.0984,,54359,area includes the partitions
 top_place,rob_top,placement,-1366.3,-1366.3,0.4,,,54397,only reg_rst_n into the core clock synchronizer fails; +119.2 without it
 top_place_rerun,rob_top,placement,-1366.4,-1366.4,,,,,rerun after the views were rewritten; +62.8 without the reset path
+domains_per_slice,rob_slice,synthesis,-52,,,,,5161,22363 cells 3854 registers at D=15; 23437 at 16; 20841 at 14
