@@ -17,4 +17,6 @@ Document                                              Contents
                                                       latencies and hand-off views
 `Design review <design_review.rst>`_                  review findings, their fixes and the runs
                                                       that cover them
+`Model checking <model_checking.rst>`_                Murphi models of the ordering rules and the
+                                                      grant loop, their sizes and findings
 ====================================================  ==========================================
