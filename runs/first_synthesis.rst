@@ -38,10 +38,16 @@ rob_release 4,561 12     380 to 381
 rob_top     823   8      74 to 108
 =========== ===== ====== ===========================
 
-The release needs at least 19 chains, and the slice 17 or 36 fewer flops.
+The release needed at least 19 chains, and the slice 17 or 36 fewer flops.
 The 2,048 pending-count flops of the release counters and the 2,048 slot
-state flops of the slice are most of the count. The stitch builds the chains
-anyway and the floorplan check reports each chain over 250 as a failure.
+state flops of the slice are most of the count. The stitch built the chains
+anyway and the floorplan check reported each chain over 250 as a failure.
+
+The package then raised the counts to 18 chains per slice, 20 for the
+release and 6 for the top. With the RTL of that run (3,854 flops in the
+slice, 4,529 in the release) the placed chains hold 214 to 215 flops in the
+slice, 226 to 227 in the release and 148 to 151 in the top (74 on the
+register clock), and the floorplan check passes at every level.
 
 Unchecked
 ---------

@@ -12,3 +12,6 @@ top_place,rob_top,global placement,-1366.7,-7471.4,0.5,0.0984,,54359,area includ
 top_place,rob_top,placement,-1366.3,-1366.3,0.4,,,54397,only reg_rst_n into the core clock synchronizer fails; +119.2 without it
 top_place_rerun,rob_top,placement,-1366.4,-1366.4,,,,,rerun after the views were rewritten; +62.8 without the reset path
 domains_per_slice,rob_slice,synthesis,-52,,,,,5161,22363 cells 3854 registers at D=15; 23437 at 16; 20841 at 14
+chains_raised,rob_slice,placement,10.7,0,1.0,,,5715,18 chains of 214-215 flops; 22363 cells 3854 flops; 50.9% at floorplan
+chains_raised,rob_release,placement,39.9,0,0.3,,,4418,20 chains of 226-227 flops; 21631 cells 4529 flops
+chains_raised,rob_top,placement,-1366.6,-1366.6,0.5,,,54408,6 own chains; +120.8 without the reg_rst_n path
