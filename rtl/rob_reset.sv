@@ -18,23 +18,25 @@ module rob_reset
   logic config_sync_n;
   logic port_sync_n;
 
-  // pin resets into their clocks
+  // resets into their clocks
   rob_sync u_core_sync (
     .clk(clk),
     .async_in(rst_n),
     .sync_out(core_sync_n)
   );
 
-  rob_sync u_config_sync (
-    .clk(clk),
-    .async_in(reg_rst_n),
-    .sync_out(config_sync_n)
-  );
-
   rob_sync u_port_sync (
     .clk(reg_clk),
     .async_in(reg_rst_n),
     .sync_out(port_sync_n)
+  );
+
+  // reg_rst_n reaches the core clock from its reg_clk synchronizer, because the pin's
+  // 2.25 ns register-port budget leaves nothing of the core clock's crossing bound
+  rob_sync u_config_sync (
+    .clk(clk),
+    .async_in(port_sync_n),
+    .sync_out(config_sync_n)
   );
 
   // distribution registers
