@@ -18,10 +18,12 @@ foreach lib [glob $libdir/fakeregfile_*.lib] {
 }
 read_db $::env(ODB)
 
+# the routed partition carries its own tree, whose latency goes into the arcs
 set ::env(ABSTRACT_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $root/flow/constraints/$level.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEWS)/${level}_$corner.lib

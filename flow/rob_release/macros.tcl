@@ -2,6 +2,8 @@
 # returns to the egress pins, and the counter pair in the south-east corner,
 # below the events and counter reads. Each pair faces its pin edges across a
 # shared channel: macro pins are on the west side, so the west macro is MY.
+source [file dirname $::env(MACRO_PLACEMENT_TCL)]/../macro_tracks.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -31,8 +33,9 @@ foreach pair [list [lsort -dictionary $staging] [lsort -dictionary $counters]] c
     set y [expr {ceil($south / 0.048) * 0.048}]
   }
   lassign $pair left right
-  place_macro -macro_name $left -location [list $x $y] -orientation MY
-  place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  place_macro -macro_name $left -location [list [clear_of_tracks $master $x MY] $y] -orientation MY
+  set x_right [clear_of_tracks $master [expr {$x + $width + $channel}] R0]
+  place_macro -macro_name $right -location [list $x_right $y] -orientation R0
   [$block findInst $left] setPlacementStatus LOCKED
   [$block findInst $right] setPlacementStatus LOCKED
 }

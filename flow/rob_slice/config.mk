@@ -42,3 +42,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# clock tree
+# the platform's repair after the tree would time the ports against ideal
+# clocks, so the hook reads the constraints again and repairs
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LEVEL_SDC = $(FLOW_DIR)/constraints/rob_slice.sdc
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export CLOCK_INSERTION = 250
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+
+# routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 5

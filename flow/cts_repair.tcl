@@ -1,0 +1,16 @@
+source [file dirname $::env(POST_CTS_TCL)]/clock_latency.tcl
+
+# port budgets follow the built tree, so the constraints are read again
+# before timing repair
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
