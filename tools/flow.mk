@@ -6,6 +6,15 @@ LAYPNR := $(shell command -v laypnr)
 OPENROAD := $(shell command -v openroad)
 RTL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
+# a partition's synthesis is keyed on its own modules only, so top changes
+# leave its layout standing
+RTL_rob_slice := $(addprefix $(FLOW_ROOT)/rtl/,rob_pkg.sv rob_slice.sv rob_slice_arrival.sv \
+  rob_slot_state.sv rob_slice_read.sv rob_desc_bank.sv rob_sram_128x64.sv rob_clock_gate.sv)
+RTL_rob_release := $(addprefix $(FLOW_ROOT)/rtl/,rob_pkg.sv rob_release.sv rob_arbiter.sv \
+  rob_staging.sv rob_credit.sv rob_counters.sv rob_counter_pipe.sv rob_release_bank.sv \
+  rob_sram_128x64.sv rob_sram_64x64.sv rob_clock_gate.sv)
+RTL_rob_top := $(RTL)
+
 # the platform's list, plus DFFHQx4, which has no scan twin
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -30,10 +39,22 @@ results = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
 # DEF beside a database: $(call def,ODB,DEF)
 def = ODB=$(1) DEF=$(2) $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_def.tcl > $(2).log 2>&1
 
+# timing of a stage at the slow and fast corners:
+# $(call report,LEVEL,ODB NAME,STAGE,CLOCKED,ROUTED)
+report = for corner in slow fast; do \
+  LEVEL=$(1) CORNER_NAME=$$$$corner CLOCKED=$(4) ROUTED=$(5) VIEWS=$(BUILD_DIR)/views \
+  ODB=$(call results,$(1))/$(2).odb $(LAYPNR) -exit $(FLOW_ROOT)/flow/report_timing.tcl \
+  > $(BUILD_DIR)/$(1)/$(3)_timing_$$$$corner.txt 2>&1 || exit 1; \
+  grep -E "^(worst slack|tns|insertion)" $(BUILD_DIR)/$(1)/$(3)_timing_$$$$corner.txt | sed "s/^/$(3) $$$$corner: /"; done
+
+# settings and hooks of the stages after placement
+LATE_HOOKS := $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/clock_latency.tcl $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/set_rc.tcl $(FLOW_ROOT)/flow/report_timing.tcl
+
 define level_rules
+$(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(LATE_HOOKS)
 
 # synthesis
-$(1)_SYNTH_INPUTS := $(RTL) $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/tools/synth.tcl \
+$(1)_SYNTH_INPUTS := $(RTL_$(1)) $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/tools/synth.tcl \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p)_slow.lib))
 
 .PHONY: synth-$(1)
@@ -45,6 +66,7 @@ synth-$(1): $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
 $(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth.stamp $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).stamp)) \
   $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
+  $(FLOW_ROOT)/flow/macro_tracks.tcl \
   $(wildcard $(FLOW_ROOT)/flow/pdn_*.tcl)
 
 .PHONY: floorplan-$(1)
@@ -75,6 +97,44 @@ place-$(1): global-place-$(1)
 	      { tail -30 $(BUILD_DIR)/$(1)/place.log; exit 1; }; } && \
 	    $(call def,$(call results,$(1))/3_6_place_repair_timing.odb,$(BUILD_DIR)/$(1)/place.def)'
 
+# clock tree, then timing repair with the port budgets read against it
+.PHONY: cts-$(1)
+cts-$(1): place-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/cts.stamp $(BUILD_DIR)/$(1)/place.stamp $$($(1)_LATE_INPUTS) -- \
+	  sh -c '{ $(call orfs,$(1)) do-cts > $(BUILD_DIR)/$(1)/cts.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/cts.log; exit 1; }; } && \
+	    $(call def,$(call results,$(1))/4_cts.odb,$(BUILD_DIR)/$(1)/cts.def) && \
+	    $(call report,$(1),4_cts,cts,1,0)'
+
+# global route with repair on its parasitics
+.PHONY: global-route-$(1)
+global-route-$(1): cts-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/global_route.stamp $(BUILD_DIR)/$(1)/cts.stamp $$($(1)_LATE_INPUTS) -- \
+	  sh -c '{ $(call orfs,$(1)) do-5_1_grt > $(BUILD_DIR)/$(1)/global_route.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/global_route.log; exit 1; }; } && \
+	    $(call def,$(call results,$(1))/5_1_grt.odb,$(BUILD_DIR)/$(1)/global_route.def) && \
+	    $(call report,$(1),5_1_grt,global_route,1,0)'
+
+# detailed route, antenna repair and filler cells
+.PHONY: route-$(1)
+route-$(1): global-route-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/route.stamp $(BUILD_DIR)/$(1)/global_route.stamp $$($(1)_LATE_INPUTS) -- \
+	  sh -c '{ $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/$(1)/route.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/route.log; exit 1; }; } && \
+	    $(call def,$(call results,$(1))/5_route.odb,$(BUILD_DIR)/$(1)/route.def) && \
+	    $(call report,$(1),5_route,route,1,1)'
+
+# metal fill, final database, DEF and GDS
+.PHONY: final-$(1)
+final-$(1): route-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/final.stamp $(BUILD_DIR)/$(1)/route.stamp $$($(1)_LATE_INPUTS) \
+	  $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.stamp)) -- \
+	  sh -c '{ $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(BUILD_DIR)/$(1)/final.log 2>&1 || \
+	      { tail -30 $(BUILD_DIR)/$(1)/final.log; exit 1; }; } && \
+	    cp $(call results,$(1))/6_final.def $(BUILD_DIR)/$(1)/final.def && \
+	    cp $(call results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds && \
+	    $(call report,$(1),6_final,final,1,1)'
+
 # picture of the placed level
 .PHONY: image-$(1)
 image-$(1): place-$(1)
@@ -92,13 +152,14 @@ check-$(1): place-$(1)
 
 endef
 
-# timing views of a placed partition, one corner a session
+# timing views and abstract of a routed partition, one corner a session
 define view_rules
 .PHONY: views-$(1)
-views-$(1): place-$(1)
-	@$(STAGE) $(BUILD_DIR)/views/$(1).stamp $(BUILD_DIR)/$(1)/place.stamp $(FLOW_ROOT)/flow/write_views.tcl -- \
+views-$(1): final-$(1)
+	@$(STAGE) $(BUILD_DIR)/views/$(1).stamp $(BUILD_DIR)/$(1)/final.stamp $(FLOW_ROOT)/flow/write_views.tcl -- \
 	  sh -c 'mkdir -p $(BUILD_DIR)/views && for corner in slow typical fast; do \
-	    LEVEL=$(1) CORNER_NAME=$$$$corner VIEWS=$(BUILD_DIR)/views ODB=$(call results,$(1))/3_6_place_repair_timing.odb \
+	    LEVEL=$(1) CORNER_NAME=$$$$corner VIEWS=$(BUILD_DIR)/views ODB=$(call results,$(1))/6_final.odb \
+	    SPEF=$(call results,$(1))/6_final.spef \
 	    $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_views.tcl > $(BUILD_DIR)/views/$(1)_$$$$corner.log 2>&1 || exit 1; done'
 endef
 
