@@ -49,7 +49,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=drops",
+      "+test=losses",
+      "+test=late",
+      "+test=credits",
+      "+test=polling",
+      "+test=bist",
+      "+test=bist_fault +stuck_macro=uslice1gbank3 +stuck_bit=17 +stuck_value=1 +expect_fail=11",
+      "+test=bist_fault +stuck_macro=ucountersupipe1 +stuck_bit=40 +stuck_value=0 +expect_fail=35",
+      "+test=resets",
+      "+test=random_start"
     ],
     "instance": "dut.u_slice0"
   },
