@@ -110,9 +110,9 @@ The flow of the top should call the script in its clock-tree hook, after the
 root delay of ``flow/clock_latency.tcl`` has set the top's insertion and the
 constraints are read again, and before timing repair and legalization. It
 should call it once more in the routing hook, after the routed root delay,
-where ``::clock_latency_routed`` keeps the extracted wires. Both hooks are
-shared by the partitions, so the call must be limited to the top, for example
-by a variable in ``flow/rob_top/config.mk``.
+where ``::clock_latency_routed`` keeps the extracted wires. The partitions
+run both hooks too, so the call must be limited to the top, for example by a
+variable in ``flow/rob_top/config.mk``.
 
 Commands
 --------
