@@ -10,10 +10,17 @@ proc estimate_unless_routed {} {
   }
 }
 
+# the mean is taken over the named clock pins where a level gives them (the
+# partitions' pins at the top), else over every register clock pin
 proc mean_flop_arrival {corner} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock_pins -rise_clock clk] {
+  if {[info exists ::env(CLOCK_INSERTION_PINS)]} {
+    set pins [get_pins $::env(CLOCK_INSERTION_PINS)]
+  } else {
+    set pins [all_registers -clock_pins -rise_clock clk]
+  }
+  foreach pin $pins {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       set sum [expr {$sum + ($early + $late) / 2.0}]

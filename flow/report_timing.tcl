@@ -51,8 +51,12 @@ puts "hold violations: [sta::endpoint_violation_count min]"
 if {$clocked} {
   set flops {}
   set macros {}
+  set partitions {}
   foreach pin [all_registers -clock_pins -rise_clock clk] {
-    if {![string match fakeregfile* [get_property [$pin instance] ref_name]]} {
+    set master [get_property [$pin instance] ref_name]
+    if {[string match rob_* $master]} {
+      lappend partitions $pin
+    } elseif {![string match fakeregfile* $master]} {
       lappend flops $pin
     }
   }
@@ -65,7 +69,7 @@ if {$clocked} {
       }
     }
   }
-  foreach kind {flops macros} {
+  foreach kind {flops macros partitions} {
     set middles {}
     set early_times {}
     set late_times {}

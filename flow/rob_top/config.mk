@@ -23,8 +23,8 @@ export SDC_FILE = $(FLOW_DIR)/constraints/rob_top.sdc
 export DIE_AREA = 0 0 387.18 193.59
 export CORE_AREA = 2.16 2.16 385.02 191.43
 export SPINE = 20.25
-export COLUMN_CHANNEL = 8
-export RELEASE_CHANNEL = 8
+export COLUMN_CHANNEL = 12
+export RELEASE_CHANNEL = 12
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
@@ -38,9 +38,41 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rob_top/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.45
+# registers beside their pins are held before global placement, and the
+# chains are stitched once everything has its place
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rob_top/registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# the spine and strips are narrower than the placer's density bins, so the
+# bins are made small and the density high enough that a bin half covered by
+# a partition still takes cells
+export PLACE_DENSITY = 0.8
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# the spine is crowded by the partition-to-partition wires alone, and the
+# routability mode then pushed the top's logic out to the south-east region
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# clock tree
+# the partitions' views carry their own tree, so the builder balances the
+# top's flops to the partitions' flops behind their clock pins
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LEVEL_SDC = $(FLOW_DIR)/constraints/rob_top.sdc
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export CLOCK_INSERTION = 210
+export CLOCK_INSERTION_PINS = u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk u_release/clk
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+
+# routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 5
+
+# GDS, with the routed partitions merged in
+BUILD := $(abspath $(FLOW_DIR)/../build)
+export ADDITIONAL_GDS = $(BUILD)/rob_slice/final.gds $(BUILD)/rob_release/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
