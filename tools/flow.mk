@@ -135,10 +135,10 @@ final-$(1): route-$(1)
 	    cp $(call results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds && \
 	    $(call report,$(1),6_final,final,1,1)'
 
-# picture of the placed level
+# picture of the routed level
 .PHONY: image-$(1)
-image-$(1): place-$(1)
-	DEF=$(BUILD_DIR)/$(1)/place.def IMAGE=$(FLOW_ROOT)/doc/images/$(1).png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
+image-$(1): final-$(1)
+	DEF=$(BUILD_DIR)/$(1)/final.def IMAGE=$(FLOW_ROOT)/doc/images/$(1).png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
 	  EXTRA_LEFS="$(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).lef))" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_ROOT)/flow/save_image.tcl > $(BUILD_DIR)/$(1)/image.log 2>&1
 
