@@ -15,12 +15,12 @@ domains_per_slice,rob_slice,synthesis,-52,,,,,5161,22363 cells 3854 registers at
 chains_raised,rob_slice,placement,10.7,0,1.0,,,5715,18 chains of 214-215 flops; 22363 cells 3854 flops; 50.9% at floorplan
 chains_raised,rob_release,placement,39.9,0,0.3,,,4418,20 chains of 226-227 flops; 21631 cells 4529 flops
 chains_raised,rob_top,placement,-1366.6,-1366.6,0.5,,,54408,6 own chains; +120.8 without the reg_rst_n path
-partition_clock_tree,rob_slice,clock tree,12.3,0,8.1,,,5827,root delay to 246.7 ps mean at slow; hold at fast
-partition_clock_tree,rob_release,clock tree,10.7,0,7.8,,,4621,root delay to 245.8 ps mean at slow; hold at fast
-partition_routing,rob_slice,detailed route,,,,3,1041,5827,macros on their old positions; 5 rounds
-partition_routing,rob_release,detailed route,,,,1,463,4621,macros on their old positions
+partition_clock_tree,rob_slice,clock tree,12.3,0,8.1,,,5751,root delay to 246.7 ps mean at slow; hold at fast
+partition_clock_tree,rob_release,clock tree,10.7,0,7.8,,,4469,root delay to 245.8 ps mean at slow; hold at fast
+partition_routing,rob_slice,detailed route,,,,,1041,5827,macros on their old positions; 5 rounds
+partition_routing,rob_release,detailed route,,,,,463,4621,macros on their old positions
 partition_routing,rob_slice,global route,12.0,0,8.1,3,,5827,pins between M5 tracks; overflow counts derated edges with free tracks
 partition_routing,rob_slice,final,11.5,0,6.8,3,0,5827,extracted; insertion 252.1 to 262.0 ps at slow; hold 32.3 at slow
 partition_routing,rob_release,final,1.3,0,8.0,1,0,4621,extracted; insertion 244.6 to 255.2 ps at slow; hold 27.1 at slow
-top_routing,rob_top,global route,-136.7,-3074.1,-24.2,failed,,54733,8 um channels; 1279 nets over 932 tracks; tree moved by repair
+top_routing,rob_top,clock tree,-136.7,-3074.1,-24.2,,,54733,8 um channels; tree moved by repair; global route then failed with 1279 nets over 932 tracks
 top_routing,rob_top,final,125.3,0,9.3,38,0,54733,12 um channels; extracted; partition pins 207.8 to 214.0 ps; top flops 453.9 to 481.0 ps
