@@ -10,10 +10,15 @@ all: signoff
 -include tools/flow.mk
 -include tools/checks.mk
 
+# the three levels share one bench, so they run side by side
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-$$level; \
-	done
+	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/signoff/bench-$$level \
+	    > build/signoff-bench-$$level.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do tail -3 build/signoff-bench-$$level.log; done; \
+	exit $$status
 
 mutants:
 	for level in $(LEVELS); do \
