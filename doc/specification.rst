@@ -59,12 +59,13 @@ Edge      Register
 10        read capture flop
 11        slice return register
 12        release return register
-13 to 15  staging write, read and capture, or bypass
-16        release egress register
-17        top egress output register
+13        output queue (bypass)
+14        release egress register
+15        top egress output register
 ========  ================================================
 
-The head latency is therefore 17 cycles against the bound of 20. Nothing
+The head latency is therefore 15 cycles against the bound of 20, and the
+latency run of the testbench measures 15 (``head_latency_cycles``). Nothing
 that counts events sits in this chain, so losses and register reads cannot
 lengthen it.
 
@@ -76,9 +77,9 @@ the global number is ``4l + s``. With ``DOMAINS_PER_SLICE`` = D, local numbers
 of D or more are unowned. Their arrivals are dropped and counted as late, and
 their run reports are 0. D may lie between 12 and 16. It is never raised
 above 16, because four slices of more than 16 domains need more than the 64
-domain numbers and more than the 1,024 words of eight macros. The first
-synthesis of the slice gave 23,437 cells at D = 16, 22,363 at 15 and 20,841
-at 14, against the estimate of 22,000, so D is 15. Local domain 15 of every
+domain numbers and more than the 1,024 words of eight macros. Trial synthesis
+of the slice (run ``domains_per_slice``) gave 23,437 cells at D = 16, 22,363
+at 15 and 20,841 at 14, against the estimate of 22,000, so D is 15. Local domain 15 of every
 slice, which is global domains 60 to 63, is unowned. Throughput does not
 depend on D.
 
@@ -139,56 +140,85 @@ Release partition
 Unit                Contents
 ==================  ==========================================================
 ``rob_arbiter``     round robin over 64 domains, burst limit, grants in flight,
-                    loss token
+                    staging room, loss token
 ``rob_staging``     return merge, 128-entry staging buffer in two macros,
-                    bypass when empty
+                    4-entry output queue in flops, bypass when empty
 ``rob_credit``      credit counter and egress register
 ``rob_counters``    per-domain counters in the two 64x64 macros, register reads
 ==================  ==========================================================
 
 The arbiter grants at most once per cycle. It keeps a domain for up to
 ``BURST`` consecutive grants while the domain has descriptors available, then
-moves to the next domain in round-robin order. A domain's available count is
-its last run report less its grants still in flight. The report presented in
-cycle c reflects exactly the grants presented in cycles up to c - 3. The
-arbiter decides the grant presented in cycle c + 2 from that report, so it
-subtracts the domain's grants presented in cycles c - 2 to c + 1. With the
-grant being decided, 5 grants can be outstanding against one report, and the
-saturation at 7 covers them, so one domain with a long run is granted in every
-cycle.
+moves to the next domain in round-robin order. In cycle c it decides the
+grant presented in cycle c + 1 from the report in its input register, which
+reflects the grants presented up to cycle c - 4. A domain is available while
+that report exceeds its grants presented in cycles c - 3 to c, which the
+arbiter counts per domain. The grant loop model shows that the window must be
+exactly these four cycles, because a window of three over-grants a domain with
+four filled slots.
 
-Grants are issued only while the staging buffer has a free entry for every
-grant in flight plus one. Credits gate only the staging read and the egress
-register, so the staging buffer absorbs a credit pause. The low staging macro
+A grant is first seen by the decision 4 cycles after it is presented, so 5
+grants of one domain can stand against one report. The report must therefore
+saturate at no less than 5 for a lone domain with a long run to be granted in
+every cycle. With R = 4 such a domain gets 4 grants in 5 cycles, and the
+design's R = 7 leaves 2 in hand. A low R never over-grants, because the
+saturation only lowers the report.
+
+Grants are issued only while fewer than 128 grants are outstanding, counting
+each grant from its decision until its word is sent on egress. The count
+includes the grants not yet written into the staging buffer (up to 6,
+presented in cycles c - 5 to c). The model shows that a check on the occupied
+entries alone overflows the buffer by up to those 6 grants when credits stop.
+Words in the output queue are counted too, so the check leaves up to 4 entries
+unused. Credits gate only the egress register, so the staging buffer absorbs a
+credit pause.
+
+Returns of the four slices never meet, because the arbiter grants once per
+cycle and every slice returns exactly 4 cycles after its grant. A return goes
+straight into the output queue when the macros hold nothing and no read is on
+its way out of them, and otherwise into the staging macros. The low macro
 holds the descriptor and the high one the global domain and sequence number.
-While fewer than 19 staging entries are free, the partition raises
-``cmp_hold`` and the top lowers ``cmp_ready``. The 19 entries cover the 14
-stages from the completion port to the staging write, 3 cycles for the hold to
-reach ``cmp_ready`` and 2 entries of margin.
+The macros are read into the queue while it has room, and the egress register
+takes the head of the queue while a credit is held.
+
+While more than 109 grants are outstanding, so that fewer than 19 entries are
+free, the partition raises ``cmp_hold`` and the top lowers ``cmp_ready``. The
+19 entries cover the 14 stages from the completion port to the staging write,
+3 cycles for the hold to reach ``cmp_ready`` and 2 entries of margin. In the
+credits run ``cmp_ready`` fell 119 cycles into a credit pause with one domain
+at full rate.
 
 The credit counter is reset to ``EGRESS_CREDITS`` (16), which must equal the
 traffic manager's buffer depth. It rises by one in each cycle in which the
 credit returns and falls by one for each word sent. The credit loop, from the
-launch of a word through the traffic manager's credit back to the launch of
-the word that uses it, passes the top credit register, the release input
-register, the counter, the staging read and capture, the release egress
-register and the top egress register. With the traffic manager's own cycle it
-is planned at about 12 cycles, so the 16 credits keep full rate.
+launch of a word to the launch of the word that uses its returned credit,
+passes the top credit register, the release credit register, the counter, the
+release egress register and the top egress register. It is 6 cycles when the
+traffic manager returns the credit in the cycle after it samples the word.
+Full rate needs a loop of at most 16 cycles, so the traffic manager may return
+each credit up to 10 cycles later than that. The credits run keeps one word
+per cycle with every credit 4 cycles late.
 
 Counters
 ~~~~~~~~
 
 Counter word ``d`` of the first macro holds ``{timeouts, releases}`` of
 domain ``d`` and word ``d`` of the second ``{lates, skips}``, each half 32
-bits and wrapping. A release is counted when its word leaves on ``egr_valid``.
-Each macro runs a read-modify-write pipeline of one update per cycle, and
-forwards between updates to one word, because the macro's read data comes a
-cycle after the read. A register read or a loss event takes the macro slot
-before the cycle's other event. The increment that it displaces goes to a
-pending count in flops, one per counter, which is added at the next update of
-that word. A register read returns the word plus its pending counts. After
-reset the 64 words are cleared in 64 cycles, during which ``cmp_hold`` is high
-and counter reads wait.
+bits and wrapping. A release is counted when the word leaves the release
+partition's egress register, one cycle before it appears on ``egr_valid``.
+
+Every increment first enters a pending count in flops, one per counter and
+``PENDING_WIDTH`` (8) bits wide. In each cycle one operation takes the slot of
+each macro, in this order of priority: the clear after reset, a register read,
+a loss (first macro only), an urgent write-back, the cycle's release (first
+macro) or arrival event (second macro), and otherwise a write-back of a word
+with pending counts, chosen round robin. The operation reads its word, adds
+all of that word's pending counts, which it takes one cycle after the slot,
+and writes the word back. Operations on one word forward their results to
+each other, because the macro's read data come a cycle after the read and the
+write follows three cycles later. A register read returns the updated word,
+so it includes every pending count. After reset the 64 words are cleared in
+64 cycles, during which ``cmp_hold`` is high and counter reads wait.
 
 Pending-count width
 ~~~~~~~~~~~~~~~~~~~
@@ -206,11 +236,10 @@ The rates that load the counter macros are these:
   cycles (15 ns, 16 core cycles), so reads take at most one slot in 16.
 
 The first macro can therefore be asked for two updates in a cycle (a release
-and a loss) and the second for one plus a read. A displaced increment waits
-only for the next update of its own word. In ordinary traffic that comes within
-a few cycles, since every loss of a domain also writes its release count and
-every release writes its timeout count. Counter polling at one read in 32
-cycles during the sustained workload leaves at most 2 in any pending count.
+and a loss) and the second for one plus a read. A pending count grows only
+while its word gets no slot. In ordinary traffic a slot comes within a few
+cycles, since every loss of a domain also writes its release count and every
+release writes its timeout count.
 
 Under adversarial timing the worst case is unbounded. Sustained losses near
 one per cycle from 63 domains leave about one cycle in 64 without a loss, and
@@ -220,18 +249,23 @@ at every release and never written. The same holds on the second macro for a
 domain whose events always meet a register read while other events fill every
 other slot. No width is enough without a rule that forces the write-back.
 
-The design bounds it with a threshold. A slot that no clear, register read,
-loss or event takes writes back a word with pending counts, chosen round robin
-among such words. A pending count that reaches 2^(PENDING_WIDTH - 1) = 128
-makes its macro urgent. While it is urgent, the release partition gives no loss
-token, and the round-robin write-back takes the slot ahead of the cycle's
-release or arrival event, which goes to its own pending count. The urgent word
-is reached within 64 write-backs. The losses whose token was already given (at
-most 4) and the register reads in that time (at most 5) delay it a few cycles
-more, and a counter gains at most one per cycle, so no pending count exceeds
-128 + 64 + 4 + 5 = 201. With ``PENDING_WIDTH`` = 8 the limit is 255, and an
-assertion in the release partition guards it. The rule costs nothing in
-ordinary traffic, where no count comes near the threshold.
+The design bounds it with a threshold. A pending count that reaches
+2^(PENDING_WIDTH - 1) = 128 makes its macro urgent from the next cycle. While
+the first macro is urgent, the release partition gives no loss token, and on
+either macro the round-robin write-back takes the slot ahead of the cycle's
+release or arrival event, whose increment waits in its own pending count. The
+urgent word is reached within 64 write-backs. The losses whose token was
+already given (at most 4) and the register reads in that time (at most 5) take
+slots as well, and the urgent flag's register and the stage before the take
+add 2 cycles. A counter gains at most one per cycle, so no pending count
+exceeds 128 + 2 + 64 + 4 + 5 = 203, below the limit of 255. The assertion
+``pending_room`` in each counter pipeline guards it.
+
+The rule costs nothing in ordinary traffic. A probe on the pending counts
+during the bench runs ``workload``, ``latency``, ``drops``, ``losses``,
+``late``, ``credits`` and ``polling`` saw at most 2 (in ``polling``, with counter reads during
+the sustained workload), so no run reaches the threshold and the urgent
+write-back is not exercised by a test.
 
 Top
 ---
@@ -250,24 +284,41 @@ Unit              Contents
 
 The SRAMs, clock gates and synchronizers are reached only through the
 wrappers ``rob_sram_128x64``, ``rob_sram_64x64``, ``rob_clock_gate`` (an
-``ICGx1_ASAP7_75t_R``) and ``rob_sync`` (two flops). The slices never stall
-their feed, so ``cmp_ready`` depends only on the core reset, ``cmp_hold`` and
-the march, and a completion taken while ``cmp_ready`` was high is always passed
-on. The top freezes the loss timers (``arr_paused``) while ``cmp_hold`` keeps
-``cmp_ready`` low and for 8 cycles after it rises.
+``ICGx1_ASAP7_75t_R``) and ``rob_sync`` (two flops).
+
+The ingress has no skid buffer. ``cmp_ready`` comes from a flop, so it falls
+one cycle after its cause, and a completion offered at the edge where it falls
+is still transferred. No stage behind the input register can stall, because
+the slices never stall their feed, so that completion always flows on. Each
+cause of a fall allows for it. The hold leaves 19 staging entries, a core
+reset discards whatever is in flight, and a march stops traffic until the next
+core reset. ``cmp_ready`` therefore depends only on the
+core reset, ``cmp_hold`` and the march. The top freezes the loss timers
+(``arr_paused``) while ``cmp_hold`` keeps ``cmp_ready`` low and for 8 cycles
+after it rises.
 
 The register port crosses into ``clk`` by a four-phase handshake. The front
 end raises a request level with the address and data held, the ``clk`` half
 sees it through a synchronizer, performs the access and raises an acknowledge
 level with the read data held, and the front end sees that through its own
 synchronizer, pulses ``reg_ack`` and drops the request. The ``clk`` half drops
-the acknowledge when it sees the request low. ``reg_rst_n`` resets the front
-end and, through a synchronizer of its own into ``clk``, the ``clk`` half. After
-either reset the front end ignores an acknowledge until it has seen it low.
-The tracker of a counter read passed to the release partition belongs to the
-core and is reset by ``rst_n``, because its partner is. ``TIMEOUT``, ``BURST``
-and the march results are reset by ``reg_rst_n`` only, so they survive the core
-reset that must follow a march.
+the acknowledge when it sees the request low. After either reset the front end
+ignores an acknowledge until it has seen it low. The tracker of a counter read
+passed to the release partition belongs to the core and is reset by ``rst_n``,
+because its partner is. ``TIMEOUT``, ``BURST`` and the march results are reset
+by ``reg_rst_n`` only, so they survive the core reset that must follow a
+march.
+
+``reg_rst_n`` is synchronized into ``reg_clk`` for the front end, and the
+output of that synchronizer is synchronized again into ``clk`` for the ``clk``
+half and the registers on its side. The pin is not taken into ``clk``
+directly, because it carries the register port's 2.25 ns budget, and a path
+from it into the core clock could never meet the crossing bound of 941 ps (it
+missed by 1,366 ps in run ``top_first_placement``). ``test_mode`` is applied
+at the inputs of the reset distribution registers and to the front end's
+reset, so in ``shift`` every internal reset is held inactive and scan capture
+never resets the logic behind it. The synchronizers themselves still follow
+the pins.
 
 Special cases
 -------------
@@ -321,7 +372,15 @@ descriptors in flight, and a 150-cycle pause with one domain at full rate
 would freeze E and drop about 86 completions as late. Grants are gated by
 staging room instead, so a pause up to the staging depth loses nothing. A
 longer pause fills the staging buffer at about 128 cycles, and ``cmp_hold``
-then stops the engines before any in-order completion is dropped.
+then stops the engines before any in-order completion is dropped. In the
+credits run a pause of 10,000 cycles ended with no late arrival and no
+timeout.
+
+This bound holds for in-order traffic only. The hold counts grants, and a
+completion that waits behind a gap in its ring is not granted, so reordered
+traffic can go on filling rings during a pause without raising ``cmp_hold``,
+and an arrival beyond a ring's window is then dropped as late, as it would be
+outside a pause.
 
 Resets
 ~~~~~~
@@ -346,13 +405,15 @@ the stated 80.
 
 The register reset must clear both halves of the handshake. The front end
 takes 2 ``reg_clk`` edges to see it and clears the request level at the
-third. The ``clk`` half sees it 2 core cycles after the pin and leaves it 2 core
-cycles after the pin rises, and it must then see the cleared request, which
-crossed into ``clk`` within 2 core cycles after the third edge. Four
-``reg_clk`` cycles (20 ns) cover the three edges with one to spare, so the
-minimum length of ``reg_rst_n`` is 4 ``reg_clk`` cycles, with ``clk`` running. A
-counter read already in the release partition outlives the register reset and
-is discarded by the core's tracker.
+third. The ``clk`` half takes its reset from the front end's synchronizer
+through a second synchronizer and a distribution register, so it enters and
+leaves the reset 3 core cycles after the front end does, and the cleared
+request reaches it through its own synchronizer within 2 core cycles. Four
+``reg_clk`` cycles (20 ns) cover the three edges with one to spare and hold
+both halves in reset together, so the minimum length of ``reg_rst_n`` is 4
+``reg_clk`` cycles, with ``clk`` running. A counter read already in the
+release partition outlives the register reset and is discarded by the core's
+tracker.
 
 Memory test
 ~~~~~~~~~~~
@@ -364,8 +425,9 @@ a write of one word must not meet at one edge. A read's result passes the
 partition's command register, the collar register, the macro, the read capture
 flop, the compare, the sticky fail flag and the fail output register, about 7
 cycles, before the controller may declare the march done. Allowing the
-controller a few cycles at each of the six element turns, the march takes about
-1,300 to 1,600 cycles, against the bound of 12,000.
+controller a few cycles at each of the six element turns, the march was
+planned at 1,300 to 1,600 cycles. The bist run measures 1,290
+(``march_cycles``) against the bound of 12,000.
 
 The controller drives a registered command bus to the five partitions at
 equal depth. In each partition one 2:1 multiplexer sits on the address, data,
@@ -383,20 +445,21 @@ Scan is full. The clock gates take ``scan_en`` as their test enable, and
 ``test_mode`` holds the internal resets inactive while shifting. Chains hold at
 most 250 flops, use one clock each, and start and end at their own partition's
 scan ports, so the chain count of a level is its flop count over 250, rounded
-up, with a few chains in hand. The first synthesis set the counts in the package.
+up, with a few chains in hand. The counts in the package come from the first
+synthesis (run ``first_synthesis``), and the chain lengths below are those
+stitched at placement with D = 15.
 
-=========  ======================  ================  ==========
-Level      Flops (synthesis)       Chains            Capacity
-=========  ======================  ================  ==========
-slice      4,036                   18                4,500
-release    4,561                   20                5,000
-top        about 820               6                 1,500
-=========  ======================  ================  ==========
+=========  ======  ======  ===========================================
+Level      Flops   Chains  Flops per chain
+=========  ======  ======  ===========================================
+slice      3,854   18      214 to 215
+release    4,529   20      226 to 227
+top        823     6       148 to 151, one chain of 74 on ``reg_clk``
+=========  ======  ======  ===========================================
 
-The slice estimate counts 2,048 slot-state flops, 768 for E, timers and ahead
-records, 512 read capture flops and about 570 of pipeline, report and collar.
-The release estimate counts 2,048 pending-count flops (256 counters of 8 bits).
-The margins of the partitions are small, and the synthesized flop counts decide.
+The unit has 98 chains. Most of the flops are the 2,048 slot-state flops of
+a slice and the 2,048 pending-count flops of the release partition (256
+counters of 8 bits).
 
 Floorplan
 ---------
@@ -405,25 +468,27 @@ Sizes
 ~~~~~
 
 The partitions are sized for 53% starting utilization, counting standard
-cells and SRAMs over the core. The standard-cell area is the slice's 3,100 um2
-for 22,000 cells, or 0.141 um2 per cell, applied to the other levels.
+cells and SRAMs over the core after the scan swap. The first outlines came
+from the estimate of 22,000 cells per slice and were replaced by those below
+after the first synthesis. The 128x64 macro is 8.36 x 33.6 um and the 64x64
+macro 8.36 x 28.0 um.
 
-=========  ==============  ===================  ==========  ==========  ================
-Level      Cells           SRAM area            Cell area   Core at     First outline
-                                                            53%
-=========  ==============  ===================  ==========  ==========  ================
-slice      22,000          8 x 280.9 = 2,247    3,100       10,090      126 x 80 um
-                           um2                  um2         um2         (10,080 um2)
-release    18,000          2 x 280.9 + 2 x      2,540       6,730       52 x 128 um
-                           234.1 = 1,030 um2    um2         um2         (6,656 um2)
-top        10,000          none                 1,410       2,660
-                                                um2         um2
-=========  ==============  ===================  ==========  ==========  ================
+=========  ==================  ===================  =====================================
+Level      Outline (um)        Core (um)            Basis
+=========  ==================  ===================  =====================================
+slice      133.056 x 84.51     130.896 x 82.35      four macro pairs, each two macros
+                                                    and a 16 um pin channel (2,424
+                                                    sites), 305 rows for 53%
+release    61.992 x 136.89     59.832 x 134.73      the width that the slices, channels
+                                                    and strips leave (1,108 sites),
+                                                    499 rows for 53%
+top        387.18 x 193.59     382.86 x 189.27      two slice rows and the spine (701
+                                                    rows), 2:1
+=========  ==================  ===================  =====================================
 
-The 128x64 macro is 8.36 x 33.6 um and the 64x64 macro 8.36 x 28.0 um. The
-release outline gives 53.6%. The top's cells are spread over strips, the spine
-and the south-east region, whose sizes are set by wires and edges. These
-outlines are replaced by the first synthesis.
+After routing, the slice stands at 54% and the release partition at 57%
+(run ``partition_routing``). The release partition is above the starting
+target because its width is set by the top and its height by the slice rows.
 
 Placement
 ~~~~~~~~~
@@ -431,41 +496,45 @@ Placement
 Data flows from west to east. The slices form a 2 x 2 block in the west with
 the top's spine between their rows. Slices 0 and 1 are in the north row in
 orientation R0 and slices 2 and 3 in the south row mirrored (MX), so every
-slice's ports face the spine. The release partition stands east of the slices
-with its slice ports on its west edge and its egress and credit ports on its
-east edge. The top's south-east region below it holds the register port, the
-registers, the march controller and the reset logic, with their pins on the
-south edge. Thin top strips at the west and east edges hold the input and
-egress registers.
+slice's ports face the spine. The release partition stands east of the slices,
+flush with the north edge of the core, with its slice ports on its west edge
+and its egress and credit ports on its east edge. The top's south-east region
+below it holds the register port, the registers, the march controller and the
+reset logic, with their pins on the south edge. Strips of the top at the west
+and east edges hold the input and egress registers. The regions below are
+those of the routed top.
 
-=====================  ===============  ===============
-Region                 x (um)           y (um)
-=====================  ===============  ===============
-die                    0 to 368         0 to 184
-west strip             2 to 12          2 to 182
-slice 2 (MX)           12 to 138        2 to 82
-slice 3 (MX)           150 to 276       2 to 82
-spine                  12 to 288        82 to 102
-slice 0 (R0)           12 to 138        102 to 182
-slice 1 (R0)           150 to 276       102 to 182
-release partition      288 to 340       28 to 156
-south-east region      288 to 366       2 to 28
-east strip             352 to 366       28 to 182
-=====================  ===============  ===============
+=====================  ==================  ==================
+Region                 x (um)              y (um)
+=====================  ==================  ==================
+die                    0 to 387.18         0 to 193.59
+west strip             2.16 to 17.57       2.16 to 191.43
+slice 2 (MX)           17.57 to 150.62     2.16 to 86.67
+slice 3 (MX)           162.62 to 295.68    2.16 to 86.67
+spine                  17.57 to 307.68     86.67 to 106.92
+slice 0 (R0)           17.57 to 150.62     106.92 to 191.43
+slice 1 (R0)           162.62 to 295.68    106.92 to 191.43
+release partition      307.68 to 369.67    54.53 to 191.42
+south-east region      307.68 to 385.02    2.16 to 54.53
+east strip             369.67 to 385.02    54.53 to 191.43
+=====================  ==================  ==================
 
-The channels between slice columns (x 138 to 150) and between the slices and
-the release partition (x 276 to 288) are 12 um, the largest allowed. ``clk``
-enters the south edge in the channel between slices 2 and 3. The release
-partition is centred on the spine, so its west-edge ports lie within 64 um
-above and below it.
+The channels between slice columns and between the slices and the release
+partition are 12 um, the largest allowed. With 8 um channels the top's global
+route failed with 1,279 nets across 932 tracks east of the slices, and at
+12 um it closed (run ``top_routing``). ``clk`` enters the south edge at
+x = 156.2 um, in the channel between slices 2 and 3. The registers that face a
+die pin or a partition pin (608 of them) are placed beside that pin before
+global placement.
 
 In a slice the eight macros stand along the edge away from the spine, as four
-mirrored pairs whose pin edges face a shared channel, where the collar
-multiplexers and read capture flops are placed. Each macro is 8.36 um along the
-edge and 33.6 um deep, so the four pairs with 6 um channels and the gaps
-between them take about 115 of the 126 um, and 46 um of depth remain for the
-slot state and the ports along the spine edge. Macros are R0 or MY only,
-because their pins are on M4 on one side.
+mirrored pairs whose pin edges face a shared 16 um channel, where the collar
+multiplexers and read capture flops are placed. Neighbouring pairs abut, and
+each macro is moved by less than one M5 pitch so that its pins lie between two
+M5 tracks, which removed the router's violations at the macro pins. The macros
+take 33.6 of the 82.35 um of core depth, and the rest holds the slot state and
+the ports along the spine edge. Macros are R0 or MY only, because their pins
+are on M4 on one side.
 
 Spine
 ~~~~~
@@ -495,10 +564,12 @@ and M6. At ASAP7 pitches M4 gives 20.8 tracks per um (48 nm) and M6 15.6
 (64 nm). M2 gives 25.9 (seven tracks in a 270 nm row), and half of it is
 counted because followpins and the pins of the feed registers take the rest.
 That is 49.4 tracks per um. Keeping the spine's nets to 80% of its tracks
-needs 665 / (0.8 x 49.4) = 16.8 um, and the spine is made 20 um tall, which
-gives 988 tracks and 67% use. The die is then 184 um tall (two slice rows of
-80 um, the spine and 2 um at each edge) and, for the 2:1 outline, 368 um wide.
-The check is a global route of the top with no overflow in the spine.
+needs 665 / (0.8 x 49.4) = 16.8 um, and the spine is made 75 rows (20.25 um)
+tall, which gives 1,000 tracks and 67% use. The die is then 193.59 um tall
+(two slice rows of 84.51 um, the spine and 2.16 um at each edge) and, for the
+2:1 outline, 387.18 um wide. The routed top's global route ended with 38 gcell
+edges over the derated capacity, each with free tracks, and detailed routing
+with no violation (run ``top_routing``).
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -512,7 +583,12 @@ for the 36 macros. These are estimates, as are all figures here that rest on
 the SRAMs' typical-only models. Each SRAM wrapper gates the read and write
 clocks with their enables, because the macro's Liberty charges 1.345 pJ on
 every edge of each clock, which with free-running clocks would add about
-5.7 mW per macro. SLVT cells are at most 32% of the cells.
+5.7 mW per macro. SLVT cells are at most 32% of the cells, and the placed
+levels hold 14.2% (slice), 1.2% (release) and 13.5% (top).
+
+The routed top's own drop analysis read 0.47% on VDD and 0.57% on VSS (run
+``top_routing``). Sign-off's drop analysis with the bump sources and the
+workload's activity has not been run at any level.
 
 Clocking
 --------
@@ -538,10 +614,34 @@ top's own flops               die port to flop      460 +- 30 ps
 A partition's flops see 210 + 250 = 460 ps with a spread of 15 + 20 = 35 ps,
 so every flop of the unit lies between 425 and 495 ps. The insertion stays
 100 ps under the limit of 595 ps, and the skew between any two flops is at most
-70 ps against the limit of 100 ps. Both are measured flat at the slow and fast
-corners. The top's own flops are balanced to the partitions' flops, and each
-partition's timing views carry its internal latency, so the top's tree builder
-balances to it. Uncertainty is 28 ps for setup and 10 ps for hold.
+70 ps against the limit of 100 ps. Both are to be measured flat at the slow and
+fast corners. The top's own flops are balanced to the partitions' flops, and
+each partition's timing views carry its internal latency, so the top's tree
+builder balances to it. Uncertainty is 28 ps for setup and 10 ps for hold.
+
+Each partition's tree is padded at its root until the mean arrival at its
+flops reaches 250 ps, and the top's tree is built with no skew target so that
+timing repair leaves its balance alone. The routed levels give the figures
+below, at the slow corner with derates, as the mid-point of each pin's early
+and late arrival on extracted parasitics. The register file figures rest on
+the macros' typical-only models and are estimates.
+
+=================================  ==============  ====================  ======================
+Pins                               Window (ps)     Measured (ps)         Run
+=================================  ==============  ====================  ======================
+slice flops                        250 +- 20       252.1 to 262.0        ``partition_routing``
+slice register file pins           250 +- 20       259.6 to 266.7        ``partition_routing``
+release flops                      250 +- 20       244.6 to 255.2        ``partition_routing``
+release register file pins         250 +- 20       246.8 to 250.1        ``partition_routing``
+partition clock pins (top tree)    210 +- 15       207.8 to 214.0        ``top_routing``
+top's own flops                    460 +- 30       453.9 to 481.0        ``top_routing``
+=================================  ==============  ====================  ======================
+
+Adding the levels gives 452.4 to 480.7 ps at the partitions' flops and
+register file pins, so every clock pin of the unit lies between 452.4 and
+481.0 ps, 114 ps under the limit, with a spread of 29 ps. These are sums of
+the levels' figures. Flat insertion and skew across the levels have not been
+measured.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -560,49 +660,62 @@ Each partition's constraints therefore set, against the mean clock arrival at
 its own flops, an input and output delay of 941 - 28 - 200 = 713 ps for setup
 and 0 ps for hold, on every functional port. The same figures hold for the
 release partition's egress and credit ports, whose top wires to the east strip
-are short.
+are short. Against these budgets the routed slice keeps a setup slack of
+11.5 ps and the release partition 1.3 ps at the slow corner, and the routed
+top 125.3 ps. The partitions' figures include paths through the macros and
+are estimates.
 
 Die ports and the neighbours' clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The die budgets (376 ps on the completion port, 470 ps on egress and credit)
 count from the mean clock arrival at the unit's own registers. The engine
-cluster and the traffic manager are balanced to 595 ps, 135 ps later than the
-top's flops at 460 ps, so every core-clock port is also timed for setup and
-hold at both corners against an external clock at the neighbours' latency, by
-the project's own check. At the fast corner the neighbours' trees scale with
-the unit's own, so the external latency there is 595 ps times the ratio of the
-unit's fast and slow insertion. The figures below assume a clock to output of
-90 ps at the slow corner and 40 ps at the fast one, a setup time of 30 ps, 20 ps
-(10 ps) between pin and register, 5% derates, and a fast-to-slow ratio of
-0.55. They are estimates until the layout is timed.
+cluster and the traffic manager are balanced to 595 ps, later than the top's
+flops, so every core-clock port is also timed for setup and hold at both
+corners against a clock at the neighbours' latency, by the project's own
+check ``flow/check_neighbour_timing.tcl``. At the fast corner the neighbours'
+latency is 595 ps scaled by the fast-to-slow insertion ratio of the top's
+flops, taken at whichever end of its range is worse for the check.
 
-Completion setup, slow corner. The data reach the pin at 595 + 376 = 971 ps
-and the input register in 20 ps more. The register's earliest clock is
-(460 - 30) x 0.95 = 408.5 ps, so the data must arrive by 408.5 + 941 - 28 - 30 =
-1,291.5 ps. The slack is 300 ps, against 436 ps when the external clock is
-taken at 460 ps. The input path keeps its margin.
+The check was run on clock-tree databases of the top with the partitions'
+placed views and estimated wires (run ``neighbour_timing``). The figures below
+are from layout B, whose flops have a mean insertion of 519.6 ps (slow) and
+297.6 ps (fast). The rows marked planned move the whole core clock so that the
+top's flops sit at 460 ps (253 ps at the fast corner). Worst slack in ps:
 
-Egress hold, slow corner. The earliest launch is 408.5 ps, and the data
-change at the pin at 408.5 + 0.95 x (90 + 20) = 513 ps. The traffic manager
-holds them until 595 + 10 = 605 ps, so the slack is -92 ps, against +43 ps with
-the external clock at 460 ps. At the fast corner the launch is
-(253 - 16.5) x 0.95 = 225 ps and the change 272 ps, against 0.55 x 595 + 10 =
-337 ps, a slack of -65 ps. ``cmp_ready`` has the same hold figures.
+=========================  ======  ==========  ======  ======  =========
+Layout                     Corner  Completion  Egress  Egress  cmp_ready
+                                   setup       setup   hold    hold
+=========================  ======  ==========  ======  ======  =========
+B                          slow    173.7       188.7   33.9    106.9
+B                          fast    335.9       301.5   -2.6    30.8
+B with hold delay          slow    173.7       188.7   81.3    106.9
+B with hold delay          fast    335.9       301.5   20.0    30.8
+B, planned                 slow    114.1       248.3   -25.7   47.3
+B, planned                 fast    303.1       331.7   -35.5   -2.1
+=========================  ======  ==========  ======  ======  =========
 
-The top's port registers cannot be moved later to meet the neighbours.
-Moving them 135 ps later would put them 170 ps from the earliest partition
-flop, outside the 100 ps skew limit, and the 30 ps that the limit leaves is
-not enough. A hold delay of about 140 ps at the slow corner (77 ps at the fast
-one) is therefore added behind each of the 130 core-clock outputs
-(``egr_valid``, ``egr_data`` and ``cmp_ready``), which brings the hold slack to
-about +41 ps at the slow corner and +8 ps at the fast one. Their setup stays
-positive. The latest launch is (460 + 30) x 1.05 = 514.5 ps and the data reach
-the pin at 514.5 + 1.05 x (90 + 20 + 140) = 777 ps, against
-595 + 941 - 470 - 28 = 1,038 ps for egress (slack 261 ps) and 903 ps with the
-external clock at 460 ps (slack 126 ps). The inputs need nothing. The credit
-input has a setup slack of about 205 ps at the neighbours' latency, and the
-input holds gain 135 ps from it.
+The inputs keep their margin, and the credit input's hold slack is at least
+75 ps. The egress word changes too early for the traffic manager, by 2.6 ps at
+the fast corner on layout B and by 26 to 36 ps with the top's flops at the
+planned 460 ps. The top's port registers cannot be moved later to meet the
+neighbours, because the skew limit of 100 ps to the partitions' flops leaves
+too little room. Hold delay is therefore added behind the core-clock outputs
+after the tree. ``flow/neighbour_hold.tcl`` measures the top's insertion at
+each corner, and puts one ``BUFx2_ASAP7_75t_R`` at a time in front of every
+output whose hold slack against the neighbours is below 20 ps, unless its setup
+slack against its budget would fall under 60 ps. The stages are marked so that
+later repair keeps them. Sized at one corner alone, the delay left the other
+short, so it is sized at both. On layout B it added 29 cells on 21 outputs in
+three rounds and brought the worst egress hold to 81.3 ps (slow) and 20.0 ps
+(fast), with the egress setup slack against the budget unchanged at 108.2 ps.
+
+The fix is not yet part of the flow. The script ran in a session of its own,
+without legalization, on estimated wires, and the routed top has not been
+timed against the neighbours. Its flops sit at 453.9 to 481.0 ps, near the
+planned centre, where layout B's planned rows miss egress hold by up to
+36 ps, so the hold delay is expected to be needed there. Only the functional
+mode was checked, and the neighbours' own skew is not modelled.
 
 Verification
 ------------
@@ -610,11 +723,26 @@ Verification
 A SystemVerilog reference model and a self-checking top-level testbench are
 written from this specification and the interface specification by engineers
 other than the RTL's authors. The testbench checks every egress word and every
-counter against the model in at most twelve runs. The workload run offers a
-completion every cycle over all 64 domains with bounded reordering and reports
-``completions_per_kcycle`` and ``descriptors_per_kcycle`` over at least 4,000
-steady-state cycles, against a target of 1,000 each. The latency run reports
-``head_latency_cycles`` (bound 20) and the memory-test run ``march_cycles``
-(bound 12,000). The partitions are tested where they stand, by the top-level
-testbench. The ordering rules and the grant loop are model-checked in Murphi
-before their RTL is written.
+counter against the model in twelve runs: ``workload``, ``latency``,
+``drops``, ``losses``, ``late``, ``credits``, ``polling``, ``bist``, two
+``bist_fault`` runs with a stuck bit in a slice macro and in a counter macro,
+``resets`` and ``random_start``. The partitions are tested where they stand,
+by the top-level testbench.
+
+==========================  =========  ========  ============
+Figure                      Run        Target    Measured
+==========================  =========  ========  ============
+``completions_per_kcycle``  workload   1,000     1,000
+``descriptors_per_kcycle``  workload   1,000     1,000
+``head_latency_cycles``     latency    20 max    15
+``march_cycles``            bist       12,000    1,290
+                                       max
+==========================  =========  ========  ============
+
+The workload run offers a completion every cycle over the 60 owned domains
+with bounded reordering and measures over at least 4,000 steady-state cycles.
+The ordering rules and the grant loop were model-checked in Murphi before
+their RTL was written, and their findings are part of this specification (the
+ahead record, the arbiter's window of four cycles, R of at least 5 and the
+staging room check). The model-checking record gives the models, their sizes
+and what they leave out.
