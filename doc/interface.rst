@@ -88,7 +88,10 @@ with in-order traffic, ``cmp_ready`` falls before the number of completions
 transferred since the pause began exceeds the words sent in it by more than
 192 (the 128 staging entries, the completions in flight and a margin), and
 rises again when credits return. In-order traffic loses nothing during a pause
-of any length.
+of any length. The bound holds for in-order traffic only. A completion that
+waits behind a gap in its ring does not count toward the hold, so with
+reordered traffic ``cmp_ready`` may stay high during a pause, and an arrival
+beyond its ring's window is dropped as late.
 
 Ordering
 --------
@@ -209,22 +212,22 @@ received words since its own reset, which is the core reset (see the
 integration notes).
 
 The credit loop, from a word's launch to the launch of the word sent on its
-returned credit, is planned at about 12 cycles when the traffic manager
-asserts ``egr_credit`` in the cycle after it samples the word. Full rate needs
-the loop to be no longer than 16 cycles, so a traffic manager that returns each
-credit within 5 cycles of sampling the word keeps one word per cycle.
+returned credit, is 6 cycles when the traffic manager asserts ``egr_credit`` in
+the cycle after it samples the word. Full rate needs the loop to be no longer
+than 16 cycles, so a traffic manager that returns each credit within 11 cycles
+of sampling the word keeps one word per cycle.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A completion that fills the head of an empty domain while no other domain is
 ready, with credits held and the staging buffer empty, is launched on egress
-17 cycles after the edge at which it was transferred (the edge that launches
-``egr_valid`` is 17 edges after the transfer, and the traffic manager samples
+15 cycles after the edge at which it was transferred (the edge that launches
+``egr_valid`` is 15 edges after the transfer, and the traffic manager samples
 the word one edge later). The bound is 20 cycles. It holds also while losses
 are declared in other domains and register reads run, because counting never
 takes a grant or an input cycle. With the staging buffer bypassed, a word is
-popped from its ring exactly 8 cycles before it is launched on egress.
+popped from its ring exactly 6 cycles before it is launched on egress.
 
 With credits returned at full rate, the unit sustains one completion in and
 one word out per cycle over all 64 domains. A drop notice in a run costs no
@@ -326,8 +329,8 @@ Memory test
 A write of 1 to bit 0 of ``BIST_CTRL`` starts a March C- test over addresses
 0 to 127 of all 36 macros in parallel. The 64-word macros take part only at
 addresses below 64. The elements are: up (w0), up (r0, w1), up (r1, w0),
-down (r0, w1), down (r1, w0), up (r0). The test takes about 1,300 to 1,600
-cycles, against the bound of 12,000. A start while a march runs is ignored.
+down (r0, w1), down (r1, w0), up (r0). The test takes 1,290 cycles, against
+the bound of 12,000. A start while a march runs is ignored.
 
 When the march ends, ``BIST_STATUS`` reads done with the fail bit, and
 ``BIST_FAIL0`` and ``BIST_FAIL1`` give one bit for each macro, set if any
@@ -345,8 +348,9 @@ aborts it, and done stays 0.
 Scan
 ----
 
-In ``shift`` mode ``test_mode`` holds every internal reset inactive and
-``scan_en`` opens every clock gate. The chains are allocated to the scan pins
+In ``shift`` mode ``test_mode`` holds every internal reset inactive, because
+it forces the inputs of the reset distribution registers and the register
+port's reset, and ``scan_en`` opens every clock gate. The chains are allocated to the scan pins
 as follows.
 
 =================  ======  ==========================
@@ -426,8 +430,8 @@ Case                                       Outcome
 arrival for the slot that a pop frees in   judged against E before the pop, so an arrival at
 the same state-update cycle                offset 64 is late. The same arrival one cycle later
                                            is stored and released intact (with staging bypassed: late if
-                                           transferred 12 or more cycles before the popped word
-                                           is launched, stored if 11 or fewer)
+                                           transferred 10 or more cycles before the popped word
+                                           is launched, stored if 9 or fewer)
 arrival for the slot that a skipped-head   as above: judged against E before the retirement
 retirement frees in the same cycle
 arrival (completion or drop notice) that   the arrival takes effect and no loss is declared. The
