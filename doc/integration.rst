@@ -11,22 +11,21 @@ are specified in the interface specification.
 Placement and pins
 ------------------
 
-The first outline is 368 x 184 um, a 2:1 rectangle, and the layout gives the
-final one. The unit routes signals up to M7 and its supply grid on M8 and M9.
+The outline is 387.18 x 193.59 um, a 2:1 rectangle. The unit routes signals
+up to M7 and its supply grid on M8 and M9.
 
 =======  ==================================================  =====
 Edge     Pins                                                Count
 =======  ==================================================  =====
 west     ``cmp_valid``, ``cmp_data``, ``cmp_ready``          130
 east     ``egr_valid``, ``egr_data``, ``egr_credit``         130
-south    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,     257
+south    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,     285
          register port (83), ``scan_en``, ``test_mode``,
          ``scan_in`` and ``scan_out`` (98 each)
 =======  ==================================================  =====
 
-``clk`` enters the south edge in the channel between the two southern slices,
-between x = 138 and 150 um in the first outline. The supply is fed from bumps with each rail
-on a 40 um pitch.
+``clk`` enters the south edge at x = 156.2 um, in the channel between the two
+southern slices. The supply is fed from bumps with each rail on a 40 um pitch.
 
 Clocks
 ------
@@ -41,10 +40,11 @@ Clock             Period        Use
 both              10 ns         scan shift
 ================  ============  ==========================================
 
-The unit's own insertion delay lies between about 425 and 495 ps at the slow
-corner with derates, under the limit of 595 ps, and its skew within 100 ps.
-The neighbours are balanced to 595 ps. The unit's timing views carry its
-internal latency, so the chip's tree builder can balance to it.
+The unit's own insertion delay is budgeted between 425 and 495 ps at the slow
+corner with derates, under the limit of 595 ps, with a skew within 100 ps. The
+routed levels add up to 452 to 481 ps, which is not yet a flat measurement. The
+neighbours are balanced to 595 ps. The unit's timing views carry its internal
+latency, so the chip's tree builder can balance to it.
 
 The port budgets count from the mean clock arrival at the unit's registers.
 Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
@@ -61,11 +61,13 @@ register port                          2.25 ns in and out          ``reg_clk``
 scan ports                             2.25 ns in and out          shift
 =====================================  ==========================  ==========
 
-Because the neighbours' flops are clocked 135 ps later than the unit's port
-registers, the core-clock outputs carry a hold delay, and every core-clock port
-is also timed against an external clock at the neighbours' latency at both
-corners. The chip's flat timing should still check these ports with the real
-trees on both sides.
+Because the neighbours' flops are clocked later than the unit's port
+registers, every core-clock port is also timed against an external clock at
+the neighbours' latency at both corners, and hold delay is added behind the
+core-clock outputs where that check needs it. The delay is not yet built into
+the routed unit, whose egress outputs are expected to miss hold against the
+neighbours by up to about 36 ps without it. The chip's flat timing should
+check these ports with the real trees on both sides.
 
 Resets
 ------
@@ -101,11 +103,12 @@ Credits
 ``EGRESS_CREDITS`` is 16 and must equal the traffic manager's buffer depth.
 The traffic manager returns one credit in each cycle in which ``egr_credit``
 is high, one for each entry it frees, and never more than it has received
-words. The credit loop is planned at about 12 cycles when the traffic manager
-returns a credit in the cycle after it samples the word, so it may take up to
-5 cycles and still keep one word per cycle. A slower return lowers the rate to
-16 words per loop. A credit pause of any length loses nothing, because the unit
-stages up to 128 descriptors and then lowers ``cmp_ready``.
+words. The credit loop is 6 cycles when the traffic manager returns a credit
+in the cycle after it samples the word, so it may take up to 11 cycles and
+still keep one word per cycle. A slower return lowers the rate to 16 words per
+loop. With in-order traffic a credit pause of any length loses nothing,
+because the unit stages up to 128 descriptors and then lowers ``cmp_ready``.
+Completions that wait behind a gap in their domain's ring do not lower it.
 
 Latencies
 ---------
@@ -113,13 +116,12 @@ Latencies
 ======================================================  ==========================
 Path                                                    Cycles
 ======================================================  ==========================
-completion at an idle head to its launch on egress      17 (bound 20)
-credit loop                                             about 12 (16 credits)
+completion at an idle head to its launch on egress      15 (bound 20)
+credit loop                                             6 (16 credits)
 register access                                         at most 24 ``reg_clk``
 counter read after a core reset                         at most 40 ``reg_clk``
 ``cmp_ready`` low after ``rst_n`` rises                 64 to 80
-memory test                                             about 1,300 to 1,600
-                                                        (bound 12,000)
+memory test                                             1,290 (bound 12,000)
 ======================================================  ==========================
 
 Programming
@@ -161,6 +163,8 @@ and 2 mW for each of the 2 macros of 64 x 64 bits, 106 mW in all, on top of the
 clock and logic power from the workload's activity. These figures are
 estimates, because the SRAM models are typical only. The static IR drop is
 held to 2% in the top and 1% in each partition, 3% per rail for the unit.
+The routed top's own analysis reads 0.57% at worst. The drop with the bump
+sources and the workload's activity has not yet been analysed at any level.
 
 Hand-off views
 --------------
