@@ -64,6 +64,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export CLOCK_INSERTION = 210
 export CLOCK_INSERTION_PINS = u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk u_release/clk
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# no skew on purpose: with a skew limit the repair after the tree moved the
+# partition clock pins over 84 ps
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
