@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R14 come from that review and S1 to S3 from a second review of the fixed
 plan. Every fix below is part of the specification. A case is covered by a run
-of the top-level testbench, named by its subject, or by a layout or sign-off
-run.
+of the top-level testbench, named as in the bench, or by a layout run, named
+as in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +27,18 @@ run.
      - The report counts the filled slots of the leading filled-or-skipped
        stretch within 8 slots of the head. A pop passes the skipped slots
        behind it, and a skipped head is retired up to 8 slots per cycle.
-     - Drop-notice run: a notice in place of every 8th completion sustains 7
-       words per 8 cycles, and alternating filled and skipped slots sustain 1
-       per 2.
+     - ``drops``: a notice in place of every 8th completion gives 1,400 words
+       in 1,600 cycles, and alternating filled and skipped slots 500 in 1,000.
    * - R2
      - Grants gated on credits left the staging buffer with only the 10 or so
        descriptors in flight. A 150-cycle credit pause with one domain at full
        rate froze E and dropped about 86 completions as late.
      - medium
-     - Grants are gated only on staging room (free entries at least the grants
-       in flight plus one). Credits gate the staging read and the egress
-       register.
-     - Credit run: a pause up to the staging depth loses nothing. The credits
-       needed for full rate are given in the interface specification.
+     - Grants are gated only on staging room: fewer than 128 grants
+       outstanding, counting those not yet written into the staging buffer.
+       Credits gate only the egress register.
+     - ``credits``: a pause of 128 cycles with one domain at full rate loses
+       nothing, and full rate holds with every credit returned 4 cycles late.
    * - R3
      - Each register read of the first counter macro held one grant while
        input went on. At one read per 32 cycles the backlog grew without bound
@@ -48,8 +47,9 @@ run.
      - The displaced increment goes to a per-counter pending count, a read
        returns the word plus its pending counts, and no grant or input cycle is
        taken. A threshold write-back bounds the pending width.
-     - Polling run: counter polling during the sustained workload keeps 1,000
-       words per 1,000 cycles and exact counts.
+     - ``polling``: counter polling during the sustained workload keeps 1,000
+       completions and words per 1,000 cycles, and every read matches the model.
+       No run reaches the write-back threshold, which has no test yet.
    * - R4
      - Full ring at E = 100. A pop of slot 36 and an arrival of 164 (the same
        slot) in one state-update cycle. The window check repeated after the pop
@@ -58,8 +58,9 @@ run.
      - medium
      - Arrivals are judged against E at the start of the cycle, before its
        pop.
-     - Drop-notice run: an arrival at E + 64 in the pop cycle is late, and one
-       cycle later it is stored and released intact.
+     - ``drops``: an arrival at E + 64 transferred 4 or 5 cycles after the head
+       is late, and one transferred 6 or 7 cycles after it is stored and
+       released intact.
    * - R5
      - The credit counter reset to 0. After a march and the core reset that
        must follow it, the idle traffic manager had no credits to return and
@@ -69,26 +70,29 @@ run.
      - The counter resets to ``EGRESS_CREDITS``, the traffic manager's buffer
        depth, and ``rst_n`` resets the egress link as a whole, including the
        traffic manager's receive side (integration notes).
-     - Memory-test run: march, core reset, then one completion leaves within
-       20 cycles. Reset run: a mid-traffic core reset with the traffic manager
-       model reset alongside resumes at full rate.
+     - ``bist``: march, core reset, then one completion leaves within 20
+       cycles. ``resets``: after a mid-traffic core reset with credits returned
+       during it, 16 words leave with no credit back and egress resumes at 800
+       words in 800 cycles.
    * - R6
      - Credits stop while one domain receives in-order completions. Staging
        filled at about 128 cycles and the ring at about 192, and every later
        completion was dropped as late while ``cmp_ready`` stayed high.
      - medium
-     - The release partition raises ``cmp_hold`` while fewer than 19 staging
-       entries are free, and the top lowers ``cmp_ready``.
-     - Credit run: a 10,000-cycle pause with in-order traffic ends with a late
-       count of 0 and no descriptor lost.
+     - The release partition raises ``cmp_hold`` while more than 109 grants
+       are outstanding (fewer than 19 staging entries free), and the top
+       lowers ``cmp_ready``.
+     - ``credits``: a 10,000-cycle pause with in-order traffic keeps
+       ``cmp_ready`` low and ends with no late arrival and no descriptor lost.
    * - R7
      - After ``rst_n`` alone, a counter read reached the macro about 20 cycles
        later, before the 64-cycle clear had reached word 40, and returned the
        count from before the reset.
      - medium
      - Counter reads wait until the clear ends.
-     - Reset run: a read of word 63 in the first cycle after each reset
-       returns 0.
+     - ``resets``: a read of domain 63 sampled at the first ``reg_clk`` edge
+       after the core reset returns 0, and so does one after both resets.
+       ``random_start``: every counter reads 0 after the first reset.
    * - R8
      - Timeout 16 and 64 domains each missing 10 sequences: about 3.8 loss
        events per cycle against one counter update per cycle, so events were
@@ -97,26 +101,30 @@ run.
      - The timer restarts at every new head, the timeout is at least 64, a
        slice declares a loss only with the token, and the token turns round
        the four slices, one per cycle.
-     - Loss run: losses in all 64 domains at once are all counted.
+     - ``losses``: three lost heads in each of the 60 owned domains at once,
+       with a timeout of 64 and counter reads beside, are all counted.
    * - R9
      - A counter read is held in the ``clk`` half when ``reg_rst_n`` is
        applied alone. The front end's next access, a write, was acknowledged by
        the old read's acknowledge and never done.
      - medium
-     - ``reg_rst_n`` also clears the ``clk`` half through its own
-       synchronizer, the front end ignores an acknowledge until it has seen it
+     - ``reg_rst_n`` also clears the ``clk`` half, through a second
+       synchronizer behind its ``reg_clk`` one, the front end ignores an acknowledge until it has seen it
        low, the minimum length covers both halves, and the core's tracker
        discards the old read's result.
-     - Reset run: ``reg_rst_n`` at its minimum length in each cycle of an
-       access, then an access in the first cycle after.
+     - ``resets``: ``reg_rst_n`` at its minimum length in each of 45 core
+       cycles of a read or a write, then accesses from the first edge allowed
+       after it.
    * - R10
      - A 12 um spine carries about 560 nets at its east end against about 400
        to 450 usable horizontal tracks after derating, followpins and feed
        registers.
      - high
-     - The spine is 20 um, sized from its about 665 nets (67% of 988 tracks),
-       and the die grows to about 368 x 184 um.
-     - Global route of the top with no overflow in the spine.
+     - The spine is 20.25 um, sized from its about 665 nets (67% of 1,000
+       tracks), the channels are 12 um, and the die grows to 387.18 x
+       193.59 um.
+     - Run ``top_routing``: global route with every gcell edge within its
+       tracks (38 over the derated capacity) and no detailed routing violation.
    * - R11
      - The clock port at the die centre lay under slice 3, and 250 + 300 ps
        with the port driver and the 5% derate came to about 635 ps.
@@ -124,8 +132,8 @@ run.
      - The port is in the channel between slices 2 and 3, and the budget
        starts at the port with its driver: top tree 210 +- 15 ps, partition
        trees 250 +- 20 ps.
-     - Flat insertion at the slow corner with derates, every flop and SRAM
-       clock pin under 595 ps.
+     - Runs ``partition_routing`` and ``top_routing``: the levels' windows are
+       met and add up to at most 481.0 ps. Flat insertion has not been measured.
    * - R12
      - The trees were bounded only from above. A top feed register at 250 ps
        launching into a slice register at 550 ps gave 300 ps of skew and hold
@@ -135,8 +143,8 @@ run.
      - Windows per level, the top's own flops at 460 +- 30 ps balanced to the
        partitions' flops, and each partition's latency carried in its timing
        views.
-     - Flat skew within 100 ps at the slow and fast corners, and flat timing
-       across the hierarchy.
+     - Per-level windows as for R11. Flat skew and flat timing across the
+       hierarchy have not been run, so the case has no covering run yet.
    * - R13
      - The SRAM Liberty charges 1.345 pJ per edge on each of ``rclk`` and
        ``wclk``, about 5.7 mW per macro with free-running clocks, and the
@@ -145,16 +153,17 @@ run.
      - medium
      - Each SRAM wrapper gates its clocks with the read and write enables, and
        the specification's figures are added as the macro power.
-     - Sign-off power and IR drop at each level under the workload's
-       activity.
+     - Not yet run. Sign-off power and drop under the workload's activity are
+       open at every level. The routed top's own drop analysis reads 0.57% at
+       worst.
    * - R14
      - Four loss events in consecutive cycles each held a grant, which pushed
        an idle domain's first completion to 21 cycles, and further with
        register reads.
      - medium
      - Fixed by R3 and R8: counting never holds a grant.
-     - Latency run with concurrent losses and register reads stays within 20
-       cycles.
+     - ``latency``: 82 completions into idle heads took 15 cycles each, beside
+       chains of lost heads in 32 domains and 43 counter reads.
    * - S1
      - Timeout 2,000, one completion every 8 cycles, completion 100 lost. 101
        to 163 fill the ring and 164 to 350 are dropped out of the window. After
@@ -166,9 +175,10 @@ run.
        (offset 64 to 32,767), runs the loss timer on an empty ring with a
        record, and at expiry moves E just past the recorded sequence and counts
        one timeout.
-     - Loss run: a domain whose completion is lost while later ones were
-       dropped ahead of the window recovers. The ordering model checks the
-       case with the record and without it.
+     - ``losses``: a domain with one lost completion and 77 completions
+       dropped ahead of the window recovers. ``late``: the record keeps the
+       newest drop and clears when E passes it. The ordering model deadlocks
+       without the record.
    * - S2
      - Loss timers ran while the unit itself held off the missing completion.
        In a credit pause ``cmp_ready`` is low for back-pressure, and head 100 is
@@ -176,18 +186,23 @@ run.
      - medium
      - Every loss timer freezes while back-pressure holds ``cmp_ready`` low and
        for 8 cycles after it rises (``arr_paused``).
-     - Credit run: a pause longer than the timeout with a gap at a domain's
-       head counts no timeout, and the held completion is released.
+     - ``credits``: a 10,000-cycle pause with a gap at the head of domain 14
+       and a timeout of 128 counts no timeout, and the held completion is
+       released.
    * - S3
      - The port budgets ignored the neighbours' trees, which are balanced to
-       595 ps. With the top's flops at 460 ps, egress hold (-92 ps at the slow
-       corner, -65 ps at the fast one) and completion setup pass block sign-off
-       but fail or lose margin against the neighbours.
+       595 ps. With the top's flops at 460 ps, egress hold (estimated at
+       -92 ps at the slow corner and -65 ps at the fast one) and completion
+       setup pass block sign-off but fail or lose margin against the
+       neighbours.
      - high
      - Besides the locked budgets, every core-clock port is timed for setup
        and hold at both corners against an external clock at the neighbours'
        latency, by the project's own check. The skew limit leaves no room to
-       move the top's tree later, so about 140 ps of hold delay is added behind
-       the 130 core-clock outputs.
-     - The project's neighbour-clock timing check on the routed top at the
-       slow and fast corners.
+       move the top's tree later, so hold delay is added after the tree behind
+       each core-clock output whose hold slack against the neighbours is
+       below 20 ps.
+     - Run ``neighbour_timing`` on a clock-tree layout with estimated wires:
+       egress hold -2.6 ps at the fast corner without the delay and +20.0 ps
+       with it. Open: the delay is not yet in the flow, and the routed top has
+       not been checked.
