@@ -16,8 +16,8 @@ module rob_arbiter
 );
 
   // completions stop while fewer staging entries are free than the ingress can still deliver:
-  // 14 stages from the completion port to the staging write, two skid entries, and three
-  // cycles for the hold to reach cmp_ready.
+  // 14 stages from the completion port to the staging write, three cycles for the hold to
+  // reach cmp_ready, and two entries of margin.
   localparam int HOLD_ROOM = 19;
   localparam int HISTORY = 3;
   localparam int COUNT_WIDTH = STAGING_ADDR_WIDTH + 1;
