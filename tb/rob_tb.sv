@@ -218,7 +218,6 @@ module rob_tb;
     $finish;
   endtask
 
-  // engine and traffic manager, one process so that both see one cycle count
   function automatic bit may_offer(input offer_t item);
     if (item.not_before > cycle + 1) begin
       return 1'b0;
@@ -767,21 +766,30 @@ module rob_tb;
     finish();
   endtask
 
+  // the schedule repeats every 4 rounds, so a window of whole repeats starts and ends alike
+  function automatic int steady_window();
+    int period;
+    period = 4 * owned_domains.size();
+    return period * ((4000 + period - 1) / period);
+  endfunction
+
   task automatic test_workload();
     longint inputs;
     longint outputs;
+    int     window;
     int     sample[$];
     watchdog_cycles = 30000;
+    window = steady_window();
     queue_workload(24, 4);
     wait_cycles(3 * 4 * owned_domains.size());
-    measure(4096, inputs, outputs);
-    $display("workload: %0d completions and %0d words in a window of 4096 cycles", inputs, outputs);
-    $display("FIGURE completions_per_kcycle %0d", per_kcycle(inputs, 4096));
-    $display("FIGURE descriptors_per_kcycle %0d", per_kcycle(outputs, 4096));
-    if (per_kcycle(inputs, 4096) < 1000) begin
+    measure(window, inputs, outputs);
+    $display("workload: %0d completions and %0d words in a window of %0d cycles", inputs, outputs, window);
+    $display("FIGURE completions_per_kcycle %0d", per_kcycle(inputs, window));
+    $display("FIGURE descriptors_per_kcycle %0d", per_kcycle(outputs, window));
+    if (per_kcycle(inputs, window) < 1000) begin
       model.fail("workload: fewer than 1,000 completions per 1,000 cycles");
     end
-    if (per_kcycle(outputs, 4096) < 1000) begin
+    if (per_kcycle(outputs, window) < 1000) begin
       model.fail("workload: fewer than 1,000 words per 1,000 cycles");
     end
     wait_drained();
@@ -812,7 +820,7 @@ module rob_tb;
     model.losses_allowed = 1'b1;
     set_timeout(64);
 
-    // every lossy domain gets a chain of lost heads, each followed by a drop notice
+    // every lossy domain gets a chain of lost heads, each followed by a drop notice (R14)
     chain = 28;
     for (int i = 0; i < chain; i++) begin
       foreach (lossy[j]) begin
@@ -900,7 +908,7 @@ module rob_tb;
     int     used[$];
     watchdog_cycles = 30000;
 
-    // a drop notice in place of every 8th completion
+    // a drop notice in place of every 8th completion (R1)
     for (int i = 0; i < 2400; i++) begin
       send_next(5, (i % 8) == 7);
     end
@@ -915,7 +923,7 @@ module rob_tb;
     end
     wait_drained();
 
-    // filled and skipped slots alternating
+    // filled and skipped slots alternating (R1)
     for (int i = 0; i < 1400; i++) begin
       send_next(10, (i % 2) == 1);
     end
@@ -930,7 +938,7 @@ module rob_tb;
     end
     wait_drained();
 
-    // an arrival for the slot that a pop frees (late up to 5 cycles after the head, stored from 6)
+    // an arrival for the slot that a pop frees, late up to 5 cycles after the head and stored from 6 (R4)
     gaps = '{4, 5, 5, 6, 6, 7};
     foreach (gaps[j]) begin
       pop_trial(16 + j, gaps[j]);
@@ -975,7 +983,7 @@ module rob_tb;
     model.settle();
     sync_sequences();
 
-    // three lost heads in every domain at once
+    // three lost heads in every domain at once (R8)
     set_timeout(64);
     start_poller(owned_domains);
     foreach (owned_domains[j]) begin
@@ -1028,7 +1036,7 @@ module rob_tb;
       model.fail("losses: the domain with followers dropped ahead of the window did not recover");
     end
 
-    // a hole filled previous the timeout is not lost
+    // a hole filled before the timeout is not lost
     base = next_seq[13];
     void'(send(13, base + 16'd1));
     wait_cycles(150);
@@ -1137,6 +1145,7 @@ module rob_tb;
              model.expected_of(19) - 10);
     model.check_drained();
 
+    used = '{3, 7, 11, 15, 19, 23, 27};
     if (DOMAINS_PER_SLICE < 16) begin
       for (int d = 0; d < DOMAINS; d++) begin
         if ((d / SLICES) >= DOMAINS_PER_SLICE) begin
@@ -1150,7 +1159,6 @@ module rob_tb;
       $display("late: DOMAINS_PER_SLICE is %0d, so every domain is owned and no unowned arrival is sent",
                DOMAINS_PER_SLICE);
     end
-    used = '{3, 7, 11, 15, 19, 23, 27};
     check_counters(used);
   endtask
 
@@ -1166,7 +1174,7 @@ module rob_tb;
     watchdog_cycles = 40000;
     model.pop_ahead = 1'b1;
 
-    // a pause as long as the staging buffer is deep
+    // a pause as long as the staging buffer is deep (R2)
     for (int i = 0; i < 600; i++) begin
       send_next(6, 1'b0, 1'b0);
     end
@@ -1178,7 +1186,7 @@ module rob_tb;
     model.watch_pause(1'b0);
     wait_drained();
 
-    // a longer pause holds the engines off
+    // a longer pause holds the engines off (R6)
     for (int i = 0; i < 1200; i++) begin
       send_next(6, 1'b0, 1'b0);
     end
@@ -1258,6 +1266,7 @@ module rob_tb;
   endtask
 
   task automatic test_polling();
+    int     window;
     longint inputs;
     longint outputs;
     int     domain;
@@ -1265,17 +1274,18 @@ module rob_tb;
     watchdog_cycles = 40000;
     credit_delay = 4;
 
-    // sustained workload under counter polling
+    // sustained workload under counter polling (R3)
+    window = steady_window();
     queue_workload(22, 4);
     start_poller(owned_domains);
     wait_cycles(3 * 4 * owned_domains.size());
-    measure(4096, inputs, outputs);
-    $display("polling: %0d completions and %0d words in 4096 cycles, %0d counter reads so far", inputs, outputs,
-             poll_reads);
-    if (per_kcycle(inputs, 4096) < 1000) begin
+    measure(window, inputs, outputs);
+    $display("polling: %0d completions and %0d words in %0d cycles, %0d counter reads so far", inputs, outputs,
+             window, poll_reads);
+    if (per_kcycle(inputs, window) < 1000) begin
       model.fail("polling: fewer than 1,000 completions per 1,000 cycles");
     end
-    if (per_kcycle(outputs, 4096) < 1000) begin
+    if (per_kcycle(outputs, window) < 1000) begin
       model.fail("polling: fewer than 1,000 words per 1,000 cycles");
     end
     wait_offers();
@@ -1340,7 +1350,7 @@ module rob_tb;
     end
     check_march_result(status, '0, '0);
 
-    // results survive the core reset that traffic needs
+    // results survive the core reset that traffic needs (R5)
     core_reset(CORE_RESET_MIN);
     reg_read(REG_BIST_STATUS, value);
     if (value != 32'h2) begin
@@ -1448,7 +1458,7 @@ module rob_tb;
     watchdog_cycles = 80000;
     set_timeout(500);
 
-    // core reset alone in mid-traffic, credits returned during it, accesses in the first cycle after it
+    // core reset alone in mid-traffic, credits returned during it, accesses in the first cycle after it (R5, R7)
     queue_workload(6, 4);
     wait_cycles(900);
     credit_pause = 1'b1;
@@ -1513,7 +1523,7 @@ module rob_tb;
     wait_drained();
     model.check_drained();
 
-    // register reset at its minimum length in each core cycle of an access
+    // register reset at its minimum length in each core cycle of an access (R9)
     reg_write(REG_TIMEOUT, 32'd400);
     read_counter(RELEASES, 5, value);
     length = int'((ack_time - request_time) / period_ns) + 8;
