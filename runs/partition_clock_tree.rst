@@ -64,8 +64,29 @@ the 5% derates alone spread a 250 ps path by 25 ps. The register file clock
 pins sit behind their wrappers' clock gates, which the builder clocks about
 100 ps early so that the gated branches end level with the flops.
 
+Sign-off timing
+---------------
+
+The sign-off command's slack, clocks, electrical and routing checks were run
+on the final DEF of each partition, with the other checks left out. Every
+item of these checks passed; each check still reported a failure, because
+its pending row, written while only the placement existed, has nothing left
+to cover and must be removed.
+
+========================== ============ ============
+Sign-off figure            rob_slice    rob_release
+========================== ============ ============
+setup slack (ps)           11.8         3.1
+hold slack (ps)            6.3          7.2
+clock latency, slow (ps)   255.3        249.1
+clock skew (ps)            11.7         10.7
+port skew (ps)             5.5          6.7
+clock slew (ps)            25.5         26.0
+router violations          0            0
+========================== ============ ============
+
 Unchecked
 ---------
 
-Clock pin slew, flat skew across the levels and sign-off's own timing were
+Flat skew across the levels, IR drop with the bump sources, DRC and LVS were
 not run on these layouts.
