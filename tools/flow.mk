@@ -182,3 +182,10 @@ ci-flow: global-place-rob_slice
 	  $(OPENROAD) -exit $(FLOW_ROOT)/flow/ci_checks.tcl > $(BUILD_DIR)/rob_slice/ci/grid.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|rob_slice)' $(BUILD_DIR)/rob_slice/ci/grid.log || true; exit $$status
 	@$(FLOW_ROOT)/flow/check.sh rob_slice $(BUILD_DIR)/rob_slice/global_place.def 0
+
+# the top with its partitions as bare black boxes, for CI's early constraint
+# check, which then needs no routed partition
+.PHONY: synth-rob_top-boxes
+synth-rob_top-boxes:
+	@$(STAGE) $(BUILD_DIR)/rob_top/synth_boxes.stamp $(RTL_rob_top) $(FLOW_ROOT)/flow/constraints/rob_top.sdc $(FLOW_ROOT)/tools/synth.tcl -- \
+	  sh -c 'mkdir -p $(BUILD_DIR)/rob_top/synth_boxes && gatesyn $(FLOW_ROOT)/tools/synth.tcl rob_top $(BUILD_DIR)/rob_top/synth_boxes > $(BUILD_DIR)/rob_top/synth_boxes/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/rob_top/synth_boxes/synth.log; exit 1; }'
