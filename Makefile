@@ -3,22 +3,18 @@ SHELL := bash
 LEVELS := rob_slice rob_release rob_top
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all ci ci-steps bench mutants coverage early model signoff clean
+.PHONY: all ci ci-mutants bench mutants coverage early model signoff clean
 
 all: signoff
 
 -include tools/flow.mk
 -include tools/checks.mk
 
-# the three levels share one bench, so they run side by side
+# one level at a time: each run builds the whole bench, which takes several GB
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/signoff/bench-$$level \
-	    > build/signoff-bench-$$level.log 2>&1 & \
-	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(LEVELS); do tail -3 build/signoff-bench-$$level.log; done; \
-	exit $$status
+	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/signoff/bench-$$level; \
+	done
 
 mutants:
 	for level in $(LEVELS); do \
@@ -32,13 +28,18 @@ clean:
 	rm -rf build/*
 
 # every level's constraints before routing: the slice on its placed layout,
-# the other levels on their synthesized netlists
-early: global-place-rob_slice synth-rob_release synth-rob_top
-	signoff run signoff/rob_slice.toml --early build/rob_slice/global_place.def --out build/signoff/early-rob_slice
-	signoff run signoff/rob_release.toml --early build/rob_release/synth/rob_release.v --out build/signoff/early-rob_release
-	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v --out build/signoff/early-rob_top
+# the release on its netlist, the top on a netlist whose partitions are
+# still empty boxes, so that CI routes no partition
+early: global-place-rob_slice synth-rob_release synth-rob_top-boxes
+	signoff run signoff/rob_slice.toml -j 4 --early build/rob_slice/global_place.def --out build/signoff/early-rob_slice
+	signoff run signoff/rob_release.toml -j 4 --early build/rob_release/synth/rob_release.v --out build/signoff/early-rob_release
+	signoff run signoff/rob_top.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v --out build/signoff/early-rob_top
 
-CI_STEPS := bench ci-flow eqcheck-rob_slice early check-xprop-rtl selftest-checks
+# mutants are drawn over the whole RTL at the top, which holds every module
+ci-mutants:
+	signoff run signoff/rob_top.toml -j 8 --only mutants --out build/signoff/ci-mutants
+
+CI_STEPS := bench ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl selftest-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -48,3 +49,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# every level from a clean checkout to GDS, then the sign-off command at each
+# level, partitions first, and the project's own checks
+signoff: final-rob_slice final-rob_release final-rob_top
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
+	done; \
+	for check in check-scan check-slvt check-xprop; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
