@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/rob_top/synth/rob_top.v"
-def = "build/rob_top/place.def"
+def = "build/rob_top/final.def"
 gds = "build/rob_top/final.gds"
 
 [[mode]]
@@ -88,6 +88,12 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "both resets are asynchronous at their pins and enter each clock domain only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_port_sync.stage2"]
+to = ["u_reset.u_config_sync.stage1"]
+reason = "the register-port reset reaches clk from its reg_clk synchronizer through a second two-flop synchronizer, so that the pin keeps its reg_clk budget"
 
 # register port handshake
 [[crossing]]
