@@ -1,8 +1,8 @@
 module rob_tb;
-  import rob_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rob_pkg::*;
 
   localparam int RELEASES = 0;
   localparam int TIMEOUTS = 1;
