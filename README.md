@@ -37,7 +37,7 @@ Figures that pass through the register files rest on their single-corner
 | Scan chains | at most 250 flops | 214 to 215 slice, 226 to 227 release, 148 to 151 top | `make check-scan` on the placed levels | met |
 | Static IR drop | 1% per partition, 2% top | sign-off: not yet; flow's own analysis 0.45% slice, 1.00% / 1.02% release, 0.47% / 0.57% top | `runs/partition_routing.rst` | open |
 | Port timing against the neighbours' 595 ps clock | no negative slack | egress hold -2.6 ps fast before the hold delay, +20.0 ps with it, on a clock-tree layout | `runs/neighbour_timing.rst` | open: the hold delay is not yet called by the flow |
-| Mutants | 85% of 30, 70% of 20 in control | slice 19 of 30 (63%), control met; release and top not drawn (bench compile ran out of memory beside other runs) | sign-off `mutants` on `rob_slice` | open |
+| Mutants | 85% of 30, 70% of 20 in control | slice 19 of 30 (63%), control met; release 20 of 30 (67%), control 9 of 20 (45%); top not drawn | sign-off `mutants` at each partition | open |
 | Coverage | 90% lines and branches | passed on `rob_release` | whole sign-off run of `rob_release` | slice and top not yet judged |
 | Cells | about 116,000 | 4 x 22,363 + 21,631 + 2,264 = 113,347 after synthesis | `runs/first_synthesis.rst`, `runs/domains_per_slice.rst` | |
 
