@@ -123,25 +123,25 @@ reason = "test_mode is set before scan test and held for its whole length, and i
 # both directions, one feed point a bump on the M9 straps of the top grid
 [power]
 sources.VDD = [
-  ["M9", 12.16, 16.8], ["M9", 12.16, 56.8], ["M9", 12.16, 96.8], ["M9", 12.16, 136.8], ["M9", 12.16, 176.8],
-  ["M9", 52.16, 16.8], ["M9", 52.16, 56.8], ["M9", 52.16, 96.8], ["M9", 52.16, 136.8], ["M9", 52.16, 176.8],
-  ["M9", 92.16, 16.8], ["M9", 92.16, 56.8], ["M9", 92.16, 96.8], ["M9", 92.16, 136.8], ["M9", 92.16, 176.8],
-  ["M9", 132.16, 16.8], ["M9", 132.16, 56.8], ["M9", 132.16, 96.8], ["M9", 132.16, 136.8], ["M9", 132.16, 176.8],
-  ["M9", 172.16, 16.8], ["M9", 172.16, 56.8], ["M9", 172.16, 96.8], ["M9", 172.16, 136.8], ["M9", 172.16, 176.8],
-  ["M9", 212.16, 16.8], ["M9", 212.16, 56.8], ["M9", 212.16, 96.8], ["M9", 212.16, 136.8], ["M9", 212.16, 176.8],
-  ["M9", 252.16, 16.8], ["M9", 252.16, 56.8], ["M9", 252.16, 96.8], ["M9", 252.16, 136.8], ["M9", 252.16, 176.8],
-  ["M9", 292.16, 16.8], ["M9", 292.16, 56.8], ["M9", 292.16, 96.8], ["M9", 292.16, 136.8], ["M9", 292.16, 176.8],
-  ["M9", 332.16, 16.8], ["M9", 332.16, 56.8], ["M9", 332.16, 96.8], ["M9", 332.16, 136.8], ["M9", 332.16, 176.8],
-  ["M9", 372.16, 16.8], ["M9", 372.16, 56.8], ["M9", 372.16, 96.8], ["M9", 372.16, 136.8], ["M9", 372.16, 176.8],
+  ["M9", 32.16, 16.8], ["M9", 32.16, 56.8], ["M9", 32.16, 96.8], ["M9", 32.16, 136.8], ["M9", 32.16, 176.8],
+  ["M9", 72.16, 16.8], ["M9", 72.16, 56.8], ["M9", 72.16, 96.8], ["M9", 72.16, 136.8], ["M9", 72.16, 176.8],
+  ["M9", 112.16, 16.8], ["M9", 112.16, 56.8], ["M9", 112.16, 96.8], ["M9", 112.16, 136.8], ["M9", 112.16, 176.8],
+  ["M9", 152.16, 16.8], ["M9", 152.16, 56.8], ["M9", 152.16, 96.8], ["M9", 152.16, 136.8], ["M9", 152.16, 176.8],
+  ["M9", 192.16, 16.8], ["M9", 192.16, 56.8], ["M9", 192.16, 96.8], ["M9", 192.16, 136.8], ["M9", 192.16, 176.8],
+  ["M9", 232.16, 16.8], ["M9", 232.16, 56.8], ["M9", 232.16, 96.8], ["M9", 232.16, 136.8], ["M9", 232.16, 176.8],
+  ["M9", 272.16, 16.8], ["M9", 272.16, 56.8], ["M9", 272.16, 96.8], ["M9", 272.16, 136.8], ["M9", 272.16, 176.8],
+  ["M9", 312.16, 16.8], ["M9", 312.16, 56.8], ["M9", 312.16, 96.8], ["M9", 312.16, 136.8], ["M9", 312.16, 176.8],
+  ["M9", 352.16, 16.8], ["M9", 352.16, 56.8], ["M9", 352.16, 96.8], ["M9", 352.16, 136.8], ["M9", 352.16, 176.8],
 ]
 sources.VSS = [
-  ["M9", 32.16, 36.8], ["M9", 32.16, 76.8], ["M9", 32.16, 116.8], ["M9", 32.16, 156.8],
-  ["M9", 72.16, 36.8], ["M9", 72.16, 76.8], ["M9", 72.16, 116.8], ["M9", 72.16, 156.8],
-  ["M9", 112.16, 36.8], ["M9", 112.16, 76.8], ["M9", 112.16, 116.8], ["M9", 112.16, 156.8],
-  ["M9", 152.16, 36.8], ["M9", 152.16, 76.8], ["M9", 152.16, 116.8], ["M9", 152.16, 156.8],
-  ["M9", 192.16, 36.8], ["M9", 192.16, 76.8], ["M9", 192.16, 116.8], ["M9", 192.16, 156.8],
-  ["M9", 232.16, 36.8], ["M9", 232.16, 76.8], ["M9", 232.16, 116.8], ["M9", 232.16, 156.8],
-  ["M9", 272.16, 36.8], ["M9", 272.16, 76.8], ["M9", 272.16, 116.8], ["M9", 272.16, 156.8],
-  ["M9", 312.16, 36.8], ["M9", 312.16, 76.8], ["M9", 312.16, 116.8], ["M9", 312.16, 156.8],
-  ["M9", 352.16, 36.8], ["M9", 352.16, 76.8], ["M9", 352.16, 116.8], ["M9", 352.16, 156.8],
+  ["M9", 12.16, 36.8], ["M9", 12.16, 76.8], ["M9", 12.16, 116.8], ["M9", 12.16, 156.8],
+  ["M9", 52.16, 36.8], ["M9", 52.16, 76.8], ["M9", 52.16, 116.8], ["M9", 52.16, 156.8],
+  ["M9", 92.16, 36.8], ["M9", 92.16, 76.8], ["M9", 92.16, 116.8], ["M9", 92.16, 156.8],
+  ["M9", 132.16, 36.8], ["M9", 132.16, 76.8], ["M9", 132.16, 116.8], ["M9", 132.16, 156.8],
+  ["M9", 172.16, 36.8], ["M9", 172.16, 76.8], ["M9", 172.16, 116.8], ["M9", 172.16, 156.8],
+  ["M9", 212.16, 36.8], ["M9", 212.16, 76.8], ["M9", 212.16, 116.8], ["M9", 212.16, 156.8],
+  ["M9", 252.16, 36.8], ["M9", 252.16, 76.8], ["M9", 252.16, 116.8], ["M9", 252.16, 156.8],
+  ["M9", 292.16, 36.8], ["M9", 292.16, 76.8], ["M9", 292.16, 116.8], ["M9", 292.16, 156.8],
+  ["M9", 332.16, 36.8], ["M9", 332.16, 76.8], ["M9", 332.16, 116.8], ["M9", 332.16, 156.8],
+  ["M9", 372.16, 36.8], ["M9", 372.16, 76.8], ["M9", 372.16, 116.8], ["M9", 372.16, 156.8],
 ]
