@@ -12,8 +12,10 @@ memory BIST and full scan.
 ![Routed top level: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top.png)
 
 The design is **not signed off**. Every level is routed to GDS with no
-routing violations, and both partitions pass the sign-off command's timing,
-clock, electrical, routing, DRC and LVS checks, but no level has a
+routing violations. Whole sign-off runs of all three levels pass timing
+(top setup +130.6 ps, hold +9.3 ps) and most layout checks, but every level
+fails gate-level simulation and mutants, and the top also fails one LVS
+short and one slew item on its constant egress bits, so no level has a
 `SIGNOFF PASS` yet. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -35,9 +37,9 @@ Figures that pass through the register files rest on their single-corner
 | Clock skew | at most 100 ps | 11.7 ps slice, 10.7 ps release (sign-off); 27 ps among top flops | as above | flat measurement open |
 | SLVT share | at most 32% | 11.7% of 134,388 cells (placed levels of mixed revisions) | `make check-slvt` | met |
 | Scan chains | at most 250 flops | 214 to 215 slice, 226 to 227 release, 148 to 151 top | `make check-scan` on the placed levels | met |
-| Static IR drop | 1% per partition, 2% top | sign-off: not yet; flow's own analysis 0.45% slice, 1.00% / 1.02% release, 0.47% / 0.57% top | `runs/partition_routing.rst` | open |
+| Static IR drop | 1% per partition, 2% top | sign-off at the top: 0.54% VDD, 0.48% VSS with the top's own power only; release not measured; flow's own analysis 0.45% slice, 1.00% / 1.02% release, 0.47% / 0.57% top | `runs/partition_routing.rst` | open |
 | Port timing against the neighbours' 595 ps clock | no negative slack | egress hold -2.6 ps fast before the hold delay, +20.0 ps with it, on a clock-tree layout | `runs/neighbour_timing.rst` | open: the hold delay is not yet called by the flow |
-| Mutants | 85% of 30, 70% of 20 in control | slice 19 of 30 (63%), control met; release 20 of 30 (67%), control 9 of 20 (45%); top not drawn | sign-off `mutants` at each partition | open |
+| Mutants | 85% of 30, 70% of 20 in control | slice 19 of 30 (63%), control met; release 20 of 30 (67%), control 9 of 20 (45%); top 23 of 30 (77%), control 12 of 20 (60%) | whole sign-off runs at each level | open |
 | Coverage | 90% lines and branches | passed on `rob_release` | whole sign-off run of `rob_release` | slice and top not yet judged |
 | Cells | about 116,000 | 4 x 22,363 + 21,631 + 2,264 = 113,347 after synthesis | `runs/first_synthesis.rst`, `runs/domains_per_slice.rst` | |
 
