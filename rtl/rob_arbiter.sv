@@ -15,6 +15,15 @@ module rob_arbiter
   output logic                           room_low
 );
 
+  // checker state for the assertions below, not logic: they start once a reset has
+  // been seen, since every register is arbitrary before it. Synthesis drops it,
+  // because nothing reads it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // completions stop while fewer staging entries are free than the ingress can still deliver:
   // 14 stages from the completion port to the staging write, three cycles for the hold to
   // reach cmp_ready, and two entries of margin.
@@ -196,6 +205,6 @@ module rob_arbiter
 
   assign room_low = outstanding_q > COUNT_WIDTH'(STAGING_DEPTH - HOLD_ROOM);
 
-  grant_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) outstanding_q <= COUNT_WIDTH'(STAGING_DEPTH));
+  grant_room : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) outstanding_q <= COUNT_WIDTH'(STAGING_DEPTH));
 
 endmodule

@@ -33,6 +33,15 @@ module rob_counter_pipe
   output logic                       bist_fail
 );
 
+  // checker state for the assertions below, not logic: they start once a reset has
+  // been seen, since every register is arbitrary before it. Synthesis drops it,
+  // because nothing reads it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int HALF = COUNTER_WIDTH;
 
   logic [PENDING_WIDTH-1:0] pending_low [DOMAINS];
@@ -320,6 +329,6 @@ module rob_counter_pipe
     .bist_fail(bist_fail)
   );
 
-  pending_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) overflow == '0);
+  pending_room : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) overflow == '0);
 
 endmodule

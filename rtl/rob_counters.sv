@@ -34,6 +34,15 @@ module rob_counters
   output logic [1:0]                    bist_fail
 );
 
+  // checker state for the assertions below, not logic: they start once a reset has
+  // been seen, since every register is arbitrary before it. Synthesis drops it,
+  // because nothing reads it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   logic [SLICES-1:0]             event_valid;
   logic [SLICES-1:0]             event_skip;
   logic [SLICES*LOCAL_WIDTH-1:0] event_domain;
@@ -238,7 +247,7 @@ module rob_counters
     end
   end
 
-  one_loss : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(loss_valid));
-  one_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(event_valid));
+  one_loss : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot0(loss_valid));
+  one_event : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot0(event_valid));
 
 endmodule

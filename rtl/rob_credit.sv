@@ -15,6 +15,15 @@ module rob_credit
   output logic [WORD_WIDTH-1:0]  egr_data
 );
 
+  // checker state for the assertions below, not logic: they start once a reset has
+  // been seen, since every register is arbitrary before it. Synthesis drops it,
+  // because nothing reads it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   logic                   credit_in;
   logic [CREDIT_WIDTH-1:0] credits;
   logic [ENTRY_WIDTH-1:0] egress_entry;
@@ -55,7 +64,7 @@ module rob_credit
 
   assign egr_data = {{(WORD_WIDTH-ENTRY_WIDTH){1'b0}}, egress_entry};
 
-  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_bound : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(credit_in && credits == CREDIT_WIDTH'(EGRESS_CREDITS) && !pop));
 
 endmodule

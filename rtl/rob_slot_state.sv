@@ -38,6 +38,15 @@ module rob_slot_state
   output logic [LOCAL_WIDTH-1:0]                  evt_loss_domain
 );
 
+  // checker state for the assertions below, not logic: they start once a reset has
+  // been seen, since every register is arbitrary before it. Synthesis drops it,
+  // because nothing reads it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) checks_armed <= 1'b1;
+  end
+
   localparam int LOCAL_DOMAINS = 1 << LOCAL_WIDTH;
   localparam int ADVANCE_WIDTH = $clog2(RUN_WINDOW + 1);
   localparam int GROUP_SLOTS = RUN_WINDOW;
@@ -278,7 +287,7 @@ module rob_slot_state
       assign jumped_view[d] = jumped_last;
 
       // a slot is never both occupied by an arrival and passed by the head in one cycle
-      assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (set_mask & clear_mask) == '0);
+      assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) (set_mask & clear_mask) == '0);
     end else begin : g_unowned
       assign expected_view[d] = '0;
       assign target_view[d] = '0;
@@ -308,7 +317,7 @@ module rob_slot_state
   assign pop_expected = expected_view[grant_domain];
   assign pop_offset = pop_offset_view[grant_domain];
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) grant_valid |-> pop_valid);
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) grant_valid |-> pop_valid);
 
   // run report
   always_ff @(posedge clk) begin

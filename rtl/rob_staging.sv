@@ -27,6 +27,15 @@ module rob_staging
   output logic [1:0]                    bist_fail
 );
 
+  // checker state for the assertions below, not logic: they start once a reset has
+  // been seen, since every register is arbitrary before it. Synthesis drops it,
+  // because nothing reads it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int QUEUE_DEPTH = 4;
   localparam int TAG_WIDTH = DOMAIN_WIDTH + SEQ_WIDTH;
 
@@ -193,8 +202,8 @@ module rob_staging
   assign head_valid = queue_count != '0;
   assign head_entry = queue[queue_read];
 
-  one_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(return_valid));
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sram_write && stored == (STAGING_ADDR_WIDTH + 1)'(STAGING_DEPTH)));
-  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !pop));
+  one_return : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot0(return_valid));
+  no_overflow : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(sram_write && stored == (STAGING_ADDR_WIDTH + 1)'(STAGING_DEPTH)));
+  queue_bound : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !pop));
 
 endmodule
