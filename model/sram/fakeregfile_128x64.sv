@@ -13,8 +13,9 @@ module fakeregfile_128x64 (
   logic [63:0] memory [0:127];
 
   // injected fault for the BIST runs: +stuck_macro=TEXT +stuck_bit=N +stuck_value=V.
-  // TEXT is matched against this instance's path with every character that is not a letter or digit removed,
-  // so that RTL and flattened netlist names compare alike.
+  // TEXT is split at each '-' into parts, which must all occur in this instance's path, in order, once every
+  // character that is not a letter or digit is removed from both, so that RTL and flattened netlist names
+  // compare alike (the flattened netlist prefixes some instance names with u_).
   logic        stuck_enable;
   int unsigned stuck_bit;
   logic        stuck_value;
@@ -30,16 +31,38 @@ module fakeregfile_128x64 (
     return result;
   endfunction
 
-  function automatic bit contains(input string text, input string part);
-    if (part.len() == 0 || part.len() > text.len()) begin
-      return 1'b0;
+  // the position after the first occurrence of part in text at or after start, or -1
+  function automatic int find_after(input string text, input string part, input int start);
+    if (part.len() == 0) begin
+      return -1;
     end
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
+    for (int i = start; i + part.len() <= text.len(); i++) begin
       if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+        return i + part.len();
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic bit path_matches(input string path, input string pattern);
+    string text;
+    string part;
+    int position;
+    text = alnum_only(path);
+    part = "";
+    position = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "-") begin
+        position = find_after(text, alnum_only(part), position);
+        if (position < 0) begin
+          return 1'b0;
+        end
+        part = "";
+      end else begin
+        part = {part, string'(pattern[i])};
+      end
+    end
+    return 1'b1;
   endfunction
 
   initial begin
@@ -49,7 +72,7 @@ module fakeregfile_128x64 (
     stuck_bit = 0;
     stuck_value = 1'b0;
     if ($value$plusargs("stuck_macro=%s", pattern)) begin
-      stuck_enable = contains(alnum_only($sformatf("%m")), alnum_only(pattern));
+      stuck_enable = path_matches($sformatf("%m"), pattern);
     end
     if ($value$plusargs("stuck_bit=%d", value)) begin
       stuck_bit = value;
