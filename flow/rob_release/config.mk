@@ -34,7 +34,7 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/rob_release/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rob_release/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rob_release/post_floorplan.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
