@@ -7,6 +7,11 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the top delays the outputs that the neighbours capture late (see the script)
+if {[info exists ::env(NEIGHBOUR_HOLD)] && $::env(NEIGHBOUR_HOLD)} {
+  source [file dirname $::env(POST_CTS_TCL)]/neighbour_hold.tcl
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,10 @@
 # therefore added here, sized at every corner of the session, and kept from
 # later repair.
 
+# the flow sources its hooks inside a procedure, and the procedures below
+# share these with the script
+global setup_uncertainty hold_uncertainty budgets scenes own latency
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set neighbour_latency 595.0

@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# the top delays the outputs that the neighbours capture late, on the
+# extracted wires (see the script)
+if {[info exists ::env(NEIGHBOUR_HOLD)] && $::env(NEIGHBOUR_HOLD)} {
+  source [file dirname $::env(POST_DETAIL_ROUTE_TCL)]/neighbour_hold.tcl
+}
+
 repair_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

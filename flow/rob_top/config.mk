@@ -69,6 +69,9 @@ export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
+# the neighbours capture the core-clock outputs at 595 ps, after the top's
+# own flops: both repair hooks add the hold delay of flow/neighbour_hold.tcl
+export NEIGHBOUR_HOLD = 1
 
 # routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
