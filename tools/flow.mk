@@ -51,7 +51,8 @@ report = for corner in slow fast; do \
 LATE_HOOKS := $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/clock_latency.tcl $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/set_rc.tcl $(FLOW_ROOT)/flow/report_timing.tcl
 
 define level_rules
-$(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(LATE_HOOKS)
+$(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(LATE_HOOKS) \
+  $(if $(filter rob_top,$(1)),$(FLOW_ROOT)/flow/neighbour_hold.tcl)
 
 # synthesis
 $(1)_SYNTH_INPUTS := $(RTL_$(1)) $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/tools/synth.tcl \
@@ -62,11 +63,13 @@ synth-$(1): $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
 	@$(STAGE) $(BUILD_DIR)/$(1)/synth.stamp $$($(1)_SYNTH_INPUTS) -- \
 	  sh -c 'mkdir -p $(BUILD_DIR)/$(1)/synth && gatesyn $(FLOW_ROOT)/tools/synth.tcl $(1) $(BUILD_DIR)/$(1)/synth $(if $(filter rob_top,$(1)),$(BUILD_DIR)/views) > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }; grep -E "FLOW-040" $(BUILD_DIR)/$(1)/synth/synth.log || true'
 
-# floorplan: macros, pins, taps, grid and the scan flop swap
-$(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth.stamp $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \
+# floorplan: macros, pins, taps, grid and the scan flop swap. It is keyed on
+# the netlist's content, so an RTL edit that leaves the netlist as it was
+# (an assertion, a comment) leaves the layout standing.
+$(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth/$(1).v $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).stamp)) \
   $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
-  $(FLOW_ROOT)/flow/macro_tracks.tcl \
+  $(FLOW_ROOT)/flow/macro_tracks.tcl $(FLOW_ROOT)/flow/tie_ports.tcl \
   $(wildcard $(FLOW_ROOT)/flow/pdn_*.tcl)
 
 .PHONY: floorplan-$(1)
