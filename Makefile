@@ -35,12 +35,16 @@ early: global-place-rob_slice synth-rob_release synth-rob_top-boxes
 	signoff run signoff/rob_release.toml -j 4 --early build/rob_release/synth/rob_release.v --out build/signoff/early-rob_release
 	signoff run signoff/rob_top.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v --out build/signoff/early-rob_top
 
+# line and branch coverage of all the RTL, from the top's bench
+coverage:
+	signoff run signoff/rob_top.toml -j 4 --only coverage --out build/signoff/coverage-rob_top
+
 # mutants of the slice; the draws at the release and the top ran out of memory
 # in their bench compile beside other runs, and are listed as open
 ci-mutants:
 	signoff run signoff/rob_slice.toml -j 4 --only mutants --out build/signoff/ci-mutants-rob_slice
 
-CI_STEPS := bench ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl selftest-checks
+CI_STEPS := bench coverage ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl selftest-checks
 
 ci:
 	@passed=0; failed=0; \
