@@ -62,7 +62,7 @@ signoff: final-rob_slice final-rob_release final-rob_top
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
 	done; \
-	for check in check-scan check-slvt check-xprop; do \
+	for check in check-scan check-slvt check-xprop check-flat check-neighbour; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
