@@ -33,7 +33,7 @@ xprop_prepare = $(if $(filter synth,$(XPROP_STAGE)),true,$(call write_netlist,$(
 xprop_stage_target = $(if $(filter synth,$(XPROP_STAGE)),synth,$(subst _,-,$(XPROP_STAGE)))
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-rob_slice check-xprop-rob_release check-xprop-rob_top
-.PHONY: check-scan check-slvt eqcheck-rob_slice selftest-checks cell-models
+.PHONY: check-scan check-slvt check-flat check-neighbour eqcheck-rob_slice selftest-checks cell-models
 
 cell-models: $(CELL_MODELS)
 
@@ -122,6 +122,37 @@ eqcheck-rob_slice: global-place-rob_slice
 	  $(CHECKS)/netlists/rob_slice.global_place.v $(BUILD_DIR)/rob_slice/synth/stages \
 	  $(call slice_files,$(CHECKS_ROOT))
 
+# routed results of a level, as the last layout run left them
+routed = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+
+# flat timing of all levels from their routed netlists and parasitics:
+# $(call flat_timing,CORNER,SLICE RESULTS)
+flat_timing = CORNER_NAME=$(1) TOP_RESULTS=$(call routed,rob_top) SLICE_RESULTS=$(2) \
+  RELEASE_RESULTS=$(call routed,rob_release) laypnr -threads 4 -exit $(CHECKS_ROOT)/flow/flat_timing.tcl
+
+# it reads whatever layouts are in build, so it builds none
+check-flat:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; for corner in slow fast; do \
+	  result=0; $(call flat_timing,$$corner,$(call routed,rob_slice)) > $(CHECKS)/flat/$$corner.txt 2>&1 || result=1; \
+	  sed -n '/^flat timing at/,$$p' $(CHECKS)/flat/$$corner.txt; \
+	  if [ $$result -ne 0 ]; then grep '^FAIL' $(CHECKS)/flat/$$corner.txt | head -20; status=1; fi; \
+	done; exit $$status
+
+# die ports of the routed top against the neighbours' clock. The fast corner
+# needs the slow corner's arrivals of the same database.
+neighbour_timing = CORNER_NAME=$(1) ODB=$(call routed,rob_top)/6_final.odb \
+  SPEF=$(call routed,rob_top)/6_final_$(1).spef VIEWS=$(BUILD_DIR)/views ARRIVALS=$(2) \
+  laypnr -threads 4 -exit $(CHECKS_ROOT)/flow/check_neighbour_timing.tcl
+
+check-neighbour:
+	@mkdir -p $(CHECKS)/neighbour
+	@rm -f $(CHECKS)/neighbour/arrivals.txt
+	@status=0; for corner in slow fast; do \
+	  $(call neighbour_timing,$$corner,$(CHECKS)/neighbour/arrivals.txt) > $(CHECKS)/neighbour/$$corner.txt 2>&1 || status=1; \
+	  grep -E '^(own insertion|fast-to-slow|neighbour|FAIL|PASS)' $(CHECKS)/neighbour/$$corner.txt || tail -3 $(CHECKS)/neighbour/$$corner.txt; \
+	done; exit $$status
+
 # every check on its bad case must fail with its own message
 SELFTEST := $(CHECKS)/selftest
 CASES := $(CHECKS_ROOT)/tests/cases
@@ -137,7 +168,7 @@ selftest-checks: $(CELL_MODELS)
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@cp -r $(CHECKS_ROOT)/rtl $(SELFTEST)/rtl
 	@patch -s -d $(SELFTEST) -p1 < $(CASES)/xprop_unreset_fail_flag.patch
-	@failures=0; \
+	@failures=0; unrun=; \
 	$(call expect_fail,xprop_unreset_fail_flag,$(POPPY_CHECK) $(SELFTEST)/xprop.log xprop rob_xprop_tb \
 	  $(call top_files,$(SELFTEST)) $(CHECKS_ROOT)/model/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
 	  $(XPROP_BENCH) $(CHECKS_ROOT)/tests/xprop/rob_xprop_tb.sv,'u_slice0.bist_fail is'); \
@@ -159,5 +190,20 @@ selftest-checks: $(CELL_MODELS)
 	  $(CASES)/equivalence_wrong_gate.v none $(CASES)/equivalence_case.sv,'NOT-EQUIVALENT'); \
 	$(call expect_fail,eqcheck_missing_netlist,$(CHECKS_ROOT)/tools/eqcheck.sh $(SELFTEST)/eqcheck_missing rob_case \
 	  $(SELFTEST)/missing.v none $(CASES)/equivalence_case.sv,'no netlist'); \
+	mkdir -p $(SELFTEST)/flat_slice && ln -sf $(call routed,rob_slice)/6_final.v $(SELFTEST)/flat_slice/6_final.v; \
+	$(call expect_fail,flat_missing_spef,$(call flat_timing,slow,$(SELFTEST)/flat_slice),'cannot read $(SELFTEST)/flat_slice/6_final_slow.spef'); \
+	$(call expect_fail,neighbour_missing_database,CORNER_NAME=slow ODB=$(SELFTEST)/missing.odb VIEWS=$(BUILD_DIR)/views \
+	  ARRIVALS=$(SELFTEST)/arrivals.txt laypnr -threads 4 -exit $(CHECKS_ROOT)/flow/check_neighbour_timing.tcl,'cannot read $(SELFTEST)/missing.odb'); \
+	if ls $(foreach level,rob_top rob_slice rob_release,$(call routed,$(level))/6_final.v $(call routed,$(level))/6_final_slow.spef) \
+	  $(call routed,rob_top)/6_final.odb $(call routed,rob_top)/6_final_fast.spef > /dev/null 2>&1; then \
+	  $(call expect_fail,flat_insertion_limit,INSERTION_LIMIT=400 $(call flat_timing,slow,$(call routed,rob_slice)),'clk insertion [0-9.]* ps at .*over 400.0 ps'); \
+	  $(call expect_fail,flat_skew_limit,SKEW_LIMIT=10 $(call flat_timing,slow,$(call routed,rob_slice)),'clk skew [0-9.]* ps. over 10.0 ps'); \
+	  $(call expect_fail,flat_clock_slew,SDC=$(CASES)/flat_clock_slew.sdc $(call flat_timing,slow,$(call routed,rob_slice)),'clock pins over their slew limit'); \
+	  $(call expect_fail,neighbour_stale_arrivals,$(call neighbour_timing,fast,$(CASES)/neighbour_stale_arrivals.txt),'was written for another layout'); \
+	else \
+	  unrun="flat_insertion_limit flat_skew_limit flat_clock_slew neighbour_stale_arrivals"; \
+	  echo "not run $$unrun: no routed layout in build"; \
+	fi; \
 	if [ $$failures -ne 0 ]; then echo "FAIL selftest: $$failures checks missed their bad case"; exit 1; fi; \
-	echo "PASS selftest: every check failed on its bad case"
+	if [ -n "$$unrun" ]; then echo "PASS selftest: every case that ran failed, $$(echo $$unrun | wc -w) cases not run"; \
+	else echo "PASS selftest: every check failed on its bad case"; fi
