@@ -52,8 +52,8 @@ foreach level {rob_top rob_slice rob_release} {
   read_verilog [dict get $netlists $level]
 }
 
-# linked again for each mode, because a new link is the only way to drop the
-# constraints of the mode before. Its parasitics are then read again.
+# linked again for each mode, which drops the constraints of the mode
+# before, so the parasitics are read again too
 proc link_flat {} {
   if {![link_design -no_black_boxes rob_top]} {
     fail "rob_top does not link: a cell is in no library"
@@ -110,7 +110,7 @@ proc check_annotation {} {
   }
 }
 
-# value of a one-line report: {report_worst_slack -max} "worst slack max"
+# number from a one-line report
 proc report_value {command label} {
   with_output_to_variable text $command
   if {![regexp "$label (\[-0-9.eE+\]+)" $text -> value] || ![string is double -strict $value]} {

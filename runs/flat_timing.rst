@@ -158,7 +158,7 @@ the constant egress bits) are listed as not timed.
 Self-test
 ---------
 
-``make selftest-checks`` has six new cases, and each failed with its own
+``make selftest-checks`` has seven new cases, and each failed with its own
 message:
 
 ============================ =====================================================
@@ -167,16 +167,19 @@ Case                         Message
 flat_missing_spef            ``cannot read .../flat_slice/6_final_slow.spef``
 flat_insertion_limit         ``clk insertion 508.3 ps at ..., over 400.0 ps``
 flat_skew_limit              ``clk skew 28.8 ps, over 10.0 ps``
+flat_setup_uncertainty       ``func setup: worst slack -44.8 ps, ...``
 flat_clock_slew              ``23174 clock pins over their slew limit``
 neighbour_missing_database   ``cannot read .../missing.odb``
 neighbour_stale_arrivals     ``... was written for another layout``
 ============================ =====================================================
 
 The limits are tightened through ``INSERTION_LIMIT`` and ``SKEW_LIMIT``.
-``tests/cases/flat_clock_slew.sdc`` reads the top's constraints and adds a
-clock-path slew limit of 5 ps, and ``tests/cases/neighbour_stale_arrivals.txt``
-holds slow arrivals of another database. The four cases that need routed
-layouts are reported as not run where ``build`` has none, as in CI.
+``tests/cases/flat_setup_uncertainty.sdc`` reads the top's constraints and
+raises the setup uncertainty of ``clk`` to 100 ps, and
+``tests/cases/flat_clock_slew.sdc`` adds a clock-path slew limit of 5 ps.
+``tests/cases/neighbour_stale_arrivals.txt`` holds slow arrivals of another
+database. The five cases that need routed layouts are reported as not run
+where ``build`` has none, as in CI.
 
 Each corner of the flat check took 11 to 15 s and 1.3 GB with four threads,
 and both corners of the port check took 2 s together.
