@@ -198,10 +198,11 @@ selftest-checks: $(CELL_MODELS)
 	  $(call routed,rob_top)/6_final.odb $(call routed,rob_top)/6_final_fast.spef > /dev/null 2>&1; then \
 	  $(call expect_fail,flat_insertion_limit,INSERTION_LIMIT=400 $(call flat_timing,slow,$(call routed,rob_slice)),'clk insertion [0-9.]* ps at .*over 400.0 ps'); \
 	  $(call expect_fail,flat_skew_limit,SKEW_LIMIT=10 $(call flat_timing,slow,$(call routed,rob_slice)),'clk skew [0-9.]* ps. over 10.0 ps'); \
+	  $(call expect_fail,flat_setup_uncertainty,SDC=$(CASES)/flat_setup_uncertainty.sdc $(call flat_timing,slow,$(call routed,rob_slice)),'func setup: worst slack -[0-9]'); \
 	  $(call expect_fail,flat_clock_slew,SDC=$(CASES)/flat_clock_slew.sdc $(call flat_timing,slow,$(call routed,rob_slice)),'clock pins over their slew limit'); \
 	  $(call expect_fail,neighbour_stale_arrivals,$(call neighbour_timing,fast,$(CASES)/neighbour_stale_arrivals.txt),'was written for another layout'); \
 	else \
-	  unrun="flat_insertion_limit flat_skew_limit flat_clock_slew neighbour_stale_arrivals"; \
+	  unrun="flat_insertion_limit flat_skew_limit flat_setup_uncertainty flat_clock_slew neighbour_stale_arrivals"; \
 	  echo "not run $$unrun: no routed layout in build"; \
 	fi; \
 	if [ $$failures -ne 0 ]; then echo "FAIL selftest: $$failures checks missed their bad case"; exit 1; fi; \
