@@ -75,9 +75,10 @@ any slice     130.3      515.9      78.1      27.6
 release       141.0      525.2      71.5      20.0
 ============= ========== ========== ========= =========
 
-The worst setup path across a slice edge runs from a slice's fail flags to
-``u_mbist.fail_vector``, and the worst hold paths are scan shift paths into
-the first flop of a chain.
+The worst setup path across a slice edge runs from a slice's fail flag to
+``u_mbist.fail_vector``, and the worst one into the release from slice 0's
+``ret_desc`` register to the staging return register. The worst hold paths
+run from a die scan input to the first flop of a chain.
 
 Paths to and from the register files rest on their one-corner Liberty and
 are estimates. In ``func`` the worst of them are:
@@ -91,15 +92,15 @@ hold into a register file      94.6         19.7
 hold from read data            152.4        167.3
 ============================== ============ ============
 
-The derate takes 10.9 ps from the read data setup slack at the slow corner
-and 10.9 ps from its hold slack at both corners. Paths into the register
-files are checked against their pins and do not change with it.
+The derate takes 10.9 ps from the setup and the hold slack of the read data
+paths at both corners. Paths into the register files are checked against
+their pins and do not change with it.
 
 Clock insertion and skew
 ------------------------
 
-The figures are the same in all three modes, because no mode puts a
-constant on a clock path. Times are in ps, with early minimum, mid-point
+The figures are the same in all three modes, because no mode changes a
+delay in the clock network. Times are in ps, with early minimum, mid-point
 minimum, mean and maximum, and late maximum. The rows of the register files
 are estimates, since only their pin loads enter the clock tree.
 
@@ -121,16 +122,17 @@ fast   ``reg_clk``    74    26.6  29.3  30.3  31.3  34.2
 The slice rows span the four instances, whose means differ by at most
 0.9 ps at the slow corner and 2.4 ps at the fast one. The latest late
 arrival is 513.6 ps at a register file clock pin, 81.4 ps under the limit of
-595 ps. Among the flops the latest is 508.3 ps, at a top flop. The top's flops sit at a mean of 463.1 ps against the
-plan's 460 ps, and the partitions' flops at 465 to 467 ps.
+595 ps. Among the flops the latest is 508.3 ps, at a top flop. The top's
+flops sit at a mean of 463.1 ps against the plan's 460 ps, and the
+partitions' flops at 465 to 467 ps.
 
 ====== ========= ===== ===== =========================================================
 Corner Clock     Skew  Limit Earliest and latest sink
 ====== ========= ===== ===== =========================================================
 slow   ``clk``   28.8  100   ``u_egress.egr_valid`` 447.2, slice 2 bank 2 ``wclk`` 476.0
 fast   ``clk``   15.4  100   ``u_egress.egr_valid`` 247.2, a release counter flop 262.6
-slow   reg_clk   2.7   100   register port synchronizers
-fast   reg_clk   2.0   100   register port synchronizers
+slow   reg_clk   2.7   100   register port and reset synchronizers
+fast   reg_clk   2.0   100   register port and reset synchronizers
 ====== ========= ===== ===== =========================================================
 
 The slow skew ends at a register file pin, so it is an estimate. Among the
