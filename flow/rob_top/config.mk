@@ -34,7 +34,7 @@ export IO_PLACER_V = M5 M7
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rob_top/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rob_top/post_floorplan.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rob_top/pins.tcl
