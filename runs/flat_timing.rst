@@ -28,18 +28,20 @@ then the fast one, which reads the slow arrivals of the same database.
 Layouts
 -------
 
-Both checks were run at commit ``1075069`` on the results in ``build`` at
-07:10 UTC.
+Both checks were run at commit ``1b7c18b`` on the results in ``build`` at
+07:19 UTC. A first run at 07:10 on the top's layout of 06:39 also passed
+every check. Its skew is given below.
 
 =========== =================================== ================
 Level       Netlist and parasitics              Written (UTC)
 =========== =================================== ================
-rob_top     ``6_final.v``, ``6_final_*.spef``   2026-12-24 06:39
+rob_top     ``6_final.v``, ``6_final_*.spef``   2026-12-24 07:14
 rob_slice   ``6_final.v``, ``6_final_*.spef``   2026-12-24 02:15
 rob_release ``6_final.v``, ``6_final_*.spef``   2026-12-24 06:34
 =========== =================================== ================
 
-The flat design holds 139,423 leaf cells, 20,694 flops and 36 register files.
+The flat design holds 139,253 leaf cells, 20,768 flops (74 of them on
+``reg_clk``) and 36 register files.
 Of all the drivers, 29 have no parasitics. They are the unused carry outputs
 of full-adder cells and one spare tie cell, all inside the partitions, and
 none of them has a load. No driver is annotated only in part.
@@ -56,29 +58,31 @@ Corner Mode   Setup Hold  Worst setup endpoint, worst hold endpoint
 slow   func   27.2  28.0  ``u_slice0/u_slot_state...ahead_valid``,
                           ``u_release/u_counters.u_pipe1.older_data[1]`` (SI)
 slow   mbist  27.2  28.0  as in ``func``
-slow   shift  382.1 28.0  ``u_reset.u_core_sync.stage1``, as in ``func``
-fast   func   250.9 7.8   ``egr_data[32]`` (port), ``u_regport.held_addr[11]``
-fast   mbist  250.9 7.8   as in ``func``
-fast   shift  636.9 7.8   ``u_reset.u_core_sync.stage1``, as in ``func``
+slow   shift  382.9 28.0  ``u_reset.u_core_sync.stage1``, as in ``func``
+fast   func   255.3 8.7   ``egr_data[58]`` (port), ``u_regport.held_wdata[3]``
+fast   mbist  255.3 8.7   as in ``func``
+fast   shift  638.1 8.7   ``u_reset.u_core_sync.stage1``, as in ``func``
 ====== ====== ===== ===== ==========================================================
 
 The worst setup path lies inside slice 0. The slice's own run reports
 11.5 ps from its ``cfg_timeout[3]`` input budget, and flat, with the real
-wire from the top's register, the same endpoint keeps 343.4 ps. The worst
+wire from the top's register, the same endpoint keeps 284.4 ps. The worst
 fast hold path, on a register port input, is the same as in the top's own
-report (7.8 ps). The paths that cross a partition edge in ``func`` are:
+report (8.7 ps). The paths that cross a partition edge in ``func`` are:
 
 ============= ========== ========== ========= =========
 Edge          Setup slow Setup fast Hold slow Hold fast
 ============= ========== ========== ========= =========
-any slice     130.3      515.9      78.1      27.6
-release       141.0      525.2      71.5      20.0
+any slice     136.2      508.0      126.1     45.5
+release       137.6      506.4      69.9      19.1
 ============= ========== ========== ========= =========
 
 The worst setup path across a slice edge runs from a slice's fail flag to
-``u_mbist.fail_vector``, and the worst one into the release from slice 0's
-``ret_desc`` register to the staging return register. The worst hold paths
-run from a die scan input to the first flop of a chain.
+``u_mbist.fail_vector``. Across the release edge it runs from slice 0's
+``ret_desc`` register to the staging return register at the slow corner,
+and from ``cmp_hold`` to the top's ``cmp_ready`` register at the fast one.
+The worst hold paths run from a die scan input to the first flop of a
+chain.
 
 Paths to and from the register files rest on their one-corner Liberty and
 are estimates. In ``func`` the worst of them are:
@@ -107,51 +111,54 @@ are estimates, since only their pin loads enter the clock tree.
 ====== ============== ===== ===== ===== ===== ===== =====
 Corner Sinks          Pins  Early Min   Mean  Max   Late
 ====== ============== ===== ===== ===== ===== ===== =====
-slow   top flops      749   416.8 447.2 463.1 473.2 508.3
-slow   each slice     3854  425.5 460.5 466.5 471.4 505.9
-slow   release        4529  427.0 461.8 465.0 469.4 503.2
-slow   register files 72    426.4 462.3 471.3 476.0 513.6
-slow   ``reg_clk``    74    51.8  57.8  59.5  60.5  66.9
-fast   top flops      749   230.6 247.2 254.1 260.4 279.1
-fast   each slice     3854  229.9 247.7 254.6 261.0 280.1
-fast   release        4529  236.6 255.5 259.0 262.6 281.3
-fast   register files 72    234.1 253.4 256.6 259.6 280.1
-fast   ``reg_clk``    74    26.6  29.3  30.3  31.3  34.2
+slow   top flops      749   415.5 447.1 464.3 485.5 521.2
+slow   each slice     3854  424.5 459.2 465.2 470.1 504.4
+slow   release        4529  430.0 464.9 468.1 472.5 506.2
+slow   register files 72    429.4 465.4 470.5 474.7 512.1
+slow   ``reg_clk``    74    52.5  57.8  59.0  59.4  65.2
+fast   top flops      749   226.5 242.9 253.8 264.1 283.0
+fast   each slice     3854  229.0 246.6 253.4 259.7 278.5
+fast   release        4529  236.7 255.4 258.9 262.5 281.1
+fast   register files 72    233.2 252.3 255.6 258.3 278.5
+fast   ``reg_clk``    74    26.8  29.4  30.3  30.8  33.5
 ====== ============== ===== ===== ===== ===== ===== =====
 
 The slice rows span the four instances, whose means differ by at most
-0.9 ps at the slow corner and 2.4 ps at the fast one. The latest late
-arrival is 513.6 ps at a register file clock pin, 81.4 ps under the limit of
-595 ps. Among the flops the latest is 508.3 ps, at a top flop. The top's
-flops sit at a mean of 463.1 ps against the plan's 460 ps, and the
-partitions' flops at 465 to 467 ps.
+1.0 ps at the slow corner and 2.3 ps at the fast one. The latest late
+arrival is 521.2 ps, at a feed register of the top
+(``u_ingress.gen_feed[1].feed_desc[8]``), 73.8 ps under the limit of 595 ps.
+The top's flops sit at a mean of 464.3 ps against the plan's 460 ps, and
+the partitions' flops at 464.7 to 468.1 ps.
 
-====== ========= ===== ===== =========================================================
-Corner Clock     Skew  Limit Earliest and latest sink
-====== ========= ===== ===== =========================================================
-slow   ``clk``   28.8  100   ``u_egress.egr_valid`` 447.2, slice 2 bank 2 ``wclk`` 476.0
-fast   ``clk``   15.4  100   ``u_egress.egr_valid`` 247.2, a release counter flop 262.6
-slow   reg_clk   2.7   100   register port and reset synchronizers
-fast   reg_clk   2.0   100   register port and reset synchronizers
-====== ========= ===== ===== =========================================================
+====== =========== ===== ===== =========================================================
+Corner Clock       Skew  Limit Earliest and latest sink
+====== =========== ===== ===== =========================================================
+slow   ``clk``     38.4  100   ``u_egress.release_credit`` 447.1, ``feed_desc[8]`` 485.5
+fast   ``clk``     21.2  100   ``u_csr.access_rdata[12]`` 242.9, ``feed_desc[49]`` 264.1
+slow   ``reg_clk`` 1.6   100   register port flops
+fast   ``reg_clk`` 1.4   100   register port flops
+====== =========== ===== ===== =========================================================
 
-The slow skew ends at a register file pin, so it is an estimate. Among the
-flops alone it is 26.0 ps, from the same top flop to a top flop at 473.2 ps.
+Both ends of the skew lie among the top's own flops, whose spread grew from
+26.0 ps to 38.4 ps at the slow corner between the two layouts of the top.
+On the earlier layout the slow skew was 28.8 ps and ended at a register file
+pin. The partitions' flops and the register files all lie within the top's
+spread.
 
 Die ports against the neighbours' clock
 ----------------------------------------
 
 The routed top passes at both corners. The top's flops have a mean
-insertion of 463.1 ps (slow) and 254.1 ps (fast), and the fast-to-slow ratio
-at its flops is 0.533 to 0.565.
+insertion of 464.3 ps (slow) and 253.8 ps (fast), and the fast-to-slow ratio
+at its flops is 0.535 to 0.563.
 
 ========== ========== ========== ========= =========
 Ports      Setup slow Setup fast Hold slow Hold fast
 ========== ========== ========== ========= =========
-completion 126.0      328.3      247.2     103.4
-credit     76.1       244.8      240.8     104.9
-cmp_ready  311.2      425.3      92.0      24.1
-egress     176.3      319.4      94.3      20.8
+completion 153.0      339.6      238.8     103.6
+credit     72.1       240.6      246.0     111.6
+cmp_ready  302.1      427.1      99.7      25.5
+egress     187.5      325.8      90.9      20.6
 ========== ========== ========== ========= =========
 
 The 83 ports without a register behind them (the unused completion bits and
@@ -167,10 +174,10 @@ message:
 Case                         Message
 ============================ =====================================================
 flat_missing_spef            ``cannot read .../flat_slice/6_final_slow.spef``
-flat_insertion_limit         ``clk insertion 508.3 ps at ..., over 400.0 ps``
-flat_skew_limit              ``clk skew 28.8 ps, over 10.0 ps``
+flat_insertion_limit         ``clk insertion 521.2 ps at ..., over 400.0 ps``
+flat_skew_limit              ``clk skew 38.4 ps, over 10.0 ps``
 flat_setup_uncertainty       ``func setup: worst slack -44.8 ps, ...``
-flat_clock_slew              ``23174 clock pins over their slew limit``
+flat_clock_slew              ``23124 clock pins over their slew limit``
 neighbour_missing_database   ``cannot read .../missing.odb``
 neighbour_stale_arrivals     ``... was written for another layout``
 ============================ =====================================================

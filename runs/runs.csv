@@ -24,4 +24,4 @@ partition_routing,rob_slice,final,11.5,0,6.8,3,0,5827,extracted; insertion 252.1
 partition_routing,rob_release,final,1.3,0,8.0,1,0,4621,extracted; insertion 244.6 to 255.2 ps at slow; hold 27.1 at slow
 top_routing,rob_top,clock tree,-136.7,-3074.1,-24.2,,,54733,8 um channels; tree moved by repair; global route then failed with 1279 nets over 932 tracks
 top_routing,rob_top,final,125.3,0,9.3,38,0,54733,12 um channels; extracted; partition pins 207.8 to 214.0 ps; top flops 453.9 to 481.0 ps
-flat_timing,flat,final,27.2,0,7.8,,,,all levels extracted in every mode; clk insertion late max 513.6 ps slow; skew 28.8 ps slow and 15.4 ps fast
+flat_timing,flat,final,27.2,0,8.7,,,,all levels extracted in every mode; clk insertion late max 521.2 ps slow; skew 38.4 ps slow and 21.2 ps fast
