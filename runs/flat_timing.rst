@@ -41,10 +41,10 @@ rob_release ``6_final.v``, ``6_final_*.spef``   2026-12-24 06:34
 =========== =================================== ================
 
 The flat design holds 139,253 leaf cells, 20,768 flops (74 of them on
-``reg_clk``) and 36 register files.
-Of all the drivers, 29 have no parasitics. They are the unused carry outputs
-of full-adder cells and one spare tie cell, all inside the partitions, and
-none of them has a load. No driver is annotated only in part.
+``reg_clk``) and 36 register files. Of all the drivers, 29 have no
+parasitics. They are the unused carry outputs of full-adder cells and one
+spare tie cell, all inside the partitions, and none of them has a load. No
+driver is annotated only in part.
 
 Setup and hold
 --------------
