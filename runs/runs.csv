@@ -25,3 +25,6 @@ partition_routing,rob_release,final,1.3,0,8.0,1,0,4621,extracted; insertion 244.
 top_routing,rob_top,clock tree,-136.7,-3074.1,-24.2,,,54733,8 um channels; tree moved by repair; global route then failed with 1279 nets over 932 tracks
 top_routing,rob_top,final,125.3,0,9.3,38,0,54733,12 um channels; extracted; partition pins 207.8 to 214.0 ps; top flops 453.9 to 481.0 ps
 flat_timing,flat,final,27.2,0,8.7,,,,all levels extracted in every mode; clk insertion late max 521.2 ps slow; skew 38.4 ps slow and 21.2 ps fast
+constant_ports_and_hold,rob_release,final,11.3,0,6.8,,,,flow report; 42 constant egress ports with a tie cell each
+constant_ports_and_hold,rob_top,final,55.6,0,8.7,,,54731,flow report; 609 neighbour hold delay cells; 42 tie cells
+constant_ports_and_hold,rob_top,sign-off slack,98.4,0,8.7,,,,signoff --only lvs electrical slack; no short and no slew miss
