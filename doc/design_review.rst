@@ -132,8 +132,9 @@ as in the run records.
      - The port is in the channel between slices 2 and 3, and the budget
        starts at the port with its driver: top tree 210 +- 15 ps, partition
        trees 250 +- 20 ps.
-     - Runs ``partition_routing`` and ``top_routing``: the levels' windows are
-       met and add up to at most 481.0 ps. Flat insertion has not been measured.
+     - Run ``flat_timing``: flat on every level's extracted wires, the latest
+       clock arrival at any flop or register file pin is 521.2 ps at the slow
+       corner and 283.0 ps at the fast one, against 595 ps.
    * - R12
      - The trees were bounded only from above. A top feed register at 250 ps
        launching into a slice register at 550 ps gave 300 ps of skew and hold
@@ -143,8 +144,10 @@ as in the run records.
      - Windows per level, the top's own flops at 460 +- 30 ps balanced to the
        partitions' flops, and each partition's latency carried in its timing
        views.
-     - Per-level windows as for R11. Flat skew and flat timing across the
-       hierarchy have not been run, so the case has no covering run yet.
+     - Run ``flat_timing``: flat skew is 38.4 ps (slow) and 21.2 ps (fast),
+       and flat setup and hold across the hierarchy are met in every mode at
+       both corners, with 136.2 ps of setup and 45.5 ps of hold at the worst
+       slice edge.
    * - R13
      - The SRAM Liberty charges 1.345 pJ per edge on each of ``rclk`` and
        ``wclk``, about 5.7 mW per macro with free-running clocks, and the

@@ -489,6 +489,7 @@ top        387.18 x 193.59     382.86 x 189.27      two slice rows and the spine
 After routing, the slice stands at 54% and the release partition at 57%
 (run ``partition_routing``). The release partition is above the starting
 target because its width is set by the top and its height by the slice rows.
+These outlines are final since the RTL freeze.
 
 Placement
 ~~~~~~~~~
@@ -637,11 +638,12 @@ partition clock pins (top tree)    210 +- 15       207.8 to 214.0        ``top_r
 top's own flops                    460 +- 30       453.9 to 481.0        ``top_routing``
 =================================  ==============  ====================  ======================
 
-Adding the levels gives 452.4 to 480.7 ps at the partitions' flops and
-register file pins, so every clock pin of the unit lies between 452.4 and
-481.0 ps, 114 ps under the limit, with a spread of 29 ps. These are sums of
-the levels' figures. Flat insertion and skew across the levels have not been
-measured.
+Timed flat across the levels on extracted wires (run ``flat_timing``), the
+latest arrival at any flop or register file pin is 521.2 ps at the slow
+corner, 73.8 ps under the limit, and 283.0 ps at the fast one. The skew of
+``clk`` over every sink is 38.4 ps (slow) and 21.2 ps (fast), and both ends
+lie among the top's own flops. Setup and hold are met flat in every mode at
+both corners.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -710,12 +712,14 @@ short, so it is sized at both. On layout B it added 29 cells on 21 outputs in
 three rounds and brought the worst egress hold to 81.3 ps (slow) and 20.0 ps
 (fast), with the egress setup slack against the budget unchanged at 108.2 ps.
 
-The fix is not yet part of the flow. The script ran in a session of its own,
-without legalization, on estimated wires, and the routed top has not been
-timed against the neighbours. Its flops sit at 453.9 to 481.0 ps, near the
-planned centre, where layout B's planned rows miss egress hold by up to
-36 ps, so the hold delay is expected to be needed there. Only the functional
-mode was checked, and the neighbours' own skew is not modelled.
+The top's flow calls the script in its clock-tree hook, after the root delay
+and before timing repair, and again in its routing hook on the extracted
+wires (run ``constant_ports_and_hold``). With the top's flops near the planned
+centre it puts 609 delay cells on the core-clock outputs. The routed top then
+meets the neighbours' clock at both corners, with a worst egress hold of
+20.6 ps (fast) and a worst egress setup of 187.5 ps (slow) (run
+``flat_timing``). Only the functional mode is checked, and the neighbours'
+own skew is not modelled.
 
 Verification
 ------------
@@ -746,3 +750,13 @@ their RTL was written, and their findings are part of this specification (the
 ahead record, the arbiter's window of four cycles, R of at least 5 and the
 staging room check). The model-checking record gives the models, their sizes
 and what they leave out.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d1d6a6a``, after every level had been routed to
+GDS and run through the whole sign-off. The outlines in the table of sizes
+are final, and the partitions' port lists and the register map are fixed with
+it. After the freeze an RTL change needs a reason from a sign-off or run
+report, a review finding or a failing test, and its commit names that reason.
+The testbench, the constraints and the layout scripts are not frozen.
