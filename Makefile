@@ -56,13 +56,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # every level from a clean checkout to GDS, then the sign-off command at each
-# level, partitions first, and the project's own checks
+# level, partitions first, and the project's own checks on the routed levels
 signoff: final-rob_slice final-rob_release final-rob_top
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
 	done; \
 	for check in check-scan check-slvt check-xprop check-flat check-neighbour; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final SLVT_STAGE=final || status=1; \
 	done; \
 	exit $$status
