@@ -1,4 +1,21 @@
 name,figure,value
+rob_release,bench_completions_per_kcycle,1000
+rob_release,bench_cycles,9223
+rob_release,bench_descriptors_per_kcycle,1000
+rob_release,bench_head_latency_cycles,15
+rob_release,bench_march_cycles,1290
+rob_release,cell_area_um2,3549.02
+rob_release,core_area_um2,8061.17
+rob_release,die_area_um2,8486.08
+rob_release,excepted_endpoints,0
+rob_release,exceptions,5
+rob_release,hold_slack_ns,0.006701
+rob_release,period_ns,0.941
+rob_release,power_mw,23.5968
+rob_release,setup_slack_ns,0.011016
+rob_release,synth_cells,21627
+rob_release,timed_endpoints,28748
+rob_release,wire_length_um,118529
 rob_slice,bench_completions_per_kcycle,1000
 rob_slice,bench_cycles,9223
 rob_slice,bench_descriptors_per_kcycle,1000
