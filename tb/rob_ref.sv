@@ -46,6 +46,12 @@ module rob_ref
   localparam int COUNT_LAG = 32;
   localparam int HOLD_LIMIT = 160;
 
+  // Loop bounds sit in variables so that Verilator keeps these loops rolled. Unrolled, they were
+  // copied into every bench step that calls them, and the bench's C++ outgrew the build's memory.
+  int ring_slots = RING_SLOTS;
+  int domain_count = DOMAINS;
+  int guard_limit = 256;
+
   // bench controls
   bit losses_allowed;
   bit pop_ahead;
@@ -251,7 +257,7 @@ module rob_ref
   endfunction
 
   function automatic bit ring_holds(input int domain, input logic [1:0] state);
-    for (int s = 0; s < RING_SLOTS; s++) begin
+    for (int s = 0; s < ring_slots; s++) begin
       if (slot_state[domain][s] == state) begin
         return 1'b1;
       end
@@ -269,7 +275,7 @@ module rob_ref
     int holes;
     last = -1;
     holes = 0;
-    for (int i = 0; i < RING_SLOTS; i++) begin
+    for (int i = 0; i < ring_slots; i++) begin
       if (slot_state[domain][(expected[domain] + i) % RING_SLOTS] != EMPTY) begin
         last = i;
       end
@@ -303,7 +309,7 @@ module rob_ref
     int s;
     int last;
     found = -1;
-    for (int i = 0; i < RING_SLOTS; i++) begin
+    for (int i = 0; i < ring_slots; i++) begin
       s = (expected[domain] + i) % RING_SLOTS;
       if (slot_state[domain][s] == FILLED) begin
         found = i;
@@ -468,11 +474,11 @@ module rob_ref
 
   // losses that must have been declared once the bench has waited long enough
   function automatic void settle();
-    for (int d = 0; d < DOMAINS; d++) begin
+    for (int d = 0; d < domain_count; d++) begin
       if (!owned(d)) begin
         continue;
       end
-      for (int guard = 0; guard < 256; guard++) begin
+      for (int guard = 0; guard < guard_limit; guard++) begin
         retire_skipped(d);
         if (slot_state[d][expected[d][5:0]] != EMPTY || ring_holds(d, FILLED) || popped_count[d] > 0) begin
           break;
@@ -502,7 +508,7 @@ module rob_ref
   endfunction
 
   function automatic bit drained();
-    for (int d = 0; d < DOMAINS; d++) begin
+    for (int d = 0; d < domain_count; d++) begin
       if (ring_holds(d, FILLED) || popped_count[d] > 0) begin
         return 1'b0;
       end
@@ -511,8 +517,8 @@ module rob_ref
   endfunction
 
   function automatic void check_drained();
-    for (int d = 0; d < DOMAINS; d++) begin
-      for (int s = 0; s < RING_SLOTS; s++) begin
+    for (int d = 0; d < domain_count; d++) begin
+      for (int s = 0; s < ring_slots; s++) begin
         if (slot_state[d][s] == FILLED) begin
           fail($sformatf("domain %0d: seq %0d was never released", d, slot_seq[d][s]));
         end
@@ -530,7 +536,7 @@ module rob_ref
   function automatic int unsigned total_of(input int kind);
     int unsigned total;
     total = 0;
-    for (int d = 0; d < DOMAINS; d++) begin
+    for (int d = 0; d < domain_count; d++) begin
       total += counter[kind][d];
     end
     return total;

@@ -122,7 +122,16 @@ module rob_tb;
   bit     poll_running;
   int     poll_reads;
   int     poll_domains[$];
+  int     poll_kinds;
   int     owned_domains[$];
+
+  // egress runs of one domain
+  bit     burst_watch;
+  int     burst_limit;
+  int     burst_domain;
+  int     burst_length;
+  int     burst_longest;
+  longint burst_planned [DOMAINS];
 
   initial begin
     test_name = "workload";
@@ -146,8 +155,15 @@ module rob_tb;
     poll_on = 1'b0;
     poll_running = 1'b0;
     poll_reads = 0;
+    poll_kinds = 4;
+    burst_watch = 1'b0;
+    burst_limit = 0;
+    burst_domain = -1;
+    burst_length = 0;
+    burst_longest = 0;
     for (int d = 0; d < DOMAINS; d++) begin
       next_seq[d] = '0;
+      burst_planned[d] = 0;
     end
 
     clk = 1'b0;
@@ -230,6 +246,35 @@ module rob_tb;
 
   always @(posedge clk) begin
     cycle++;
+  end
+
+  // A run longer than the burst limit is a fault only while another watched domain still has
+  // words in its ring, so it is judged only while one has 16 or more words to go.
+  always @(negedge clk) begin
+    int  domain;
+    bit  others;
+    if (burst_watch && egr_valid === 1'b1) begin
+      domain = int'(egr_data[DOMAIN_LSB +: DOMAIN_WIDTH]);
+      if (domain == burst_domain) begin
+        burst_length++;
+      end else begin
+        burst_domain = domain;
+        burst_length = 1;
+      end
+      others = 1'b0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (d != domain && burst_planned[d] - model.sent_domain[d] >= 16) begin
+          others = 1'b1;
+        end
+      end
+      if (others && burst_length > burst_limit) begin
+        model.fail($sformatf("domain %0d sent %0d words in a row with a burst limit of %0d", domain, burst_length,
+                             burst_limit));
+      end
+      if (others && burst_length > burst_longest) begin
+        burst_longest = burst_length;
+      end
+    end
   end
 
   // The bench drives and reads the ports at the falling edge, so no rising-edge race can arise in
@@ -509,9 +554,10 @@ module rob_tb;
     reg_access(1'b1, address, data, rdata, done);
   endtask
 
+  // reg_wdata is not valid in a read, so it carries noise
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     bit done;
-    reg_access(1'b0, address, '0, data, done);
+    reg_access(1'b0, address, $urandom, data, done);
   endtask
 
   function automatic logic [15:0] counter_address(input int kind, input int domain);
@@ -553,8 +599,11 @@ module rob_tb;
     poll_running = 1'b1;
     while (poll_on) begin
       domain = poll_domains.size() > 0 ? poll_domains[$urandom_range(poll_domains.size() - 1)] : $urandom_range(DOMAINS - 1);
-      read_counter($urandom_range(3), domain, value);
+      read_counter($urandom_range(poll_kinds - 1), domain, value);
       poll_reads++;
+      if (poll_kinds < 4) begin
+        repeat ($urandom_range(3)) @(negedge reg_clk);
+      end
     end
     poll_running = 1'b0;
   endtask
@@ -797,6 +846,47 @@ module rob_tb;
     check_counters(owned_domains, 1'b0);
     sample = '{0, 21, 42, 63};
     check_counters(sample);
+
+    // four domains with long runs at once, two of them in one slice
+    for (int limit = 3; limit <= 16; limit += 13) begin
+      burst_trial(limit, limit < 8 ? 40 : 60);
+    end
+    reg_write(REG_BURST, 32'd8);
+    sample = '{3, 7, 22, 41};
+    check_counters(sample, 1'b0);
+  endtask
+
+  // Each domain's run waits behind a hole until every run is queued, so the runs become ready
+  // within a few cycles of each other.
+  task automatic burst_trial(input int limit, input int length);
+    int          chosen[$];
+    logic [15:0] base [DOMAINS];
+    chosen = '{3, 7, 22, 41};
+    reg_write(REG_BURST, 32'(limit));
+    foreach (chosen[j]) begin
+      base[chosen[j]] = next_seq[chosen[j]];
+      burst_planned[chosen[j]] = model.sent_domain[chosen[j]] + length + 1;
+      for (int i = 1; i <= length; i++) begin
+        void'(send(chosen[j], base[chosen[j]] + 16'(i)));
+      end
+    end
+    foreach (chosen[j]) begin
+      void'(send(chosen[j], base[chosen[j]]));
+      next_seq[chosen[j]] = base[chosen[j]] + 16'(length + 1);
+    end
+    burst_domain = -1;
+    burst_length = 0;
+    burst_longest = 0;
+    burst_limit = limit;
+    burst_watch = 1'b1;
+    wait_drained();
+    burst_watch = 1'b0;
+    $display("workload: with a burst limit of %0d the longest run of one domain among others was %0d words",
+             limit, burst_longest);
+    if (burst_longest != limit) begin
+      model.fail($sformatf("burst limit %0d, but the longest run among other ready domains was %0d", limit,
+                           burst_longest));
+    end
   endtask
 
   task automatic test_latency();
@@ -902,6 +992,7 @@ module rob_tb;
   endtask
 
   task automatic test_drops();
+    string  patterns[$];
     longint inputs;
     longint outputs;
     int     gaps[$];
@@ -946,6 +1037,46 @@ module rob_tb;
     model.check_drained();
     used = '{5, 10, 16, 17, 18, 19, 20, 21};
     check_counters(used);
+
+    // in every domain a hole at the head with filled (F) and skipped (S) slots behind it, then the head
+    // The last pattern is queued in all domains at once, and the timeout is lowered while the runs
+    // wait for their turn.
+    patterns = '{"FFFFFFFFFFF", "SSSSSSSF", "SSSSSSSSSSSSSF", "FSFSSFSSSFSSSSFSSSSSF", "FFFSSSSSSSFFSF",
+                 "SFSSFFFFFFFFFSF", "FFFFFFFFFFFF"};
+    foreach (patterns[i]) begin
+      stretch_round(patterns[i], i == patterns.size() - 1);
+    end
+    set_timeout(1024);
+    model.check_drained();
+    check_counters(used);
+  endtask
+
+  // Slot i of the pattern is E + i. With together set, every domain's slots behind the head are
+  // queued before any head, and the timeout drops to its minimum once the heads are in.
+  task automatic stretch_round(input string pattern, input bit together);
+    int          domain;
+    logic [15:0] base [DOMAINS];
+    foreach (owned_domains[j]) begin
+      domain = owned_domains[j];
+      base[domain] = next_seq[domain];
+      for (int i = 1; i < pattern.len(); i++) begin
+        void'(send(domain, base[domain] + 16'(i), pattern[i] == "S"));
+      end
+      if (!together) begin
+        void'(send(domain, base[domain], pattern[0] == "S"));
+      end
+      next_seq[domain] = base[domain] + 16'(pattern.len());
+    end
+    if (together) begin
+      foreach (owned_domains[j]) begin
+        void'(send(owned_domains[j], base[owned_domains[j]], pattern[0] == "S"));
+      end
+      wait_offers();
+      set_timeout(64);
+    end
+    wait_drained();
+    $display("drops: pattern %s in every domain%s, %0d words sent so far", pattern,
+             together ? ", all queued at once" : "", model.sent);
   endtask
 
   task automatic test_losses();
@@ -957,7 +1088,7 @@ module rob_tb;
     int          waited;
     bit          all_sent;
     logic [31:0] value;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     model.losses_allowed = 1'b1;
 
     // the timer restarts at each new head
@@ -978,6 +1109,20 @@ module rob_tb;
     end
     if (latency_two < 400 || latency_two > 464) begin
       model.fail($sformatf("two lost heads took %0d cycles, expected 400 to 464", latency_two));
+    end
+    wait_drained();
+    model.settle();
+    sync_sequences();
+
+    // a timeout with its upper bits set
+    set_timeout(3000);
+    wait_cycles(16);
+    void'(send(1, next_seq[1] + 16'd1));
+    next_seq[1] += 16'd2;
+    wait_words(1, model.sent_domain[1] + 1, 3200);
+    $display("losses: timeout 3000, a word behind one lost head left after %0d cycles", model.last_latency[1]);
+    if (model.last_latency[1] < 3000 || model.last_latency[1] > 3064) begin
+      model.fail($sformatf("one lost head took %0d cycles with a timeout of 3000", model.last_latency[1]));
     end
     wait_drained();
     model.settle();
@@ -1006,6 +1151,33 @@ module rob_tb;
     wait_cycles(100);
     model.settle();
     model.check_drained();
+    foreach (owned_domains[j]) begin
+      read_counter(TIMEOUTS, owned_domains[j], value);
+      if (value != model.counter_of(TIMEOUTS, owned_domains[j])) begin
+        model.fail($sformatf("domain %0d: %0d timeouts, model %0d", owned_domains[j], value,
+                             model.counter_of(TIMEOUTS, owned_domains[j])));
+      end
+    end
+    sync_sequences();
+
+    // chains of lost heads in every domain while the first counter macro is read, so that reads meet losses
+    set_timeout(64);
+    poll_kinds = 2;
+    start_poller(owned_domains);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 30; i++) begin
+        foreach (owned_domains[j]) begin
+          void'(send(owned_domains[j], next_seq[owned_domains[j]] + 16'(2 * i + 1), 1'b1));
+        end
+      end
+      wait_offers();
+      wait_cycles(31 * 80);
+      model.settle();
+      sync_sequences();
+    end
+    stop_poller();
+    poll_kinds = 4;
+    $display("losses: 90 lost heads in each of %0d domains, %0d counter reads beside", owned_domains.size(), poll_reads);
     foreach (owned_domains[j]) begin
       read_counter(TIMEOUTS, owned_domains[j], value);
       if (value != model.counter_of(TIMEOUTS, owned_domains[j])) begin
@@ -1049,6 +1221,9 @@ module rob_tb;
   endtask
 
   task automatic test_late();
+    int          leads[$];
+    int          seconds[$];
+    int          counts[$];
     logic [31:0] value;
     logic [15:0] base;
     logic [15:0] base_record;
@@ -1057,7 +1232,7 @@ module rob_tb;
     logic [15:0] base_newest;
     int          used[$];
     logic [15:0] unmapped[$];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     model.losses_allowed = 1'b1;
 
     // registers
@@ -1160,6 +1335,54 @@ module rob_tb;
                DOMAINS_PER_SLICE);
     end
     check_counters(used);
+
+    // ahead records in every domain: one that E passes, one that E comes within 16 of, and jumps over
+    // records at each power of two, with a second drop that must or must not replace the first
+    set_timeout(200);
+    leads = '{64, 90, 64, 128, 256, 256, 1024, 1024, 4096, 4096, 16384, 32767};
+    seconds = '{0, 0, 0, 0, 0, 512, 512, 2048, 2048, 8192, 8192, 0};
+    counts = '{RING_SLOTS + 2, 74, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    for (int i = 0; i < leads.size() && model.errors == 0; i++) begin
+      ahead_round(leads[i], seconds[i], counts[i]);
+    end
+    model.check_drained();
+    for (int kind = TIMEOUTS; kind <= LATES; kind += 2) begin
+      foreach (owned_domains[j]) begin
+        read_counter(kind, owned_domains[j], value);
+        if (value != model.counter_of(kind, owned_domains[j])) begin
+          model.fail($sformatf("domain %0d counter %0d: read %0d, model %0d", owned_domains[j], kind, value,
+                               model.counter_of(kind, owned_domains[j])));
+        end
+      end
+    end
+  endtask
+
+  // Every domain gets an arrival dropped ahead of the window (and a second one if asked), then a
+  // stretch of in-order completions. A record left valid makes the domain jump, which one more
+  // completion at the model's E confirms.
+  task automatic ahead_round(input int lead, input int second, input int count);
+    int domain;
+    foreach (owned_domains[j]) begin
+      domain = owned_domains[j];
+      void'(send(domain, next_seq[domain] + 16'(lead), 1'b0, 0, 1'b0));
+      if (second > 0) begin
+        void'(send(domain, next_seq[domain] + 16'(second), 1'b0, 0, 1'b0));
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      foreach (owned_domains[j]) begin
+        send_next(owned_domains[j]);
+      end
+    end
+    wait_drained();
+    wait_cycles(300 + 4 * DOMAINS_PER_SLICE);
+    model.settle();
+    sync_sequences();
+    foreach (owned_domains[j]) begin
+      send_next(owned_domains[j]);
+    end
+    wait_drained();
+    model.check_drained();
   endtask
 
   task automatic test_credits();
@@ -1167,8 +1390,8 @@ module rob_tb;
     longint      outputs;
     longint      pause_start;
     int          held_after;
-    int          gap_tag;
-    logic [15:0] base;
+    int          gap_tags[$];
+    int          fell_after;
     bit          rose;
     int          used[$];
     watchdog_cycles = 40000;
@@ -1210,8 +1433,8 @@ module rob_tb;
     end
     wait_drained();
 
-    // a pause of 10,000 cycles with a gap at the head of another domain
-    set_timeout(128);
+    // a pause of 10,000 cycles with a gap at the head of every other domain, filled only after the pause
+    set_timeout(1000);
     for (int i = 0; i < 400; i++) begin
       send_next(6, 1'b0, 1'b0);
     end
@@ -1219,20 +1442,34 @@ module rob_tb;
     credit_pause = 1'b1;
     model.watch_pause(1'b1);
     pause_start = cycle;
-    base = next_seq[14];
-    while (cycle < pause_start + held_after - 30) begin
+    while (cycle < pause_start + held_after - 100) begin
       @(posedge clk);
     end
-    gap_tag = send(14, base + 16'd1, 1'b0, 0, 1'b1, 1'b1);
+    foreach (owned_domains[j]) begin
+      if (owned_domains[j] != 6) begin
+        gap_tags.push_back(send(owned_domains[j], next_seq[owned_domains[j]] + 16'd1, 1'b0, 0, 1'b1, 1'b1));
+      end
+    end
+
+    // completions behind a gap do not count toward the hold
+    model.pause_accepted += gap_tags.size();
     while (cmp_ready !== 1'b0 && cycle < pause_start + 1000) begin
       @(posedge clk);
     end
-    void'(send(14, base, 1'b0, 0, 1'b1, 1'b1));
-    next_seq[14] = base + 16'd2;
+    fell_after = int'(cycle - pause_start);
+
+    // The gaps are filled behind the rest of domain 6, because domain 6 at full rate beside 59 other
+    // ready domains would outrun its ring.
+    foreach (owned_domains[j]) begin
+      if (owned_domains[j] != 6) begin
+        void'(send(owned_domains[j], next_seq[owned_domains[j]]));
+        next_seq[owned_domains[j]] += 16'd2;
+      end
+    end
     rose = 1'b0;
     while (cycle < pause_start + 10000) begin
       @(posedge clk);
-      if (cmp_ready === 1'b1 && cycle > pause_start + held_after + 20) begin
+      if (cmp_ready === 1'b1 && cycle > pause_start + fell_after + 20) begin
         rose = 1'b1;
       end
     end
@@ -1241,13 +1478,15 @@ module rob_tb;
     if (rose) begin
       model.fail("cmp_ready rose during a credit pause of 10,000 cycles");
     end
-    if (!taken_cycle.exists(gap_tag)) begin
-      model.fail("bench: the completion behind the gap was not taken previous the hold");
+    foreach (gap_tags[j]) begin
+      if (!taken_cycle.exists(gap_tags[j])) begin
+        model.fail("bench: a completion behind a gap was not taken before the hold");
+      end
     end
     wait_drained(20000);
     model.check_drained();
-    $display("credits: 10,000-cycle pause with a gap at the head of domain 14, %0d timeouts and %0d lates",
-             model.total_of(TIMEOUTS), model.total_of(LATES));
+    $display("credits: 10,000-cycle pause with a gap at the head of %0d domains, cmp_ready fell after %0d cycles, %0d timeouts and %0d lates",
+             gap_tags.size(), fell_after, model.total_of(TIMEOUTS), model.total_of(LATES));
 
     // full rate with each credit returned 4 cycles after its word
     credit_delay = 4;
@@ -1331,11 +1570,12 @@ module rob_tb;
     end
     check_march_result(status, fails, '0);
 
-    // a second start while the march runs is ignored
+    // a second start while the march runs is ignored, also when the port then stays quiet past the march's end
     reg_write(REG_BIST_CTRL, 32'd1);
     start_request = request_time;
     wait_cycles(cycles / 2);
     reg_write(REG_BIST_CTRL, 32'd1);
+    wait_cycles(cycles / 2 + 100);
     status = '0;
     while (status[1] != 1'b1 && cycle < watchdog_cycles) begin
       reg_read(REG_BIST_STATUS, status);
@@ -1441,6 +1681,35 @@ module rob_tb;
     read_counter(kind, domain, value);
     if (value != '0) begin
       model.fail($sformatf("counter %0d of domain %0d read %0d right after the core reset", kind, domain, value));
+    end
+  endtask
+
+  // Each domain gets a run of 31 that becomes ready with the others' in one cycle, so with a burst
+  // limit of 1 every domain has grants in flight when the reset arrives. Afterwards one completion
+  // in each domain must leave.
+  task automatic reset_in_grants(input int group[$]);
+    int tag;
+    wait_ready();
+    foreach (group[j]) begin
+      for (int i = 1; i <= 30; i++) begin
+        void'(send(group[j], next_seq[group[j]] + 16'(i)));
+      end
+    end
+    foreach (group[j]) begin
+      tag = send(group[j], next_seq[group[j]]);
+    end
+    wait_taken(tag);
+    wait_cycles(12);
+    core_reset(CORE_RESET_MIN);
+    wait_ready();
+    foreach (group[j]) begin
+      send_next(group[j]);
+    end
+    foreach (group[j]) begin
+      wait_words(group[j], 1, 200);
+      if (model.sent_domain[group[j]] < 1) begin
+        model.fail($sformatf("domain %0d sent nothing after a core reset in the middle of its grants", group[j]));
+      end
     end
   endtask
 
@@ -1595,6 +1864,13 @@ module rob_tb;
     check_march_result(status, fails, '0);
     core_reset(CORE_RESET_MIN);
     first_completion_check(2);
+
+    // a core reset while three domains take grants in turn, for every domain
+    reg_write(REG_BURST, 32'd1);
+    for (int g = 0; g + 2 < owned_domains.size() && model.errors == 0; g += 3) begin
+      reset_in_grants(owned_domains[g:g+2]);
+    end
+    reg_write(REG_BURST, 32'd8);
 
     // march started during a core reset waits for its end
     model.expect_march = 1'b1;
