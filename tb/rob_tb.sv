@@ -847,7 +847,7 @@ module rob_tb;
     sample = '{0, 21, 42, 63};
     check_counters(sample);
 
-    // four domains with long runs at once, two of them in one slice
+    // burst limit
     for (int limit = 3; limit <= 16; limit += 13) begin
       burst_trial(limit, limit < 8 ? 40 : 60);
     end
@@ -1038,7 +1038,7 @@ module rob_tb;
     used = '{5, 10, 16, 17, 18, 19, 20, 21};
     check_counters(used);
 
-    // in every domain a hole at the head with filled (F) and skipped (S) slots behind it, then the head
+    // filled (F) and skipped (S) runs behind a hole
     // The last pattern is queued in all domains at once, and the timeout is lowered while the runs
     // wait for their turn.
     patterns = '{"FFFFFFFFFFF", "SSSSSSSF", "SSSSSSSSSSSSSF", "FSFSSFSSSFSSSSFSSSSSF", "FFFSSSSSSSFFSF",
@@ -1114,7 +1114,7 @@ module rob_tb;
     model.settle();
     sync_sequences();
 
-    // a timeout with its upper bits set
+    // timeout with upper bits set
     set_timeout(3000);
     wait_cycles(16);
     void'(send(1, next_seq[1] + 16'd1));
@@ -1160,7 +1160,7 @@ module rob_tb;
     end
     sync_sequences();
 
-    // chains of lost heads in every domain while the first counter macro is read, so that reads meet losses
+    // losses meeting counter reads
     set_timeout(64);
     poll_kinds = 2;
     start_poller(owned_domains);
@@ -1336,8 +1336,9 @@ module rob_tb;
     end
     check_counters(used);
 
-    // ahead records in every domain: one that E passes, one that E comes within 16 of, and jumps over
-    // records at each power of two, with a second drop that must or must not replace the first
+    // ahead records in every domain
+    // The first record is passed by E, the second is approached to within 16, and the rest lie at each
+    // power of two, some with a second drop that must or must not replace them.
     set_timeout(200);
     leads = '{64, 90, 64, 128, 256, 256, 1024, 1024, 4096, 4096, 16384, 32767};
     seconds = '{0, 0, 0, 0, 0, 512, 512, 2048, 2048, 8192, 8192, 0};
@@ -1433,7 +1434,7 @@ module rob_tb;
     end
     wait_drained();
 
-    // a pause of 10,000 cycles with a gap at the head of every other domain, filled only after the pause
+    // gaps through a 10,000-cycle pause
     set_timeout(1000);
     for (int i = 0; i < 400; i++) begin
       send_next(6, 1'b0, 1'b0);
@@ -1570,7 +1571,8 @@ module rob_tb;
     end
     check_march_result(status, fails, '0);
 
-    // a second start while the march runs is ignored, also when the port then stays quiet past the march's end
+    // second start while the march runs
+    // The port then stays quiet past the march's end, so that a start left standing on it would show.
     reg_write(REG_BIST_CTRL, 32'd1);
     start_request = request_time;
     wait_cycles(cycles / 2);
@@ -1865,7 +1867,7 @@ module rob_tb;
     core_reset(CORE_RESET_MIN);
     first_completion_check(2);
 
-    // a core reset while three domains take grants in turn, for every domain
+    // core reset amid grants
     reg_write(REG_BURST, 32'd1);
     for (int g = 0; g + 2 < owned_domains.size() && model.errors == 0; g += 3) begin
       reset_in_grants(owned_domains[g:g+2]);
