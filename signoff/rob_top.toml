@@ -120,28 +120,29 @@ from = ["test_mode"]
 reason = "test_mode is set before scan test and held for its whole length, and is low in every functional and memory test mode"
 
 # bumps of each rail stand on a 40 um grid, the two rails offset by 20 um in
-# both directions, one feed point a bump on the M9 straps of the top grid
+# both directions. Each bump's pad lands on the rail's two M9 straps under it
+# over about 14 um, given as three feed points 6 um apart on each strap.
 [power]
 sources.VDD = [
-  ["M9", 32.16, 16.8], ["M9", 32.16, 56.8], ["M9", 32.16, 96.8], ["M9", 32.16, 136.8], ["M9", 32.16, 176.8],
-  ["M9", 72.16, 16.8], ["M9", 72.16, 56.8], ["M9", 72.16, 96.8], ["M9", 72.16, 136.8], ["M9", 72.16, 176.8],
-  ["M9", 112.16, 16.8], ["M9", 112.16, 56.8], ["M9", 112.16, 96.8], ["M9", 112.16, 136.8], ["M9", 112.16, 176.8],
-  ["M9", 152.16, 16.8], ["M9", 152.16, 56.8], ["M9", 152.16, 96.8], ["M9", 152.16, 136.8], ["M9", 152.16, 176.8],
-  ["M9", 192.16, 16.8], ["M9", 192.16, 56.8], ["M9", 192.16, 96.8], ["M9", 192.16, 136.8], ["M9", 192.16, 176.8],
-  ["M9", 232.16, 16.8], ["M9", 232.16, 56.8], ["M9", 232.16, 96.8], ["M9", 232.16, 136.8], ["M9", 232.16, 176.8],
-  ["M9", 272.16, 16.8], ["M9", 272.16, 56.8], ["M9", 272.16, 96.8], ["M9", 272.16, 136.8], ["M9", 272.16, 176.8],
-  ["M9", 312.16, 16.8], ["M9", 312.16, 56.8], ["M9", 312.16, 96.8], ["M9", 312.16, 136.8], ["M9", 312.16, 176.8],
-  ["M9", 352.16, 16.8], ["M9", 352.16, 56.8], ["M9", 352.16, 96.8], ["M9", 352.16, 136.8], ["M9", 352.16, 176.8],
+  ["M9", 28.96, 10.8], ["M9", 28.96, 16.8], ["M9", 28.96, 22.8], ["M9", 34.96, 10.8], ["M9", 34.96, 16.8], ["M9", 34.96, 22.8], ["M9", 28.96, 50.8], ["M9", 28.96, 56.8], ["M9", 28.96, 62.8], ["M9", 34.96, 50.8], ["M9", 34.96, 56.8], ["M9", 34.96, 62.8], ["M9", 28.96, 90.8], ["M9", 28.96, 96.8], ["M9", 28.96, 102.8], ["M9", 34.96, 90.8], ["M9", 34.96, 96.8], ["M9", 34.96, 102.8], ["M9", 28.96, 130.8], ["M9", 28.96, 136.8], ["M9", 28.96, 142.8], ["M9", 34.96, 130.8], ["M9", 34.96, 136.8], ["M9", 34.96, 142.8], ["M9", 28.96, 170.8], ["M9", 28.96, 176.8], ["M9", 28.96, 182.8], ["M9", 34.96, 170.8], ["M9", 34.96, 176.8], ["M9", 34.96, 182.8],
+  ["M9", 68.96, 10.8], ["M9", 68.96, 16.8], ["M9", 68.96, 22.8], ["M9", 74.96, 10.8], ["M9", 74.96, 16.8], ["M9", 74.96, 22.8], ["M9", 68.96, 50.8], ["M9", 68.96, 56.8], ["M9", 68.96, 62.8], ["M9", 74.96, 50.8], ["M9", 74.96, 56.8], ["M9", 74.96, 62.8], ["M9", 68.96, 90.8], ["M9", 68.96, 96.8], ["M9", 68.96, 102.8], ["M9", 74.96, 90.8], ["M9", 74.96, 96.8], ["M9", 74.96, 102.8], ["M9", 68.96, 130.8], ["M9", 68.96, 136.8], ["M9", 68.96, 142.8], ["M9", 74.96, 130.8], ["M9", 74.96, 136.8], ["M9", 74.96, 142.8], ["M9", 68.96, 170.8], ["M9", 68.96, 176.8], ["M9", 68.96, 182.8], ["M9", 74.96, 170.8], ["M9", 74.96, 176.8], ["M9", 74.96, 182.8],
+  ["M9", 108.96, 10.8], ["M9", 108.96, 16.8], ["M9", 108.96, 22.8], ["M9", 114.96, 10.8], ["M9", 114.96, 16.8], ["M9", 114.96, 22.8], ["M9", 108.96, 50.8], ["M9", 108.96, 56.8], ["M9", 108.96, 62.8], ["M9", 114.96, 50.8], ["M9", 114.96, 56.8], ["M9", 114.96, 62.8], ["M9", 108.96, 90.8], ["M9", 108.96, 96.8], ["M9", 108.96, 102.8], ["M9", 114.96, 90.8], ["M9", 114.96, 96.8], ["M9", 114.96, 102.8], ["M9", 108.96, 130.8], ["M9", 108.96, 136.8], ["M9", 108.96, 142.8], ["M9", 114.96, 130.8], ["M9", 114.96, 136.8], ["M9", 114.96, 142.8], ["M9", 108.96, 170.8], ["M9", 108.96, 176.8], ["M9", 108.96, 182.8], ["M9", 114.96, 170.8], ["M9", 114.96, 176.8], ["M9", 114.96, 182.8],
+  ["M9", 148.96, 10.8], ["M9", 148.96, 16.8], ["M9", 148.96, 22.8], ["M9", 154.96, 10.8], ["M9", 154.96, 16.8], ["M9", 154.96, 22.8], ["M9", 148.96, 50.8], ["M9", 148.96, 56.8], ["M9", 148.96, 62.8], ["M9", 154.96, 50.8], ["M9", 154.96, 56.8], ["M9", 154.96, 62.8], ["M9", 148.96, 90.8], ["M9", 148.96, 96.8], ["M9", 148.96, 102.8], ["M9", 154.96, 90.8], ["M9", 154.96, 96.8], ["M9", 154.96, 102.8], ["M9", 148.96, 130.8], ["M9", 148.96, 136.8], ["M9", 148.96, 142.8], ["M9", 154.96, 130.8], ["M9", 154.96, 136.8], ["M9", 154.96, 142.8], ["M9", 148.96, 170.8], ["M9", 148.96, 176.8], ["M9", 148.96, 182.8], ["M9", 154.96, 170.8], ["M9", 154.96, 176.8], ["M9", 154.96, 182.8],
+  ["M9", 188.96, 10.8], ["M9", 188.96, 16.8], ["M9", 188.96, 22.8], ["M9", 194.96, 10.8], ["M9", 194.96, 16.8], ["M9", 194.96, 22.8], ["M9", 188.96, 50.8], ["M9", 188.96, 56.8], ["M9", 188.96, 62.8], ["M9", 194.96, 50.8], ["M9", 194.96, 56.8], ["M9", 194.96, 62.8], ["M9", 188.96, 90.8], ["M9", 188.96, 96.8], ["M9", 188.96, 102.8], ["M9", 194.96, 90.8], ["M9", 194.96, 96.8], ["M9", 194.96, 102.8], ["M9", 188.96, 130.8], ["M9", 188.96, 136.8], ["M9", 188.96, 142.8], ["M9", 194.96, 130.8], ["M9", 194.96, 136.8], ["M9", 194.96, 142.8], ["M9", 188.96, 170.8], ["M9", 188.96, 176.8], ["M9", 188.96, 182.8], ["M9", 194.96, 170.8], ["M9", 194.96, 176.8], ["M9", 194.96, 182.8],
+  ["M9", 228.96, 10.8], ["M9", 228.96, 16.8], ["M9", 228.96, 22.8], ["M9", 234.96, 10.8], ["M9", 234.96, 16.8], ["M9", 234.96, 22.8], ["M9", 228.96, 50.8], ["M9", 228.96, 56.8], ["M9", 228.96, 62.8], ["M9", 234.96, 50.8], ["M9", 234.96, 56.8], ["M9", 234.96, 62.8], ["M9", 228.96, 90.8], ["M9", 228.96, 96.8], ["M9", 228.96, 102.8], ["M9", 234.96, 90.8], ["M9", 234.96, 96.8], ["M9", 234.96, 102.8], ["M9", 228.96, 130.8], ["M9", 228.96, 136.8], ["M9", 228.96, 142.8], ["M9", 234.96, 130.8], ["M9", 234.96, 136.8], ["M9", 234.96, 142.8], ["M9", 228.96, 170.8], ["M9", 228.96, 176.8], ["M9", 228.96, 182.8], ["M9", 234.96, 170.8], ["M9", 234.96, 176.8], ["M9", 234.96, 182.8],
+  ["M9", 268.96, 10.8], ["M9", 268.96, 16.8], ["M9", 268.96, 22.8], ["M9", 274.96, 10.8], ["M9", 274.96, 16.8], ["M9", 274.96, 22.8], ["M9", 268.96, 50.8], ["M9", 268.96, 56.8], ["M9", 268.96, 62.8], ["M9", 274.96, 50.8], ["M9", 274.96, 56.8], ["M9", 274.96, 62.8], ["M9", 268.96, 90.8], ["M9", 268.96, 96.8], ["M9", 268.96, 102.8], ["M9", 274.96, 90.8], ["M9", 274.96, 96.8], ["M9", 274.96, 102.8], ["M9", 268.96, 130.8], ["M9", 268.96, 136.8], ["M9", 268.96, 142.8], ["M9", 274.96, 130.8], ["M9", 274.96, 136.8], ["M9", 274.96, 142.8], ["M9", 268.96, 170.8], ["M9", 268.96, 176.8], ["M9", 268.96, 182.8], ["M9", 274.96, 170.8], ["M9", 274.96, 176.8], ["M9", 274.96, 182.8],
+  ["M9", 308.96, 10.8], ["M9", 308.96, 16.8], ["M9", 308.96, 22.8], ["M9", 314.96, 10.8], ["M9", 314.96, 16.8], ["M9", 314.96, 22.8], ["M9", 308.96, 50.8], ["M9", 308.96, 56.8], ["M9", 308.96, 62.8], ["M9", 314.96, 50.8], ["M9", 314.96, 56.8], ["M9", 314.96, 62.8], ["M9", 308.96, 90.8], ["M9", 308.96, 96.8], ["M9", 308.96, 102.8], ["M9", 314.96, 90.8], ["M9", 314.96, 96.8], ["M9", 314.96, 102.8], ["M9", 308.96, 130.8], ["M9", 308.96, 136.8], ["M9", 308.96, 142.8], ["M9", 314.96, 130.8], ["M9", 314.96, 136.8], ["M9", 314.96, 142.8], ["M9", 308.96, 170.8], ["M9", 308.96, 176.8], ["M9", 308.96, 182.8], ["M9", 314.96, 170.8], ["M9", 314.96, 176.8], ["M9", 314.96, 182.8],
+  ["M9", 348.96, 10.8], ["M9", 348.96, 16.8], ["M9", 348.96, 22.8], ["M9", 354.96, 10.8], ["M9", 354.96, 16.8], ["M9", 354.96, 22.8], ["M9", 348.96, 50.8], ["M9", 348.96, 56.8], ["M9", 348.96, 62.8], ["M9", 354.96, 50.8], ["M9", 354.96, 56.8], ["M9", 354.96, 62.8], ["M9", 348.96, 90.8], ["M9", 348.96, 96.8], ["M9", 348.96, 102.8], ["M9", 354.96, 90.8], ["M9", 354.96, 96.8], ["M9", 354.96, 102.8], ["M9", 348.96, 130.8], ["M9", 348.96, 136.8], ["M9", 348.96, 142.8], ["M9", 354.96, 130.8], ["M9", 354.96, 136.8], ["M9", 354.96, 142.8], ["M9", 348.96, 170.8], ["M9", 348.96, 176.8], ["M9", 348.96, 182.8], ["M9", 354.96, 170.8], ["M9", 354.96, 176.8], ["M9", 354.96, 182.8],
 ]
 sources.VSS = [
-  ["M9", 12.16, 36.8], ["M9", 12.16, 76.8], ["M9", 12.16, 116.8], ["M9", 12.16, 156.8],
-  ["M9", 52.16, 36.8], ["M9", 52.16, 76.8], ["M9", 52.16, 116.8], ["M9", 52.16, 156.8],
-  ["M9", 92.16, 36.8], ["M9", 92.16, 76.8], ["M9", 92.16, 116.8], ["M9", 92.16, 156.8],
-  ["M9", 132.16, 36.8], ["M9", 132.16, 76.8], ["M9", 132.16, 116.8], ["M9", 132.16, 156.8],
-  ["M9", 172.16, 36.8], ["M9", 172.16, 76.8], ["M9", 172.16, 116.8], ["M9", 172.16, 156.8],
-  ["M9", 212.16, 36.8], ["M9", 212.16, 76.8], ["M9", 212.16, 116.8], ["M9", 212.16, 156.8],
-  ["M9", 252.16, 36.8], ["M9", 252.16, 76.8], ["M9", 252.16, 116.8], ["M9", 252.16, 156.8],
-  ["M9", 292.16, 36.8], ["M9", 292.16, 76.8], ["M9", 292.16, 116.8], ["M9", 292.16, 156.8],
-  ["M9", 332.16, 36.8], ["M9", 332.16, 76.8], ["M9", 332.16, 116.8], ["M9", 332.16, 156.8],
-  ["M9", 372.16, 36.8], ["M9", 372.16, 76.8], ["M9", 372.16, 116.8], ["M9", 372.16, 156.8],
+  ["M9", 8.96, 30.8], ["M9", 8.96, 36.8], ["M9", 8.96, 42.8], ["M9", 14.96, 30.8], ["M9", 14.96, 36.8], ["M9", 14.96, 42.8], ["M9", 8.96, 70.8], ["M9", 8.96, 76.8], ["M9", 8.96, 82.8], ["M9", 14.96, 70.8], ["M9", 14.96, 76.8], ["M9", 14.96, 82.8], ["M9", 8.96, 110.8], ["M9", 8.96, 116.8], ["M9", 8.96, 122.8], ["M9", 14.96, 110.8], ["M9", 14.96, 116.8], ["M9", 14.96, 122.8], ["M9", 8.96, 150.8], ["M9", 8.96, 156.8], ["M9", 8.96, 162.8], ["M9", 14.96, 150.8], ["M9", 14.96, 156.8], ["M9", 14.96, 162.8],
+  ["M9", 48.96, 30.8], ["M9", 48.96, 36.8], ["M9", 48.96, 42.8], ["M9", 54.96, 30.8], ["M9", 54.96, 36.8], ["M9", 54.96, 42.8], ["M9", 48.96, 70.8], ["M9", 48.96, 76.8], ["M9", 48.96, 82.8], ["M9", 54.96, 70.8], ["M9", 54.96, 76.8], ["M9", 54.96, 82.8], ["M9", 48.96, 110.8], ["M9", 48.96, 116.8], ["M9", 48.96, 122.8], ["M9", 54.96, 110.8], ["M9", 54.96, 116.8], ["M9", 54.96, 122.8], ["M9", 48.96, 150.8], ["M9", 48.96, 156.8], ["M9", 48.96, 162.8], ["M9", 54.96, 150.8], ["M9", 54.96, 156.8], ["M9", 54.96, 162.8],
+  ["M9", 88.96, 30.8], ["M9", 88.96, 36.8], ["M9", 88.96, 42.8], ["M9", 94.96, 30.8], ["M9", 94.96, 36.8], ["M9", 94.96, 42.8], ["M9", 88.96, 70.8], ["M9", 88.96, 76.8], ["M9", 88.96, 82.8], ["M9", 94.96, 70.8], ["M9", 94.96, 76.8], ["M9", 94.96, 82.8], ["M9", 88.96, 110.8], ["M9", 88.96, 116.8], ["M9", 88.96, 122.8], ["M9", 94.96, 110.8], ["M9", 94.96, 116.8], ["M9", 94.96, 122.8], ["M9", 88.96, 150.8], ["M9", 88.96, 156.8], ["M9", 88.96, 162.8], ["M9", 94.96, 150.8], ["M9", 94.96, 156.8], ["M9", 94.96, 162.8],
+  ["M9", 128.96, 30.8], ["M9", 128.96, 36.8], ["M9", 128.96, 42.8], ["M9", 134.96, 30.8], ["M9", 134.96, 36.8], ["M9", 134.96, 42.8], ["M9", 128.96, 70.8], ["M9", 128.96, 76.8], ["M9", 128.96, 82.8], ["M9", 134.96, 70.8], ["M9", 134.96, 76.8], ["M9", 134.96, 82.8], ["M9", 128.96, 110.8], ["M9", 128.96, 116.8], ["M9", 128.96, 122.8], ["M9", 134.96, 110.8], ["M9", 134.96, 116.8], ["M9", 134.96, 122.8], ["M9", 128.96, 150.8], ["M9", 128.96, 156.8], ["M9", 128.96, 162.8], ["M9", 134.96, 150.8], ["M9", 134.96, 156.8], ["M9", 134.96, 162.8],
+  ["M9", 168.96, 30.8], ["M9", 168.96, 36.8], ["M9", 168.96, 42.8], ["M9", 174.96, 30.8], ["M9", 174.96, 36.8], ["M9", 174.96, 42.8], ["M9", 168.96, 70.8], ["M9", 168.96, 76.8], ["M9", 168.96, 82.8], ["M9", 174.96, 70.8], ["M9", 174.96, 76.8], ["M9", 174.96, 82.8], ["M9", 168.96, 110.8], ["M9", 168.96, 116.8], ["M9", 168.96, 122.8], ["M9", 174.96, 110.8], ["M9", 174.96, 116.8], ["M9", 174.96, 122.8], ["M9", 168.96, 150.8], ["M9", 168.96, 156.8], ["M9", 168.96, 162.8], ["M9", 174.96, 150.8], ["M9", 174.96, 156.8], ["M9", 174.96, 162.8],
+  ["M9", 208.96, 30.8], ["M9", 208.96, 36.8], ["M9", 208.96, 42.8], ["M9", 214.96, 30.8], ["M9", 214.96, 36.8], ["M9", 214.96, 42.8], ["M9", 208.96, 70.8], ["M9", 208.96, 76.8], ["M9", 208.96, 82.8], ["M9", 214.96, 70.8], ["M9", 214.96, 76.8], ["M9", 214.96, 82.8], ["M9", 208.96, 110.8], ["M9", 208.96, 116.8], ["M9", 208.96, 122.8], ["M9", 214.96, 110.8], ["M9", 214.96, 116.8], ["M9", 214.96, 122.8], ["M9", 208.96, 150.8], ["M9", 208.96, 156.8], ["M9", 208.96, 162.8], ["M9", 214.96, 150.8], ["M9", 214.96, 156.8], ["M9", 214.96, 162.8],
+  ["M9", 248.96, 30.8], ["M9", 248.96, 36.8], ["M9", 248.96, 42.8], ["M9", 254.96, 30.8], ["M9", 254.96, 36.8], ["M9", 254.96, 42.8], ["M9", 248.96, 70.8], ["M9", 248.96, 76.8], ["M9", 248.96, 82.8], ["M9", 254.96, 70.8], ["M9", 254.96, 76.8], ["M9", 254.96, 82.8], ["M9", 248.96, 110.8], ["M9", 248.96, 116.8], ["M9", 248.96, 122.8], ["M9", 254.96, 110.8], ["M9", 254.96, 116.8], ["M9", 254.96, 122.8], ["M9", 248.96, 150.8], ["M9", 248.96, 156.8], ["M9", 248.96, 162.8], ["M9", 254.96, 150.8], ["M9", 254.96, 156.8], ["M9", 254.96, 162.8],
+  ["M9", 288.96, 30.8], ["M9", 288.96, 36.8], ["M9", 288.96, 42.8], ["M9", 294.96, 30.8], ["M9", 294.96, 36.8], ["M9", 294.96, 42.8], ["M9", 288.96, 70.8], ["M9", 288.96, 76.8], ["M9", 288.96, 82.8], ["M9", 294.96, 70.8], ["M9", 294.96, 76.8], ["M9", 294.96, 82.8], ["M9", 288.96, 110.8], ["M9", 288.96, 116.8], ["M9", 288.96, 122.8], ["M9", 294.96, 110.8], ["M9", 294.96, 116.8], ["M9", 294.96, 122.8], ["M9", 288.96, 150.8], ["M9", 288.96, 156.8], ["M9", 288.96, 162.8], ["M9", 294.96, 150.8], ["M9", 294.96, 156.8], ["M9", 294.96, 162.8],
+  ["M9", 328.96, 30.8], ["M9", 328.96, 36.8], ["M9", 328.96, 42.8], ["M9", 334.96, 30.8], ["M9", 334.96, 36.8], ["M9", 334.96, 42.8], ["M9", 328.96, 70.8], ["M9", 328.96, 76.8], ["M9", 328.96, 82.8], ["M9", 334.96, 70.8], ["M9", 334.96, 76.8], ["M9", 334.96, 82.8], ["M9", 328.96, 110.8], ["M9", 328.96, 116.8], ["M9", 328.96, 122.8], ["M9", 334.96, 110.8], ["M9", 334.96, 116.8], ["M9", 334.96, 122.8], ["M9", 328.96, 150.8], ["M9", 328.96, 156.8], ["M9", 328.96, 162.8], ["M9", 334.96, 150.8], ["M9", 334.96, 156.8], ["M9", 334.96, 162.8],
+  ["M9", 368.96, 30.8], ["M9", 368.96, 36.8], ["M9", 368.96, 42.8], ["M9", 374.96, 30.8], ["M9", 374.96, 36.8], ["M9", 374.96, 42.8], ["M9", 368.96, 70.8], ["M9", 368.96, 76.8], ["M9", 368.96, 82.8], ["M9", 374.96, 70.8], ["M9", 374.96, 76.8], ["M9", 374.96, 82.8], ["M9", 368.96, 110.8], ["M9", 368.96, 116.8], ["M9", 368.96, 122.8], ["M9", 374.96, 110.8], ["M9", 374.96, 116.8], ["M9", 374.96, 122.8], ["M9", 368.96, 150.8], ["M9", 368.96, 156.8], ["M9", 368.96, 162.8], ["M9", 374.96, 150.8], ["M9", 374.96, 156.8], ["M9", 374.96, 162.8],
 ]
