@@ -70,7 +70,7 @@ $(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth/$(1).v $(wildcard $(FLOW_ROOT)/
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).stamp)) \
   $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
   $(FLOW_ROOT)/flow/macro_tracks.tcl $(FLOW_ROOT)/flow/tie_ports.tcl \
-  $(wildcard $(FLOW_ROOT)/flow/pdn_*.tcl)
+  $(FLOW_ROOT)/flow/$(if $(filter rob_top,$(1)),pdn_top.tcl,pdn_partition.tcl)
 
 .PHONY: floorplan-$(1)
 floorplan-$(1): synth-$(1)
