@@ -28,3 +28,5 @@ flat_timing,flat,final,27.2,0,8.7,,,,all levels extracted in every mode; clk ins
 constant_ports_and_hold,rob_release,final,11.3,0,6.8,,,,flow report; 42 constant egress ports with a tie cell each
 constant_ports_and_hold,rob_top,final,55.6,0,8.7,,,54731,flow report; 609 neighbour hold delay cells; 42 tie cells
 constant_ports_and_hold,rob_top,sign-off slack,98.4,0,8.7,,,,signoff --only lvs electrical slack; no short and no slew miss
+top_supply_mesh,rob_top,final,75.9,0,7.3,,0,,flow report; M7 5.4 um M8 10 um M9 straps in pairs; 538 neighbour hold cells
+top_supply_mesh,flat,final,27.2,0,7.3,,,,flat in every mode; clk late max 523.0 ps slow; skew 23.0 ps slow and 17.7 ps fast
