@@ -17,7 +17,7 @@ rob_release,synth_cells,21627
 rob_release,timed_endpoints,28748
 rob_release,wire_length_um,118529
 rob_slice,bench_completions_per_kcycle,1000
-rob_slice,bench_cycles,9223
+rob_slice,bench_cycles,10413
 rob_slice,bench_descriptors_per_kcycle,1000
 rob_slice,bench_head_latency_cycles,15
 rob_slice,bench_march_cycles,1290
@@ -28,8 +28,26 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,5
 rob_slice,hold_slack_ns,0.006311
 rob_slice,period_ns,0.941
-rob_slice,power_mw,33.7267
+rob_slice,power_mw,33.5744
 rob_slice,setup_slack_ns,0.011828
 rob_slice,synth_cells,22355
 rob_slice,timed_endpoints,25592
 rob_slice,wire_length_um,169763
+rob_top,bench_completions_per_kcycle,1000
+rob_top,bench_cycles,10413
+rob_top,bench_descriptors_per_kcycle,1000
+rob_top,bench_head_latency_cycles,15
+rob_top,bench_march_cycles,1290
+rob_top,cell_area_um2,1100.7
+rob_top,core_area_um2,72463.9
+rob_top,die_area_um2,74954.2
+rob_top,excepted_endpoints,414
+rob_top,exceptions,14
+rob_top,hold_slack_ns,0.007482
+rob_top,max_delays_ns,0.941
+rob_top,period_ns,0.941
+rob_top,power_mw,3.24189
+rob_top,setup_slack_ns,0.101276
+rob_top,synth_cells,2257
+rob_top,timed_endpoints,9133
+rob_top,wire_length_um,208048
