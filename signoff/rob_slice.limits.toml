@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# outline at RTL freeze: 133.056 x 84.51 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11245

@@ -75,3 +75,8 @@ max = 20
 [[goal]]
 figure = "bench_march_cycles"
 max = 12000
+
+# outline at RTL freeze: 387.18 x 193.59 um, 2:1, around partitions at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 74955
