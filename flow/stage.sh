@@ -1,6 +1,7 @@
 #!/bin/sh
 # a stage runs only when the contents of its inputs or its command changed
 set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
 stamp=$1
 shift
 key_input=""
@@ -13,7 +14,9 @@ while [ "$#" -gt 0 ] && [ "$1" != "--" ]; do
   shift
 done
 shift
-key=$(printf '%s %s' "$key_input" "$*" | sha256sum | cut -c1-64)
+# paths count from the project's root, so a stage kept in one checkout is
+# kept in another
+key=$(printf '%s %s' "$key_input" "$*" | sed "s|$root/||g" | sha256sum | cut -c1-64)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
   echo "$(basename "$(dirname "$stamp")")/$(basename "$stamp"): inputs unchanged, kept"
   exit 0
