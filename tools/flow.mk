@@ -4,6 +4,7 @@ NUM_CORES := 4
 STAGE := $(FLOW_ROOT)/flow/stage.sh
 LAYPNR := $(shell command -v laypnr)
 OPENROAD := $(shell command -v openroad)
+PYTHON_EXE ?= python3
 RTL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 # a partition's synthesis is keyed on its own modules only, so top changes
@@ -130,12 +131,12 @@ route-$(1): global-route-$(1)
 # metal fill, final database, DEF and GDS
 .PHONY: final-$(1)
 final-$(1): route-$(1)
-	@$(STAGE) $(BUILD_DIR)/$(1)/final.stamp $(BUILD_DIR)/$(1)/route.stamp $$($(1)_LATE_INPUTS) \
+	@$(STAGE) $(BUILD_DIR)/$(1)/final.stamp $(BUILD_DIR)/$(1)/route.stamp $$($(1)_LATE_INPUTS) $(FLOW_ROOT)/flow/stream_gds.py \
 	  $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.stamp)) -- \
 	  sh -c '{ $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(BUILD_DIR)/$(1)/final.log 2>&1 || \
 	      { tail -30 $(BUILD_DIR)/$(1)/final.log; exit 1; }; } && \
 	    cp $(call results,$(1))/6_final.def $(BUILD_DIR)/$(1)/final.def && \
-	    cp $(call results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds && \
+	    $(PYTHON_EXE) $(FLOW_ROOT)/flow/stream_gds.py $(call results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds && \
 	    $(call report,$(1),6_final,final,1,1)'
 
 # picture of the routed level
