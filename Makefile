@@ -7,8 +7,14 @@ SIGNOFF_JOBS ?= 12
 
 all: signoff
 
+# the project's own checks on the routed levels, and their self-tests;
+# each make include adds its own
+OWN_CHECKS := check-scan check-slvt check-xprop check-flat check-neighbour
+SELFTESTS := selftest-checks
+
 -include tools/flow.mk
 -include tools/checks.mk
+-include $(filter-out tools/flow.mk tools/checks.mk,$(sort $(wildcard tools/*.mk)))
 
 # one level at a time: each run builds the whole bench, which takes several GB
 bench:
@@ -44,7 +50,7 @@ coverage:
 ci-mutants:
 	signoff run signoff/rob_slice.toml -j 4 --only mutants --out build/signoff/ci-mutants-rob_slice
 
-CI_STEPS := bench coverage ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl selftest-checks
+CI_STEPS = bench coverage ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl $(SELFTESTS)
 
 ci:
 	@passed=0; failed=0; \
@@ -60,9 +66,9 @@ ci:
 signoff: final-rob_slice final-rob_release final-rob_top
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
-	for check in check-scan check-slvt check-xprop check-flat check-neighbour; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final SLVT_STAGE=final || status=1; \
 	done; \
 	exit $$status
