@@ -62,13 +62,19 @@ ci:
 	[ $$failed -eq 0 ]
 
 # every level from a clean checkout to GDS, then the sign-off command at each
-# level, partitions first, and the project's own checks on the routed levels
+# level, and the project's own checks on the routed levels. Each level's
+# figures are written to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
+
 signoff: final-rob_slice final-rob_release final-rob_top
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  echo "=== $$level $$(date -u +%FT%TZ)"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final SLVT_STAGE=final || status=1; \
+	  echo "=== $$check $$(date -u +%FT%TZ)"; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final SLVT_STAGE=final || { status=1; echo "FAIL $$check"; }; \
 	done; \
+	echo "=== end $$(date -u +%FT%TZ)"; \
 	exit $$status

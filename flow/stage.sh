@@ -23,5 +23,7 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
 fi
 rm -f "$stamp"
 mkdir -p "$(dirname "$stamp")"
+start=$(date +%s)
 "$@"
 echo "$key" > "$stamp"
+echo "$(basename "$(dirname "$stamp")")/$(basename "$stamp"): ran in $(( $(date +%s) - start )) s"
