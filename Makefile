@@ -9,7 +9,7 @@ all: signoff
 
 # the project's own checks on the routed levels, and their self-tests;
 # each make include adds its own
-OWN_CHECKS := check-scan check-slvt check-xprop check-flat check-neighbour
+OWN_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop check-flat check-neighbour
 SELFTESTS := selftest-checks
 
 -include tools/flow.mk
