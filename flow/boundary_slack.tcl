@@ -1,0 +1,198 @@
+set root [file normalize [file dirname [info script]]/..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER_NAME)
+set tag [dict get {slow SS fast FF} $corner]
+set modes {func mbist shift}
+if {[info exists ::env(MODES)]} {
+  set modes $::env(MODES)
+}
+set failures {}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  lappend ::failures $message
+}
+
+# routed netlists and parasitics of every level
+set partitions {u_slice0 rob_slice u_slice1 rob_slice u_slice2 rob_slice u_slice3 rob_slice u_release rob_release}
+set results [dict create rob_top $::env(TOP_RESULTS) rob_slice $::env(SLICE_RESULTS) rob_release $::env(RELEASE_RESULTS)]
+set netlists {}
+set spefs {}
+dict for {level folder} $results {
+  dict set netlists $level $folder/6_final.v
+  dict set spefs $level $folder/6_final_$corner.spef
+}
+foreach file [concat [dict values $netlists] [dict values $spefs]] {
+  if {![file readable $file] || [file size $file] == 0} {
+    fail "cannot read $file"
+  }
+}
+if {[llength $failures]} {
+  exit 1
+}
+set dates {}
+foreach file [concat [dict values $netlists] [dict values $spefs]] {
+  dict set dates $file [file mtime $file]
+}
+
+# libraries of the corner
+# the register files have one corner only, so paths through them are estimates
+foreach flavour {R L SL} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]] 0]
+  }
+}
+foreach size {128x64 64x64} {
+  read_liberty $platform/lib/NLDM/fakeregfile_$size.lib
+}
+
+foreach level {rob_top rob_slice rob_release} {
+  read_verilog [dict get $netlists $level]
+}
+
+proc link_flat {} {
+  if {![link_design -no_black_boxes rob_top]} {
+    fail "rob_top does not link: a cell is in no library"
+    exit 1
+  }
+  foreach {instance module} $::partitions {
+    set cell [get_cells -quiet $instance]
+    if {![llength $cell] || [get_property $cell ref_name] ne $module || ![get_property $cell is_hierarchical]} {
+      fail "$instance is not a linked $module"
+      exit 1
+    }
+  }
+  if {[catch {read_spef [dict get $::spefs rob_top]} message]} {
+    fail "read_spef [dict get $::spefs rob_top]: $message"
+    exit 1
+  }
+  foreach {instance module} $::partitions {
+    if {[catch {read_spef -path $instance [dict get $::spefs $module]} message]} {
+      fail "read_spef -path $instance [dict get $::spefs $module]: $message"
+      exit 1
+    }
+  }
+}
+
+# port group of a partition pin: its prefix and direction, so that
+# evt_loss_ready (in) and the event outputs fall apart
+proc group_of {name direction} {
+  set port [lindex [split $name /] end]
+  regsub {\[\d+\]$} $port {} port
+  if {$port in {clk rst_n scan_en}} {
+    set group $port
+  } elseif {[regexp {^bist_fail} $port]} {
+    set group bist_fail
+  } else {
+    set group [lindex [split $port _] 0]_*
+  }
+  return [list $group $direction]
+}
+
+# worst path of one side through a group of partition pins: {slack
+# startpoint endpoint}, or empty where no constrained path passes them
+proc worst_through {pins side} {
+  foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      return [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return {}
+}
+
+set constraints $root/flow/constraints/rob_top.sdc
+if {[info exists ::env(SDC)]} {
+  set constraints $::env(SDC)
+}
+set rows {}
+set clock_rows {}
+foreach mode $modes {
+  puts "\nmode $mode"
+  link_flat
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $constraints} message]} {
+    fail "$mode: read_sdc: $message"
+    continue
+  }
+  set_propagated_clock [all_clocks]
+
+  # the partitions' constraints give the register files twice the derate
+  set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+  set_timing_derate -cell_delay -early 0.90 $register_files
+  set_timing_derate -cell_delay -late 1.10 $register_files
+
+  foreach {instance module} $partitions {
+    set groups {}
+    foreach pin [get_pins $instance/*] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {[lindex [split $name /] end] eq "clk"} {
+        continue
+      }
+      dict lappend groups [group_of $name $direction] $pin
+    }
+    if {![dict size $groups]} {
+      fail "$mode: $instance has no pins"
+      continue
+    }
+
+    dict for {key pins} $groups {
+      lassign $key group direction
+      set shown {}
+      set ends {}
+      foreach side {max min} {
+        set worst [worst_through $pins $side]
+        if {![llength $worst]} {
+          lappend shown untimed
+          continue
+        }
+        lassign $worst slack from to
+        lappend shown [format %.1f $slack]
+        lappend ends "$from -> $to"
+        if {$slack < 0} {
+          fail [format "%s: %s %s %s misses %s by %.1f ps from %s to %s" $mode $instance $group $direction \
+            [dict get {max setup min hold} $side] [expr {-$slack}] $from $to]
+        }
+      }
+      lappend rows [format "boundary %-5s %-6s %-9s %-10s %-6s %4d %9s %9s  %s" $corner $mode $instance \
+        $group $direction [llength $pins] {*}$shown [join $ends {, }]]
+    }
+
+    # arrival at the clock pin, taken at the cells on its net inside the
+    # partition, whose netlist is flat
+    set leaves [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
+    set arrivals {}
+    foreach leaf $leaves {
+      with_output_to_variable text [list report_arrival -digits 3 $leaf]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        lappend arrivals [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {![llength $arrivals]} {
+      fail "$mode: no clk arrival behind $instance/clk"
+      continue
+    }
+    lappend clock_rows [format "clockpin %-5s %-6s %-9s %7.1f %7.1f" $corner $mode $instance \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
+dict for {file date} $dates {
+  if {![file exists $file] || [file mtime $file] != $date} {
+    fail "$file changed during the run"
+  }
+}
+
+# summary
+puts "\nboundary slack at the $corner corner, in ps: worst setup and hold over the pins of each group"
+puts [format "%-8s %-5s %-6s %-9s %-10s %-6s %4s %9s %9s  %s" "" corner mode instance group dir pins setup hold "worst paths"]
+puts [join $rows \n]
+puts "\nclock pin arrival, mid-point of early and late, in ps"
+puts [join $clock_rows \n]
+if {[llength $failures]} {
+  puts "FAIL: boundary slack at the $corner corner, [llength $failures] failures"
+  exit 1
+}
+puts "PASS: boundary slack at the $corner corner"
