@@ -8,7 +8,7 @@ boundary_slack = CORNER_NAME=$(1) TOP_RESULTS=$(call routed,rob_top) SLICE_RESUL
 budget_table = python3 $(CHECKS_ROOT)/scripts/budget_table.py --slow $(1) --fast $(2) \
   --config rob_slice=$(CHECKS_ROOT)/signoff/rob_slice.toml --config rob_release=$(CHECKS_ROOT)/signoff/rob_release.toml --out $(3)
 
-.PHONY: report-budgets report-bist-map selftest-budgets
+.PHONY: report-budgets report-bist-map report-pins selftest-budgets
 
 # reads whatever layouts are in build, so it builds none
 report-budgets:
@@ -48,3 +48,7 @@ selftest-budgets:
 	else echo "PASS selftest-budgets: every report failed on its bad case"; fi
 
 SELFTESTS += selftest-budgets
+
+# signal pins of the routed top by edge, layer and position
+report-pins: final-rob_top
+	@python3 $(CHECKS_ROOT)/scripts/die_pins.py --def $(BUILD_DIR)/rob_top/final.def --out $(CHECKS_ROOT)/doc/tables/die_pins.rst
