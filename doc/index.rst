@@ -13,8 +13,10 @@ Document                                              Contents
                                                       and the derivation of its sizes and margins
 `Interface <interface.rst>`_                          ports, registers, counters, resets and the
                                                       outcome of requests that meet
-`Integration notes <integration.rst>`_                placement, clocks, resets, credits,
-                                                      latencies and hand-off views
+`Integration notes <integration.rst>`_                pins, clocks, partition budgets, resets,
+                                                      credits, power and hand-off views
+`Test <test.rst>`_                                    memory test, collars, BIST fail bit map
+                                                      and scan chains for the test team
 `Design review <design_review.rst>`_                  review findings, their fixes and the runs
                                                       that cover them
 `Model checking <model_checking.rst>`_                Murphi models of the ordering rules and the

@@ -12,20 +12,28 @@ Placement and pins
 ------------------
 
 The outline is 387.18 x 193.59 um, a 2:1 rectangle. The unit routes signals
-up to M7 and its supply grid on M8 and M9.
+on M1 to M7 and its supply mesh on M8 and M9. The partitions route on M1 to
+M6. Their places in the routed top are given below, with the lower left
+corner of each partition's outline.
 
-=======  ==================================================  =====
-Edge     Pins                                                Count
-=======  ==================================================  =====
-west     ``cmp_valid``, ``cmp_data``, ``cmp_ready``          130
-east     ``egr_valid``, ``egr_data``, ``egr_credit``         130
-south    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,     285
-         register port (83), ``scan_en``, ``test_mode``,
-         ``scan_in`` and ``scan_out`` (98 each)
-=======  ==================================================  =====
+=============  ===============  ===================  ===========
+Instance       Outline (um)     Lower left (um)      Orientation
+=============  ===============  ===================  ===========
+``u_slice0``   133.06 x 84.51   17.57, 106.92        N
+``u_slice1``   133.06 x 84.51   162.62, 106.92       N
+``u_slice2``   133.06 x 84.51   17.57, 2.16          FS
+``u_slice3``   133.06 x 84.51   162.62, 2.16         FS
+``u_release``  61.99 x 136.89   307.68, 54.53        N
+=============  ===============  ===================  ===========
 
-``clk`` enters the south edge at x = 156.2 um, in the channel between the two
-southern slices. The supply is fed from bumps with each rail on a 40 um pitch.
+The signal pins of the routed top are placed as follows. Positions run along
+the edge from the die's lower left corner (y on the west and east edges, x on
+the south edge). No pin stands on the north edge.
+
+.. include:: tables/die_pins.rst
+
+``clk`` enters the south edge at x = 156.18 um, in the channel between the
+two southern slices.
 
 Clocks
 ------
@@ -40,15 +48,34 @@ Clock             Period        Use
 both              10 ns         scan shift
 ================  ============  ==========================================
 
-The unit's own insertion delay is budgeted between 425 and 495 ps at the slow
-corner with derates, under the limit of 595 ps, with a skew within 100 ps. The
-routed levels add up to 452 to 481 ps, which is not yet a flat measurement. The
-neighbours are balanced to 595 ps. The unit's timing views carry its internal
+The insertion of ``clk`` from the unit's ``clk`` pin to every flop and
+register file clock pin was measured flat across the routed levels, with the
+extracted parasitics of every level and the 5% derates (``make check-flat``).
+The engine cluster and the traffic manager are balanced to 595 ps, which is
+also the specification's limit for the unit.
+
+=================================  ====================  ====================
+Figure                             Slow corner           Fast corner
+=================================  ====================  ====================
+insertion, earliest to latest      431.4 to 523.0 ps     234.1 to 288.1 ps
+insertion, mean of the top's own   472.4 ps              262.0 ps
+749 flops
+neighbours' latency                595 ps                322 to 339 ps
+skew of ``clk`` over 20,766 sinks  23.0 ps               17.7 ps
+insertion of ``reg_clk``           50.7 to 64.7 ps       26.0 to 33.3 ps
+=================================  ====================  ====================
+
+The latest arrival, 523.0 ps at a register file clock pin, is 72 ps under the
+neighbours' latency at the slow corner. Figures at register file pins rest on
+the macros' typical-only models and are estimates. At the fast corner the
+neighbours' trees are taken to shrink as the top's own tree does, so their
+latency is 595 ps times the fast-to-slow ratio of the top's flops, 0.541 to
+0.569 (``make check-neighbour``). The unit's timing views carry its internal
 latency, so the chip's tree builder can balance to it.
 
-The port budgets count from the mean clock arrival at the unit's registers.
-Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
-with 5 fF.
+The die port budgets count from the mean clock arrival at the unit's
+registers. Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 5 fF.
 
 =====================================  ==========================  ==========
 Ports                                  Budget                      Clock
@@ -61,14 +88,63 @@ register port                          2.25 ns in and out          ``reg_clk``
 scan ports                             2.25 ns in and out          shift
 =====================================  ==========================  ==========
 
-Because the neighbours' flops are clocked later than the unit's port
-registers, every core-clock port is also timed against an external clock at
-the neighbours' latency at both corners, and hold delay is added behind the
-core-clock outputs where that check needs it. The delay is not yet built into
-the routed unit, whose egress outputs are expected to miss hold against the
-neighbours by up to about 36 ps without it. The chip's flat timing should
-check these ports with the real trees on both sides.
+Neighbours' clock and hold delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The neighbours' flops are clocked later than the unit's port registers, so
+the core-clock outputs would change too early for them. The top's flow
+therefore adds hold delay behind those outputs (``flow/neighbour_hold.tcl``,
+called after the clock tree and again after routing). It measures the top's
+insertion at each corner and puts one ``BUFx2_ASAP7_75t_R`` at a time in front
+of every output whose hold slack against the neighbours is below 20 ps, as
+long as its setup slack against its budget stays above 60 ps. The stages are
+kept from later repair. The routed top holds 538 such cells on the egress
+word and ``cmp_ready``.
+
+Every core-clock port is timed on the routed top against a clock at the
+neighbours' latency (``make check-neighbour``). Worst slack in ps:
+
+==================  =============  ============  =============  ============
+Ports               Setup, slow    Hold, slow    Setup, fast    Hold, fast
+==================  =============  ============  =============  ============
+completion inputs   168.9          220.2         342.7          96.9
+``egr_credit``      41.9           266.3         231.3          115.9
+``cmp_ready``       309.4          100.4         432.5          21.5
+egress outputs      188.1          86.0          324.7          20.5
+==================  =============  ============  =============  ============
+
+Only the functional mode is checked against the neighbours, and their own
+skew is not modelled. The chip's flat timing should check these ports with
+the real trees on both sides.
+
+Partition budgets
+-----------------
+
+Each partition was built to the budgets below, and these are what a
+replacement of a partition must meet. Every port of both partitions is
+registered on both sides, so a crossing runs from a flop in one partition
+through the top's wires to a flop in the other within one cycle. Each
+partition keeps 200 ps at its end, so its constraints set, against the mean
+clock arrival at its own flops, an input and output delay of 941 - 28 - 200 =
+713 ps for setup and 0 ps for hold on every port (``flow/constraints/
+rob_slice.sdc`` and ``rob_release.sdc``, and the ``[[timing.port]]`` entries
+of their sign-off configurations). In ``shift`` the same rule gives
+10,000 - 28 - 200 = 9,772 ps. The clock arrives at each partition's ``clk``
+pin from the top's tree within 210 +- 15 ps, and each partition's own tree
+reaches its flops and register file clock pins within 250 +- 20 ps of that
+pin, both at the slow corner with derates.
+
+Beside each port group is the worst slack of the paths through it in the
+flat timing of the routed unit, over the modes ``func``, ``mbist`` and
+``shift`` and, for the slices, over the four instances. The last column names
+the instance and mode of the worst setup path. ``scan_en`` is held constant in
+every mode, so no timed path passes it. The figures through the register
+files are estimates.
+
+.. include:: tables/partition_budgets.rst
+
+Resets
+------
 Resets
 ------
 
@@ -134,37 +210,89 @@ is declared lost and its completion is dropped as late when it comes.
 ``BURST`` sets how many consecutive descriptors one domain may send while
 others wait (1 to 16, 8 after ``reg_rst_n``).
 
-The memory test runs from the register port:
-
-1. Stop the engine cluster. The test stops traffic and destroys the
-   descriptors in flight.
-2. Write 1 to bit 0 of ``BIST_CTRL``.
-3. Read ``BIST_STATUS`` until bit 1 (done) is set.
-4. Read bit 2 of ``BIST_STATUS``, ``BIST_FAIL0`` and ``BIST_FAIL1`` for the
-   failing macros and ``BIST_CYCLES`` for the duration.
-5. Apply ``rst_n`` for at least 16 cycles, with the traffic manager's receive
-   side, before traffic starts again. The results survive this reset.
+The memory test is started and read through the register port, and must be
+followed by a core reset with the traffic manager's receive side before
+traffic starts again. The test manual gives the register sequence, the
+collars and the map from every fail bit to its macro and place on the die.
 
 Test
 ----
 
-Scan is full, with 98 chains of at most 250 flops: 18 for each slice, 20 for
+Scan is full, with 98 chains of at most 227 flops: 18 for each slice, 20 for
 the release partition and 6 for the top logic, allocated to the scan pins as
 the interface specification gives. ``shift`` mode sets ``scan_en`` and
-``test_mode`` to 1 and runs both clocks at 10 ns. In ``func`` and ``mbist`` both
-pins must be 0. The scan description written by the flow gives every chain's
-length and polarity.
+``test_mode`` to 1 and runs both clocks at 10 ns. In ``func`` and ``mbist``
+both pins must be 0. The test manual gives every chain's pins, length,
+polarity and clock, the chain order file of the hand-off, the behaviour of
+the clock gates, resets and synchronizers in shift and capture, and the
+resets that must follow a scan test.
 
 Power
 -----
 
-The SRAM power is taken as 3 mW for each of the 34 macros of 128 x 64 bits
-and 2 mW for each of the 2 macros of 64 x 64 bits, 106 mW in all, on top of the
-clock and logic power from the workload's activity. These figures are
-estimates, because the SRAM models are typical only. The static IR drop is
-held to 2% in the top and 1% in each partition, 3% per rail for the unit.
-The routed top's own analysis reads 0.57% at worst. The drop with the bump
-sources and the workload's activity has not yet been analysed at any level.
+The supply is fed from bumps on a 40 um grid for each rail, with the two
+rails offset by 20 um in both directions. VDD bumps stand at x = 31.96 +
+40i um and y = 16.8 + 40j um (9 columns, 5 rows), and VSS bumps at
+x = 11.96 + 40i um and y = 36.8 + 40j um (10 columns, 4 rows). Each bump's
+pad lands on the two M9 straps of its rail under it, which sign-off takes as
+three feed points 6 um apart on each strap (``power.sources`` in the top's
+sign-off configuration).
+
+=========  ==================================================================
+Level      Mesh
+=========  ==================================================================
+top        M9 straps 2.0 um wide, two per bump column 6 um apart, 40 um pitch
+           per rail. M8 straps 2.0 um at 10 um per rail. M7 straps 0.544 um
+           at 5.4 um, which join the M8 mesh to the partitions' M6 pins.
+           The top's own cells use M5 and M6 straps at 5.4 um and M1 and M2
+           followpins
+partition  M6 straps 0.288 um at 5.4 um, which are the supply pins, M5 straps
+           0.12 um at 5.4 um and M1 and M2 followpins. The register files'
+           M4 supply rows are crossed by the M5 straps
+=========  ==================================================================
+
+The static IR drop limit of 3% per rail is shared as 2% for the top and 1%
+for each partition, because the drops of the two levels add. The SRAM power
+is taken as 3 mW for each of the 34 macros of 128 x 64 bits and 2 mW for each
+of the 2 macros of 64 x 64 bits, 106 mW in all, on top of the clock and logic
+power from the workload's activity. These figures are estimates, because the
+SRAM models are typical only.
+
+The figures below come from the whole sign-off runs of this round (run record
+``signoff_runs``), on the workload run's activity with the bump sources. They
+are replaced by those of the closing run. Cells marked not yet measured have
+no run behind them.
+
+====================  ==========  ===============  ===============  ===============
+Level                 Workload    Drop VDD / VSS   Limit            Closing run
+                      power
+====================  ==========  ===============  ===============  ===============
+slice, each           33.6 mW     0.45% / 0.43%    1%               not yet measured
+release               23.6 mW     0.88% / 0.82%    1%               not yet measured
+top, own cells only   3.2 mW      0.42% / 0.40%    2%               not yet measured
+top, with the         about       1.78% / 1.95%    2%               not yet measured
+partitions' power     162 mW      (``top_supply_
+                                  mesh``)
+====================  ==========  ===============  ===============  ===============
+
+The top's row with the partitions' power comes from a run of the power and
+drop checks alone on the final mesh, with each partition's power taken from
+its own run. Added to the worst partition's drop, these figures give
+0.88% + 1.78% = 2.66% on VDD and 0.82% + 1.95% = 2.77% on VSS, under the 3%
+per rail. The drop of both levels analysed together is not yet measured.
+
+Known limits of this build
+--------------------------
+
+``DOMAINS_PER_SLICE`` is 15, so each slice owns local domains 0 to 14, and
+domains 60 to 63 (local number 15 in every slice) are unowned. Their
+completions are dropped and counted as late, and no descriptor of theirs is
+ever sent. The engine cluster must not use them.
+
+The register file models have one typical corner only, so every figure that
+rests on a path or clock pin of a macro, and the SRAM power, is an estimate.
+The die ports are checked against the neighbours' clock in the functional
+mode only, without the neighbours' own skew.
 
 Hand-off views
 --------------
@@ -184,5 +312,5 @@ SDC        constraints of each level, for ``func``, ``mbist`` and ``shift``
 =========  ==================================================================
 
 The unit's flat timing uses the netlists and parasitics of both levels
-together. The memory-test and scan description for the test team is given by
-this document, the interface specification and the flow's scan description.
+together. The memory test and scan description for the test team is the test
+manual.
