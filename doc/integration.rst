@@ -126,9 +126,10 @@ registered on both sides, so a crossing runs from a flop in one partition
 through the top's wires to a flop in the other within one cycle. Each
 partition keeps 200 ps at its end, so its constraints set, against the mean
 clock arrival at its own flops, an input and output delay of 941 - 28 - 200 =
-713 ps for setup and 0 ps for hold on every port (``flow/constraints/
-rob_slice.sdc`` and ``rob_release.sdc``, and the ``[[timing.port]]`` entries
-of their sign-off configurations). In ``shift`` the same rule gives
+713 ps for setup and 0 ps for hold on every port. The constraints
+(``flow/constraints/rob_slice.sdc`` and ``rob_release.sdc``) and the
+``[[timing.port]]`` entries of the partitions' sign-off configurations hold
+these figures. In ``shift`` the same rule gives
 10,000 - 28 - 200 = 9,772 ps. The clock arrives at each partition's ``clk``
 pin from the top's tree within 210 +- 15 ps, and each partition's own tree
 reaches its flops and register file clock pins within 250 +- 20 ps of that
@@ -143,8 +144,6 @@ files are estimates.
 
 .. include:: tables/partition_budgets.rst
 
-Resets
-------
 Resets
 ------
 
