@@ -60,7 +60,7 @@
       "+test=bist_fault +stuck_macro=u_slice1-g_bank1-u_bank +stuck_bit=17 +stuck_value=1 +expect_fail=9",
       "+test=bist_fault +stuck_macro=ucountersupipe1 +stuck_bit=40 +stuck_value=0 +expect_fail=35",
       "+test=resets",
-      "+test=random_start"
+      "+test=random_start +verilator+rand+reset+2"
     ],
     "instance": "dut.u_slice0"
   },

@@ -64,6 +64,7 @@ module rob_ref
   longint accepted;
   longint sent;
   longint sent_domain [DOMAINS];
+  longint stored_domain [DOMAINS];
   int last_latency [DOMAINS];
   logic [15:0] last_seq [DOMAINS];
   int core_resets;
@@ -206,6 +207,7 @@ module rob_ref
       popped_count[d] = 0;
       popped_first[d] = 0;
       sent_domain[d] = 0;
+      stored_domain[d] = 0;
       last_latency[d] = -1;
       last_seq[d] = '0;
       for (int k = 0; k < 4; k++) begin
@@ -390,6 +392,7 @@ module rob_ref
       retire_skipped(domain);
     end else begin
       slot_state[domain][s] = FILLED;
+      stored_domain[domain]++;
       slot_seq[domain][s] = seq;
       slot_desc[domain][s] = word[DESC_WIDTH-1:0];
       slot_cycle[domain][s] = cycle;

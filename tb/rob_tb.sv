@@ -133,6 +133,24 @@ module rob_tb;
   int     burst_longest;
   longint burst_planned [DOMAINS];
 
+  // register file clock activity
+  typedef struct {
+    string  name;
+    int     words;
+    int     slice;
+    int     bank;
+    longint read_edges;
+    longint reads;
+    longint write_edges;
+    longint writes;
+  } activity_t;
+
+  activity_t activity_start[$];
+  longint    sent_start [DOMAINS];
+  longint    stored_start [DOMAINS];
+  int        resets_start;
+  bit        traffic_only;
+
   initial begin
     test_name = "workload";
     seed = 1;
@@ -223,6 +241,12 @@ module rob_tb;
   endtask
 
   task automatic finish();
+    activity_t activity_end[$];
+    take_activity(activity_end);
+    check_gated_edges(activity_start, activity_end, test_name);
+    if (traffic_only && model.core_resets == resets_start) begin
+      check_descriptor_traffic(activity_start, activity_end);
+    end
     $display("%s: %0d cycles, %0d completions and %0d words since the last core reset, %0d register reads checked",
              test_name, cycle, model.accepted, model.sent, model.reads_checked);
     $display("FIGURE cycles %0d", cycle);
@@ -424,6 +448,152 @@ module rob_tb;
       waited++;
     end
   endtask
+
+  // the digits that follow text in the name, or -1
+  function automatic int index_after(input string name, input string text);
+    int value;
+    int position;
+    value = -1;
+    for (int i = 0; i + text.len() <= name.len(); i++) begin
+      if (name.substr(i, i + text.len() - 1) == text) begin
+        position = i + text.len();
+        while (position < name.len() && name[position] >= "0" && name[position] <= "9") begin
+          value = (value < 0 ? 0 : value * 10) + int'(name[position] - "0");
+          position++;
+        end
+        if (value >= 0) begin
+          return value;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Names are compared with every character that is not a letter or digit removed, so that RTL
+  // paths and the escaped names of a flattened netlist read alike.
+  function automatic string plain_name(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if ((path[i] >= "a" && path[i] <= "z") || (path[i] >= "A" && path[i] <= "Z") || (path[i] >= "0" && path[i] <= "9")) begin
+        result = {result, string'(path[i])};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic activity_t activity_entry(input string path, input int words, input longint read_edges,
+                                               input longint reads, input longint write_edges,
+                                               input longint writes);
+    activity_t item;
+    item.name = plain_name(path);
+    item.words = words;
+    item.slice = index_after(item.name, "uslice");
+    item.bank = index_after(item.name, "gbank");
+    item.read_edges = read_edges;
+    item.reads = reads;
+    item.write_edges = write_edges;
+    item.writes = writes;
+    return item;
+  endfunction
+
+  function automatic void take_activity(ref activity_t list[$]);
+    list.delete();
+    foreach (fakeregfile_128x64_activity::paths[i]) begin
+      list.push_back(activity_entry(fakeregfile_128x64_activity::paths[i], 128,
+                                    fakeregfile_128x64_activity::read_edges[i], fakeregfile_128x64_activity::reads[i],
+                                    fakeregfile_128x64_activity::write_edges[i], fakeregfile_128x64_activity::writes[i]));
+    end
+    foreach (fakeregfile_64x64_activity::paths[i]) begin
+      list.push_back(activity_entry(fakeregfile_64x64_activity::paths[i], 64,
+                                    fakeregfile_64x64_activity::read_edges[i], fakeregfile_64x64_activity::reads[i],
+                                    fakeregfile_64x64_activity::write_edges[i], fakeregfile_64x64_activity::writes[i]));
+    end
+    if (list.size() != MACROS) begin
+      model.fail($sformatf("bench: %0d register files report their clocks, expected %0d", list.size(), MACROS));
+    end
+  endfunction
+
+  // The wrappers gate both macro clocks with their enables, so every edge is a read or a write.
+  function automatic void check_gated_edges(ref activity_t earlier[$], ref activity_t later[$], input string window);
+    longint idle_reads;
+    longint idle_writes;
+    if (earlier.size() != later.size()) begin
+      return;
+    end
+    foreach (later[i]) begin
+      idle_reads = (later[i].read_edges - later[i].reads) - (earlier[i].read_edges - earlier[i].reads);
+      idle_writes = (later[i].write_edges - later[i].writes) - (earlier[i].write_edges - earlier[i].writes);
+      if (idle_reads != 0 || idle_writes != 0) begin
+        model.fail($sformatf("%s: %s had %0d read and %0d write clock edges with its enable low", window,
+                             later[i].name, idle_reads, idle_writes));
+      end
+    end
+  endfunction
+
+  // Each descriptor macro is read once per word sent from its domains and written once per
+  // completion stored in them.
+  function automatic void check_descriptor_traffic(ref activity_t earlier[$], ref activity_t later[$]);
+    longint expected_reads;
+    longint expected_writes;
+    longint reads;
+    longint writes;
+    int     slices_seen;
+    slices_seen = 0;
+    if (earlier.size() != later.size()) begin
+      return;
+    end
+    foreach (later[i]) begin
+      if (later[i].slice < 0 || later[i].bank < 0 || later[i].words != 128) begin
+        continue;
+      end
+      slices_seen++;
+      expected_reads = 0;
+      expected_writes = 0;
+      foreach (owned_domains[j]) begin
+        if (owned_domains[j] % SLICES == later[i].slice && (owned_domains[j] / SLICES) % DESC_BANKS == later[i].bank) begin
+          expected_reads += model.sent_domain[owned_domains[j]] - sent_start[owned_domains[j]];
+          expected_writes += model.stored_domain[owned_domains[j]] - stored_start[owned_domains[j]];
+        end
+      end
+      reads = later[i].read_edges - earlier[i].read_edges;
+      writes = later[i].write_edges - earlier[i].write_edges;
+      if (reads != expected_reads || writes != expected_writes) begin
+        model.fail($sformatf("%s: %0d reads and %0d writes, expected %0d and %0d", later[i].name, reads, writes,
+                             expected_reads, expected_writes));
+      end
+    end
+    if (slices_seen != SLICES * DESC_BANKS) begin
+      model.fail($sformatf("bench: %0d descriptor macros found by name, expected %0d", slices_seen,
+                           SLICES * DESC_BANKS));
+    end
+  endfunction
+
+  // with nothing to do, no register file clock moves
+  task automatic check_quiet(input int length);
+    activity_t earlier[$];
+    activity_t later[$];
+    wait_cycles(64);
+    take_activity(earlier);
+    wait_cycles(length);
+    take_activity(later);
+    foreach (later[i]) begin
+      if (later[i].read_edges != earlier[i].read_edges || later[i].write_edges != earlier[i].write_edges) begin
+        model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d idle cycles", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             length));
+      end
+    end
+  endtask
+
+  function automatic void mark_activity();
+    take_activity(activity_start);
+    for (int d = 0; d < DOMAINS; d++) begin
+      sent_start[d] = model.sent_domain[d];
+      stored_start[d] = model.stored_domain[d];
+    end
+    resets_start = model.core_resets;
+  endfunction
 
   // sequences the model has passed, after a drain and settle
   function automatic void sync_sequences();
@@ -755,6 +925,30 @@ module rob_tb;
     end
   endtask
 
+  // Shift mode opens every macro clock through the clock gates' test enable. It runs inside the
+  // first resets, after a reset length has cleared the start state, and the resets then run their
+  // full length again to clear what was shifted in.
+  task automatic scan_window(input int length);
+    activity_t earlier[$];
+    activity_t later[$];
+    @(negedge clk);
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    take_activity(earlier);
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    take_activity(later);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    foreach (later[i]) begin
+      if (later[i].read_edges - earlier[i].read_edges != length || later[i].write_edges - earlier[i].write_edges != length) begin
+        model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d shift cycles", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             length));
+      end
+    end
+  endtask
+
   task automatic start_up(input bit minimum);
     if (minimum) begin
       fork
@@ -797,7 +991,14 @@ module rob_tb;
   task automatic run();
     $display("%s: seed %0d, clk %0.3f ns, reg_clk %0.1f ns, DOMAINS_PER_SLICE %0d", test_name, seed, period_ns,
              REG_PERIOD, DOMAINS_PER_SLICE);
+    traffic_only = test_name inside {"workload", "latency", "drops", "losses", "late", "credits", "polling",
+                                     "random_start"};
+    if (test_name == "bist") begin
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      scan_window(8);
+    end
     start_up(test_name == "random_start");
+    mark_activity();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -854,6 +1055,7 @@ module rob_tb;
     reg_write(REG_BURST, 32'd8);
     sample = '{3, 7, 22, 41};
     check_counters(sample, 1'b0);
+    check_quiet(200);
   endtask
 
   // Each domain's run waits behind a hole until every run is queued, so the runs become ready
@@ -1183,6 +1385,37 @@ module rob_tb;
       if (value != model.counter_of(TIMEOUTS, owned_domains[j])) begin
         model.fail($sformatf("domain %0d: %0d timeouts, model %0d", owned_domains[j], value,
                              model.counter_of(TIMEOUTS, owned_domains[j])));
+      end
+    end
+    sync_sequences();
+
+    // lost heads and counter reads beside a stream of releases, so that the first counter macro has
+    // no idle slot in which to write back what a read displaced
+    set_timeout(64);
+    start_poller(owned_domains);
+    for (int i = 0; i < 16; i++) begin
+      foreach (owned_domains[j]) begin
+        if (owned_domains[j] != 0) begin
+          void'(send(owned_domains[j], next_seq[owned_domains[j]] + 16'(2 * i + 1), 1'b1));
+        end
+      end
+    end
+    for (int i = 0; i < 1500; i++) begin
+      send_next(0);
+    end
+    wait_offers();
+    wait_cycles(400);
+    model.settle();
+    stop_poller();
+    $display("losses: 16 lost heads in each of %0d domains beside %0d releases of domain 0, %0d counter reads beside",
+             owned_domains.size() - 1, model.sent_domain[0], poll_reads);
+    for (int kind = RELEASES; kind <= TIMEOUTS; kind++) begin
+      foreach (owned_domains[j]) begin
+        read_counter(kind, owned_domains[j], value);
+        if (value != model.counter_of(kind, owned_domains[j])) begin
+          model.fail($sformatf("domain %0d counter %0d: read %0d, model %0d", owned_domains[j], kind, value,
+                               model.counter_of(kind, owned_domains[j])));
+        end
       end
     end
     sync_sequences();
@@ -1547,6 +1780,7 @@ module rob_tb;
     $display("polling: %0d counter reads checked against the model during traffic", poll_reads);
     model.check_drained();
     check_counters(owned_domains);
+    check_quiet(200);
   endtask
 
   task automatic test_bist();
@@ -1557,13 +1791,25 @@ module rob_tb;
     int          cycles;
     int          span;
     int          used[$];
+    activity_t   earlier[$];
+    activity_t   later[$];
     watchdog_cycles = 40000;
     queue_workload(2, 4);
     wait_drained();
     set_timeout(300);
 
-    // march on clean macros
+    // march on clean macros, which reads and writes every word of each macro five times
+    take_activity(earlier);
     run_march(status, fails, cycles, span);
+    take_activity(later);
+    foreach (later[i]) begin
+      if (later[i].read_edges - earlier[i].read_edges != 5 * later[i].words ||
+          later[i].write_edges - earlier[i].write_edges != 5 * later[i].words) begin
+        model.fail($sformatf("march: %s had %0d read and %0d write clock edges, expected %0d each", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             5 * later[i].words));
+      end
+    end
     $display("bist: the march took %0d cycles, %0d seen from the register port, fail bits %h", cycles, span, fails);
     $display("FIGURE march_cycles %0d", cycles);
     if (cycles > MARCH_BOUND || cycles == 0) begin

@@ -1,3 +1,20 @@
+package fakeregfile_64x64_activity;
+  string  paths[$];
+  longint read_edges[$];
+  longint reads[$];
+  longint write_edges[$];
+  longint writes[$];
+
+  function automatic int enroll(input string path);
+    paths.push_back(path);
+    read_edges.push_back(0);
+    reads.push_back(0);
+    write_edges.push_back(0);
+    writes.push_back(0);
+    return paths.size() - 1;
+  endfunction
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -79,6 +96,31 @@ module fakeregfile_64x64 (
     end
     if ($value$plusargs("stuck_value=%d", value)) begin
       stuck_value = value[0];
+    end
+  end
+
+  // clock edges and enabled edges, which the bench holds against the reads and writes it expects
+  int activity_index = -1;
+
+  initial begin
+    activity_index = fakeregfile_64x64_activity::enroll($sformatf("%m"));
+  end
+
+  always @(posedge rclk) begin
+    if (activity_index >= 0) begin
+      fakeregfile_64x64_activity::read_edges[activity_index]++;
+      if (ren_in) begin
+        fakeregfile_64x64_activity::reads[activity_index]++;
+      end
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (activity_index >= 0) begin
+      fakeregfile_64x64_activity::write_edges[activity_index]++;
+      if (wen_in) begin
+        fakeregfile_64x64_activity::writes[activity_index]++;
+      end
     end
   end
 
