@@ -577,6 +577,7 @@ module rob_tb;
     take_activity(earlier);
     wait_cycles(length);
     take_activity(later);
+    check_counter_words();
     foreach (later[i]) begin
       if (later[i].read_edges != earlier[i].read_edges || later[i].write_edges != earlier[i].write_edges) begin
         model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d idle cycles", later[i].name,
@@ -585,6 +586,36 @@ module rob_tb;
       end
     end
   endtask
+
+  // Once the unit is quiet, every increment a read or a loss displaced has been written back, so
+  // each counter word holds the counts that a register read returns.
+  function automatic void check_counter_words();
+    int   pipe;
+    int   found;
+    logic [63:0] word;
+    found = 0;
+    foreach (fakeregfile_64x64_activity::paths[i]) begin
+      pipe = index_after(plain_name(fakeregfile_64x64_activity::paths[i]), "upipe");
+      if (pipe < 0 || pipe > 1) begin
+        continue;
+      end
+      found++;
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (!fakeregfile_64x64_activity::contents.exists(i * 64 + d)) begin
+          model.fail($sformatf("counter macro %0d word %0d was never written", pipe, d));
+          continue;
+        end
+        word = fakeregfile_64x64_activity::contents[i * 64 + d];
+        if (word[31:0] != model.counter_of(2 * pipe, d) || word[63:32] != model.counter_of(2 * pipe + 1, d)) begin
+          model.fail($sformatf("counter macro %0d word %0d holds %0d and %0d, model %0d and %0d", pipe, d, word[31:0],
+                               word[63:32], model.counter_of(2 * pipe, d), model.counter_of(2 * pipe + 1, d)));
+        end
+      end
+    end
+    if (found != 2) begin
+      model.fail($sformatf("bench: %0d counter macros found by name, expected 2", found));
+    end
+  endfunction
 
   function automatic void mark_activity();
     take_activity(activity_start);
@@ -1251,6 +1282,7 @@ module rob_tb;
     set_timeout(1024);
     model.check_drained();
     check_counters(used);
+    check_quiet(100);
   endtask
 
   // Slot i of the pattern is E + i. With together set, every domain's slots behind the head are
@@ -1451,6 +1483,7 @@ module rob_tb;
     model.check_drained();
     used = '{1, 2, 9, 13, 40, 63};
     check_counters(used);
+    check_quiet(100);
   endtask
 
   task automatic test_late();
@@ -1589,6 +1622,7 @@ module rob_tb;
         end
       end
     end
+    check_quiet(100);
   endtask
 
   // Every domain gets an arrival dropped ahead of the window (and a second one if asked), then a
@@ -2183,6 +2217,7 @@ module rob_tb;
     wait_drained();
     model.check_drained();
     check_counters(owned_domains, 1'b0);
+    check_quiet(100);
   endtask
 
 endmodule

@@ -5,6 +5,9 @@ package fakeregfile_64x64_activity;
   longint write_edges[$];
   longint writes[$];
 
+  // the words as written, keyed by instance index * 64 + address
+  logic [63:0] contents[int];
+
   function automatic int enroll(input string path);
     paths.push_back(path);
     read_edges.push_back(0);
@@ -120,6 +123,8 @@ module fakeregfile_64x64 (
       fakeregfile_64x64_activity::write_edges[activity_index]++;
       if (wen_in) begin
         fakeregfile_64x64_activity::writes[activity_index]++;
+        fakeregfile_64x64_activity::contents[activity_index * 64 + int'(waddr_in)] =
+          (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       end
     end
   end
