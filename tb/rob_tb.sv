@@ -956,21 +956,20 @@ module rob_tb;
     end
   endtask
 
-  // Shift mode opens every macro clock through the clock gates' test enable. It runs inside the
-  // first resets, after a reset length has cleared the start state, and the resets then run their
+  // scan_en is the clock gates' test enable, so it opens every macro clock. It is raised inside the
+  // first resets, after a reset length has cleared the start state, with test_mode left low so that
+  // the resets keep acting. A netlist shifts its chains meanwhile, and the resets then run their
   // full length again to clear what was shifted in.
   task automatic scan_window(input int length);
     activity_t earlier[$];
     activity_t later[$];
     @(negedge clk);
     scan_en = 1'b1;
-    test_mode = 1'b1;
     take_activity(earlier);
     repeat (length) @(posedge clk);
     @(negedge clk);
     take_activity(later);
     scan_en = 1'b0;
-    test_mode = 1'b0;
     foreach (later[i]) begin
       if (later[i].read_edges - earlier[i].read_edges != length || later[i].write_edges - earlier[i].write_edges != length) begin
         model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d shift cycles", later[i].name,
