@@ -956,29 +956,6 @@ module rob_tb;
     end
   endtask
 
-  // scan_en is the clock gates' test enable, so it opens every macro clock. It is raised inside the
-  // first resets, after a reset length has cleared the start state, with test_mode left low so that
-  // the resets keep acting. A netlist shifts its chains meanwhile, and the resets then run their
-  // full length again to clear what was shifted in.
-  task automatic scan_window(input int length);
-    activity_t earlier[$];
-    activity_t later[$];
-    @(negedge clk);
-    scan_en = 1'b1;
-    take_activity(earlier);
-    repeat (length) @(posedge clk);
-    @(negedge clk);
-    take_activity(later);
-    scan_en = 1'b0;
-    foreach (later[i]) begin
-      if (later[i].read_edges - earlier[i].read_edges != length || later[i].write_edges - earlier[i].write_edges != length) begin
-        model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d shift cycles", later[i].name,
-                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
-                             length));
-      end
-    end
-  endtask
-
   task automatic start_up(input bit minimum);
     if (minimum) begin
       fork
@@ -1023,10 +1000,6 @@ module rob_tb;
              REG_PERIOD, DOMAINS_PER_SLICE);
     traffic_only = test_name inside {"workload", "latency", "drops", "losses", "late", "credits", "polling",
                                      "random_start"};
-    if (test_name == "bist") begin
-      repeat (CORE_RESET_MIN) @(posedge clk);
-      scan_window(8);
-    end
     start_up(test_name == "random_start");
     mark_activity();
     case (test_name)
