@@ -45,10 +45,15 @@ early: global-place-rob_slice synth-rob_release synth-rob_top-boxes
 coverage:
 	signoff run signoff/rob_top.toml -j 4 --only coverage --out build/signoff/coverage-rob_top
 
-# mutants of the slice; the draws at the release and the top ran out of memory
-# in their bench compile beside other runs, and are listed as open
+# the mutant draws of every level, one after another
+MUTANT_JOBS ?= 4
+
 ci-mutants:
-	signoff run signoff/rob_slice.toml -j 4 --only mutants --out build/signoff/ci-mutants-rob_slice
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/ci-mutants-$$level || status=1; \
+	done; \
+	exit $$status
 
 CI_STEPS = bench coverage ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl $(SELFTESTS)
 

@@ -42,7 +42,7 @@ estimates.
 | SLVT share | at most 32% | 14.0% of 139,409 cells, routed levels | `make check-slvt` | met |
 | Scan chains | at most 250 flops | 98 chains of at most 227 flops, all shift through | `make check-scan` on the routed levels | met |
 | Static IR drop | 1% per partition, 2% top | 0.45% / 0.43% slice, 0.88% / 0.82% release (sign-off); top 1.78% / 1.95% with the partitions' power (`--only power,ir`), 0.42% / 0.40% in its whole run, which counted only the top's own power | whole runs; `runs/top_supply_mesh.rst` | met at the partitions; top met on the partial run, whole run open |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 24 of 30 (control met); release 20 of 30 and 13 of 20 (22 of 30 with the later bench) | whole runs | met at the top, open at the partitions |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20, release 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 with the present bench; whole runs: slice 24 of 30, release 20 of 30 and 13 of 20, top 26 of 30 and 18 of 20 | `--only mutants` runs, `runs/partition_mutants.rst` | met in the mutant runs, whole runs to follow |
 | Gate-level simulation | every run from every start | 24 of 24 at each level | whole runs | met |
 | Coverage | 90% lines and branches | passed at every level | whole runs, `make coverage` in CI | met |
 | Cells | about 116,000 | 4 x 22,363 + 21,631 + 2,264 = 113,347 after synthesis | `runs/first_synthesis.rst`, `runs/domains_per_slice.rst` | |
@@ -62,9 +62,10 @@ delay inside the top's flow, gate-level simulation, coverage in CI, and the
 top's supply mesh.
 
 Open:
-- Mutants of the partitions: slice 24 of 30, release 20 of 30 and 13 of 20
-  in its whole run. The survivors and the reasons that no port-level test
-  reaches them are in the pending list.
+- Mutants of the partitions: the present bench meets the bars in runs of
+  the mutant check alone (slice 26 of 30, release 26 of 30, both exactly at
+  the bar), and the whole runs are still to be made with it. The survivors
+  are listed in `runs/partition_mutants.rst`.
 - The partitions' GDS files were streamed again from unchanged DEF files
   after their whole runs, so the top's levels check found no run on them,
   and the top's whole run counted only its own power in the IR drop. The
@@ -84,7 +85,7 @@ result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench at every level, coverage of all the RTL, mutants of the slice, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-test) |
+| `bash .ci/run` | the test command: `make ci` (bench at every level, coverage of all the RTL, the mutant draws of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-test) |
 | `make final-rob_top` | every level from RTL to GDS |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the own checks (scan shift, SLVT share, four-state reset, flat timing, die ports) |
 | `make model` | the Murphi models (outside CI) |
