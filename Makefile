@@ -46,7 +46,7 @@ coverage:
 	signoff run signoff/rob_top.toml -j 4 --only coverage --out build/signoff/coverage-rob_top
 
 # the mutant draws of every level, one after another
-MUTANT_JOBS ?= 4
+MUTANT_JOBS ?= 8
 
 ci-mutants:
 	status=0; \
@@ -60,16 +60,17 @@ CI_STEPS = bench coverage ci-mutants ci-flow eqcheck-rob_slice early check-xprop
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # every level from a clean checkout to GDS, then the sign-off command at each
-# level, and the project's own checks on the routed levels. Each level's
-# figures are written to runs/signoff.csv.
-SIGNOFF_FLAGS ?= --record
+# level, and the project's own checks on the routed levels. The runs are held
+# to the figures in runs/signoff.csv; SIGNOFF_FLAGS=--record writes new ones.
+SIGNOFF_FLAGS ?=
 
 signoff: final-rob_slice final-rob_release final-rob_top
 	status=0; \

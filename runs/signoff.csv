@@ -1,6 +1,6 @@
 name,figure,value
 rob_release,bench_completions_per_kcycle,1000
-rob_release,bench_cycles,9223
+rob_release,bench_cycles,10676
 rob_release,bench_descriptors_per_kcycle,1000
 rob_release,bench_head_latency_cycles,15
 rob_release,bench_march_cycles,1290
@@ -11,13 +11,13 @@ rob_release,excepted_endpoints,0
 rob_release,exceptions,5
 rob_release,hold_slack_ns,0.006701
 rob_release,period_ns,0.941
-rob_release,power_mw,23.5968
+rob_release,power_mw,23.2337
 rob_release,setup_slack_ns,0.011016
 rob_release,synth_cells,21627
 rob_release,timed_endpoints,28748
 rob_release,wire_length_um,118529
 rob_slice,bench_completions_per_kcycle,1000
-rob_slice,bench_cycles,10413
+rob_slice,bench_cycles,10676
 rob_slice,bench_descriptors_per_kcycle,1000
 rob_slice,bench_head_latency_cycles,15
 rob_slice,bench_march_cycles,1290
@@ -28,13 +28,13 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,5
 rob_slice,hold_slack_ns,0.006311
 rob_slice,period_ns,0.941
-rob_slice,power_mw,33.5744
+rob_slice,power_mw,33.5451
 rob_slice,setup_slack_ns,0.011828
 rob_slice,synth_cells,22355
 rob_slice,timed_endpoints,25592
 rob_slice,wire_length_um,169763
 rob_top,bench_completions_per_kcycle,1000
-rob_top,bench_cycles,10413
+rob_top,bench_cycles,10676
 rob_top,bench_descriptors_per_kcycle,1000
 rob_top,bench_head_latency_cycles,15
 rob_top,bench_march_cycles,1290
@@ -46,7 +46,7 @@ rob_top,exceptions,14
 rob_top,hold_slack_ns,0.007482
 rob_top,max_delays_ns,0.941
 rob_top,period_ns,0.941
-rob_top,power_mw,3.24189
+rob_top,power_mw,160.634
 rob_top,setup_slack_ns,0.101276
 rob_top,synth_cells,2257
 rob_top,timed_endpoints,9133
