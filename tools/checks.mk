@@ -33,7 +33,7 @@ xprop_prepare = $(if $(filter synth,$(XPROP_STAGE)),true,$(call write_netlist,$(
 xprop_stage_target = $(if $(filter synth,$(XPROP_STAGE)),synth,$(subst _,-,$(XPROP_STAGE)))
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-rob_slice check-xprop-rob_release check-xprop-rob_top
-.PHONY: check-scan check-slvt check-flat check-neighbour eqcheck-rob_slice selftest-checks cell-models
+.PHONY: check-scan check-slvt check-flat check-neighbour equivalence-rob_slice selftest-checks cell-models
 
 cell-models: $(CELL_MODELS)
 
@@ -116,7 +116,7 @@ check-slvt-rob_top: $(foreach level,rob_slice rob_release rob_top,$(subst _,-,$(
 check-slvt: check-slvt-rob_top
 
 # equivalence of the last netlist of the CI flow, the slice after global placement
-eqcheck-rob_slice: global-place-rob_slice
+equivalence-rob_slice: global-place-rob_slice
 	@$(call write_netlist,rob_slice,global_place)
 	@$(CHECKS_ROOT)/tools/eqcheck.sh $(CHECKS)/eqcheck/rob_slice rob_slice \
 	  $(CHECKS)/netlists/rob_slice.global_place.v $(BUILD_DIR)/rob_slice/synth/stages \
