@@ -55,7 +55,7 @@ ci-mutants:
 	done; \
 	exit $$status
 
-CI_STEPS = bench coverage ci-mutants ci-flow eqcheck-rob_slice early check-xprop-rtl $(SELFTESTS)
+CI_STEPS = bench coverage ci-mutants ci-flow equivalence-rob_slice early check-xprop-rtl $(SELFTESTS)
 
 ci:
 	@passed=0; failed=0; \
