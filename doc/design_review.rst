@@ -49,7 +49,10 @@ as in the run records.
        taken. A threshold write-back bounds the pending width.
      - ``polling``: counter polling during the sustained workload keeps 1,000
        completions and words per 1,000 cycles, and every read matches the model.
-       No run reaches the write-back threshold, which has no test yet.
+       Once the unit is quiet, every counter word in both counter macros equals
+       the model's count, in the polling, drops, losses, late and
+       ``random_start`` runs. No run reaches the write-back threshold, which
+       has no test yet.
    * - R4
      - Full ring at E = 100. A pop of slot 36 and an arrival of 164 (the same
        slot) in one state-update cycle. The window check repeated after the pop
@@ -132,9 +135,10 @@ as in the run records.
      - The port is in the channel between slices 2 and 3, and the budget
        starts at the port with its driver: top tree 210 +- 15 ps, partition
        trees 250 +- 20 ps.
-     - Run ``flat_timing``: flat on every level's extracted wires, the latest
-       clock arrival at any flop or register file pin is 521.2 ps at the slow
-       corner and 283.0 ps at the fast one, against 595 ps.
+     - Run ``closing_signoff`` (``make check-flat``): flat on every level's
+       extracted wires, the latest clock arrival at any flop or register file
+       pin is 523.0 ps at the slow corner and 288.1 ps at the fast one, against
+       595 ps.
    * - R12
      - The trees were bounded only from above. A top feed register at 250 ps
        launching into a slice register at 550 ps gave 300 ps of skew and hold
@@ -144,10 +148,11 @@ as in the run records.
      - Windows per level, the top's own flops at 460 +- 30 ps balanced to the
        partitions' flops, and each partition's latency carried in its timing
        views.
-     - Run ``flat_timing``: flat skew is 38.4 ps (slow) and 21.2 ps (fast),
-       and flat setup and hold across the hierarchy are met in every mode at
-       both corners, with 136.2 ps of setup and 45.5 ps of hold at the worst
-       slice edge.
+     - Run ``closing_signoff`` (``make check-flat``, ``make
+       report-budgets``): flat skew is 23.0 ps (slow) and 17.7 ps (fast), and
+       flat setup and hold across the hierarchy are met in every mode at both
+       corners (+27.2 ps setup slow, +7.3 ps hold fast), with 105.1 ps of setup
+       and 26.6 ps of hold at the worst slice edge.
    * - R13
      - The SRAM Liberty charges 1.345 pJ per edge on each of ``rclk`` and
        ``wclk``, about 5.7 mW per macro with free-running clocks, and the
@@ -156,9 +161,13 @@ as in the run records.
      - medium
      - Each SRAM wrapper gates its clocks with the read and write enables, and
        the specification's figures are added as the macro power.
-     - Not yet run. Sign-off power and drop under the workload's activity are
-       open at every level. The routed top's own drop analysis reads 0.57% at
-       worst.
+     - Run ``closing_signoff``: under the workload's activity with the
+       macro power added, sign-off reads 33.5 mW for each slice, 23.2 mW for
+       the release partition and 160.6 mW for the unit, with drops within
+       each level's share of 3%. The bench counts every register file's clock
+       edges: none with its enable low in any run, one read per word sent and
+       one write per completion stored in each descriptor macro, and none
+       while the unit is idle.
    * - R14
      - Four loss events in consecutive cycles each held a grant, which pushed
        an idle domain's first completion to 21 cycles, and further with
@@ -207,5 +216,7 @@ as in the run records.
        below 20 ps.
      - Run ``neighbour_timing`` on a clock-tree layout with estimated wires:
        egress hold -2.6 ps at the fast corner without the delay and +20.0 ps
-       with it. Open: the delay is not yet in the flow, and the routed top has
-       not been checked.
+       with it. The top's flow now adds the delay (538 cells), and run
+       ``closing_signoff`` (``make check-neighbour``) on the routed top reads
+       egress hold +20.5 ps at the fast corner and credit setup +41.9 ps at
+       the slow one.

@@ -257,28 +257,25 @@ of the 2 macros of 64 x 64 bits, 106 mW in all, on top of the clock and logic
 power from the workload's activity. These figures are estimates, because the
 SRAM models are typical only.
 
-The figures below come from the whole sign-off runs of this round (run record
-``signoff_runs``), on the workload run's activity with the bump sources. They
-are replaced by those of the closing run. Cells marked not yet measured have
-no run behind them.
+The figures below come from the whole sign-off runs of ``make signoff`` on a
+clean checkout (run record ``closing_signoff``), on the workload run's
+activity with the bump sources. The top's run takes each partition's power
+from that partition's own run on the same GDS.
 
-====================  ==========  ===============  ===============  ===============
-Level                 Workload    Drop VDD / VSS   Limit            Closing run
+====================  ==========  ===============  ===============
+Level                 Workload    Drop VDD / VSS   Limit
                       power
-====================  ==========  ===============  ===============  ===============
-slice, each           33.6 mW     0.45% / 0.43%    1%               not yet measured
-release               23.6 mW     0.88% / 0.82%    1%               not yet measured
-top, own cells only   3.2 mW      0.42% / 0.40%    2%               not yet measured
-top, with the         about       1.78% / 1.95%    2%               not yet measured
-partitions' power     162 mW      (``top_supply_
-                                  mesh``)
-====================  ==========  ===============  ===============  ===============
+====================  ==========  ===============  ===============
+slice, each           33.5 mW     0.45% / 0.43%    1%
+release               23.2 mW     0.84% / 0.78%    1%
+top, with every       160.6 mW    1.77% / 1.94%    2%
+partition's power
+====================  ==========  ===============  ===============
 
-The top's row with the partitions' power comes from a run of the power and
-drop checks alone on the final mesh, with each partition's power taken from
-its own run. Added to the worst partition's drop, these figures give
-0.88% + 1.78% = 2.66% on VDD and 0.82% + 1.95% = 2.77% on VSS, under the 3%
-per rail. The drop of both levels analysed together is not yet measured.
+The top's worst points lie over slices 2 and 3 (VDD at 84, 44 um and VSS at
+229, 45 um). Adding the worst partition's drop to the top's worst gives
+0.84% + 1.77% = 2.61% on VDD and 0.78% + 1.94% = 2.72% on VSS, under the 3%
+per rail. The two levels were not analysed together in one drop run.
 
 Known limits of this build
 --------------------------
@@ -296,19 +293,39 @@ mode only, without the neighbours' own skew.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff`` and checks it, and ``make signoff`` runs it too.
+``manifest.txt`` lists every file with its SHA-256 and purpose, and names the
+cells that have no layout.
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        each partition and the top, and the merged unit
-LEF        abstract of each partition and of the unit
-Liberty    timing views of each partition and of the unit at the slow and
-           fast corners, with the internal clock latency
-netlist    Verilog of each level after routing, with scan stitched
-SPEF       extracted parasitics of each level
-SDC        constraints of each level, for ``func``, ``mbist`` and ``shift``
-=========  ==================================================================
+==============================  ==============================================
+View                            Contents
+==============================  ==============================================
+``LEVEL.gds``                   each partition, and the top alone with the
+                                partitions as references
+``rob_top_merged.gds``          the whole unit. The register file macros
+                                have no layout in the kit and stay empty cells
+``LEVEL.lef``                   abstract of each partition and of the unit
+``LEVEL_CORNER.lib``            timing views of each partition and of the
+                                unit at the slow, typical and fast corners,
+                                with the internal clock latency, each written
+                                with one corner loaded
+``LEVEL.v``                     Verilog of each level after routing, with
+                                scan stitched
+``LEVEL_CORNER.spef``           extracted parasitics of each level at the
+                                slow, typical and fast corners
+``LEVEL_MODE.sdc``              constraints of each level for ``func``,
+                                ``mbist`` and ``shift``
+``LEVEL.chains``                scan chain order of each level, in the format
+                                of the test manual
+==============================  ==============================================
+
+The kit's extraction rules hold one RC corner, so the three SPEF files of a
+level carry the same parasitics and differ only in how a few nets are split.
+The unit's Liberty leaves out the path exceptions that end inside the unit
+(the ``rst_n`` and clock-crossing bounds), so its arcs there can be
+pessimistic. The register files have a typical view only, so every view that
+times a path through a macro is an estimate.
 
 The unit's flat timing uses the netlists and parasitics of both levels
 together. The memory test and scan description for the test team is the test

@@ -584,12 +584,16 @@ for the 36 macros. These are estimates, as are all figures here that rest on
 the SRAMs' typical-only models. Each SRAM wrapper gates the read and write
 clocks with their enables, because the macro's Liberty charges 1.345 pJ on
 every edge of each clock, which with free-running clocks would add about
-5.7 mW per macro. SLVT cells are at most 32% of the cells, and the placed
-levels hold 14.2% (slice), 1.2% (release) and 13.5% (top).
+5.7 mW per macro. SLVT cells are at most 32% of the cells, and the routed
+levels hold 17.3% (slice), 1.2% (release) and 12.8% (top's own cells), 14.0%
+of the unit's 139,409 cells.
 
-The routed top's own drop analysis read 0.47% on VDD and 0.57% on VSS (run
-``top_routing``). Sign-off's drop analysis with the bump sources and the
-workload's activity has not been run at any level.
+Sign-off's drop analysis with the bump sources and the workload's activity
+reads 0.45% on VDD and 0.43% on VSS in a slice, 0.84% and 0.78% in the
+release partition, and 1.77% and 1.94% at the top with every partition's
+power, 160.6 mW for the unit (run ``closing_signoff``). The worst partition's
+drop added to the top's worst gives 2.61% on VDD and 2.72% on VSS, under the
+3% per rail, although the top's worst points lie over slices 2 and 3. These are estimates, since they include the SRAM power.
 
 Clocking
 --------
