@@ -16,16 +16,22 @@ SELFTESTS := selftest-checks
 -include tools/checks.mk
 -include $(filter-out tools/flow.mk tools/checks.mk,$(sort $(wildcard tools/*.mk)))
 
-# one level at a time: each run builds the whole bench, which takes several GB
+# the levels' benches side by side, four threads each
+BENCHES := $(addprefix bench-,$(LEVELS))
+.PHONY: $(BENCHES)
+
 bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/signoff/bench-$$level; \
-	done
+	$(MAKE) --no-print-directory -k -j 3 $(BENCHES)
+
+$(BENCHES): bench-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench --out build/signoff/bench-$*
 
 mutants:
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants-$$level; \
-	done
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants-$$level || status=1; \
+	done; \
+	exit $$status
 
 model:
 	bash model/murphi/run.sh
@@ -45,15 +51,16 @@ early: global-place-rob_slice synth-rob_release synth-rob_top-boxes
 coverage:
 	signoff run signoff/rob_top.toml -j 4 --only coverage --out build/signoff/coverage-rob_top
 
-# the mutant draws of every level, one after another
-MUTANT_JOBS ?= 8
+# the mutant draws of every level side by side
+MUTANT_JOBS ?= 5
+CI_MUTANTS := $(addprefix ci-mutants-,$(LEVELS))
+.PHONY: $(CI_MUTANTS)
 
 ci-mutants:
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/ci-mutants-$$level || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 3 $(CI_MUTANTS)
+
+$(CI_MUTANTS): ci-mutants-%:
+	signoff run signoff/$*.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/ci-mutants-$*
 
 CI_STEPS = bench coverage ci-mutants ci-flow equivalence-rob_slice early check-xprop-rtl $(SELFTESTS)
 
