@@ -32,3 +32,4 @@ top_supply_mesh,rob_top,final,75.9,0,7.3,,0,,flow report; M7 5.4 um M8 10 um M9 
 top_supply_mesh,flat,final,27.2,0,7.3,,,,flat in every mode; clk late max 523.0 ps slow; skew 23.0 ps slow and 17.7 ps fast
 march_flat,flat,final,,,,,,,march 1290 cycles; clean run and a stuck bit in a slice and in a release macro pass on the routed netlists of all levels
 closing_signoff,all,sign-off,11.0,0,6.3,0,0,,make signoff on a clean clone of b380ac4: SIGNOFF PASS at every level; flat setup +27.2 slow and hold +7.3 fast; every own check passes
+release,all,sign-off,11.0,0,6.3,0,0,,signoff run --release at every level on the clean build of b380ac4: SIGNOFF PASS
