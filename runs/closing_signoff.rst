@@ -45,14 +45,30 @@ sign-off, whole run    7 m 58 s   8 m 30 s     21 m 53 s
 =====================  =========  ===========  ======
 
 The own checks and the hand-off views took 4 minutes 38 seconds after the
-top's run. The top's run lasts as long as its DRC check, which took 1,426 s
-in the first pass.
+top's run. The top's run lasts about as long as its DRC check (1,308 s).
 
 Verdicts::
 
   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS rob_release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lines from the top's report::
+
+  PASS  slack        54 of 54 items passed, 40 s
+  PASS  clocks       24 of 24 items passed, 82 s
+  PASS  gatesim      24 of 24 items passed, 241 s
+  PASS  power        4 of 4 items passed, 251 s
+  PASS  ir           2 of 2 items passed, 461 s
+  PASS  mutants      2 of 2 items passed, 662 s
+  PASS  lvs          7 of 7 items passed, 701 s
+  PASS  drc          3 of 3 items passed, 1308 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  ir: 1.7747 % (at most 2), 12.4 mV at u_slice2 (84.096, 44.193)
+  ir: 1.9367 % (at most 2), 13.6 mV at u_slice3 (229.152, 44.577)
+  levels: build/signoff/rob_slice/report.json says PASS
+  levels: build/signoff/rob_release/report.json says PASS
 
 Figures
 -------

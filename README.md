@@ -11,22 +11,17 @@ memory BIST and full scan.
 
 ![Routed top level: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top.png)
 
-The design is **not signed off**, and the RTL is frozen (see the
-specification's section on the freeze). Every level is routed to GDS with no
-routing violation and run whole through the sign-off command. The slice's run
-ends OPEN with only its mutants short of the bar. The top passes 27 checks,
-its mutants among them, but its levels check stays open, and the release
-partition misses its mutant bars. What is open is listed below and in
-`signoff/pending`.
+**Release 1.0.** One `make signoff` on a clean checkout of commit `b380ac4`
+rebuilt every level from RTL to GDS and ended in SIGNOFF PASS at the slice,
+the release partition and the top, and every own check passed
+(`runs/closing_signoff.rst`). `signoff run --release` then passed at every
+level on the same build (`runs/release.rst`). `signoff/pending` is empty. The
+figures below come from the clean run unless a row names another.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs in `runs/signoff_runs.rst` (slice
-at commit edc9d6d, release partition at 5b681b1, top at bace7fe), the flat
-timing of the top routed at bace7fe (`runs/top_supply_mesh.rst`) and the
-bench runs of those commits. Figures that pass through the register files
-rest on their single-corner (typical) timing and power models and are
-estimates.
+Figures that pass through the register files rest on their single-corner
+(typical) timing and power models and are estimates.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -35,17 +30,20 @@ estimates.
 | Completions per 1,000 cycles | at least 1,000 | 1,000 | bench run `workload` | met |
 | Descriptors per 1,000 cycles | at least 1,000 | 1,000 | bench run `workload` | met |
 | Idle-head latency | at most 20 cycles | 15 | bench run `latency` | met |
-| March test | at most 12,000 cycles | 1,290 | bench run `bist` | met |
+| March test | at most 12,000 cycles | 1,290, on the RTL and on the routed netlists of all levels together | bench run `bist`; `make check-march-flat` | met |
 | Clock insertion | at most 595 ps | 523.0 ps slow, 288.1 ps fast, latest pin flat | `make check-flat` | met |
 | Clock skew | at most 100 ps | 23.0 ps slow, 17.7 ps fast, flat over every clk pin | `make check-flat` | met |
 | Die ports against the neighbours' 595 ps clock | no negative slack | worst hold +20.5 ps (egress, fast), worst setup +41.9 ps (credit, slow) | `make check-neighbour` | met |
-| SLVT share | at most 32% | 14.0% of 139,409 cells, routed levels | `make check-slvt` | met |
-| Scan chains | at most 250 flops | 98 chains of at most 227 flops, all shift through | `make check-scan` on the routed levels | met |
-| Static IR drop | 1% per partition, 2% top | 0.45% / 0.43% slice, 0.88% / 0.82% release (sign-off); top 1.78% / 1.95% with the partitions' power (`--only power,ir`), 0.42% / 0.40% in its whole run, which counted only the top's own power | whole runs; `runs/top_supply_mesh.rst` | met at the partitions; top met on the partial run, whole run open |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20, release 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 with the present bench; whole runs: slice 24 of 30, release 20 of 30 and 13 of 20, top 26 of 30 and 18 of 20 | `--only mutants` runs, `runs/partition_mutants.rst` | met in the mutant runs, whole runs to follow |
+| Static IR drop | 1% per partition, 2% top, 3% summed | 0.45% / 0.43% slice, 0.84% / 0.78% release, 1.77% / 1.94% top with every partition's power; worst sums 2.61% / 2.72% (VDD / VSS) | whole runs | met |
+| Workload power | none | 33.5 mW slice, 23.2 mW release, 160.6 mW unit (106 mW of it SRAM, estimate) | whole runs | |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20, release 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | whole runs | met |
 | Gate-level simulation | every run from every start | 24 of 24 at each level | whole runs | met |
 | Coverage | 90% lines and branches | passed at every level | whole runs, `make coverage` in CI | met |
-| Cells | about 116,000 | 4 x 22,363 + 21,631 + 2,264 = 113,347 after synthesis | `runs/first_synthesis.rst`, `runs/domains_per_slice.rst` | |
+| SLVT share | at most 32% | 14.0% of 139,409 cells | `make check-slvt` | met |
+| Scan chains | at most 250 flops | 98 chains of at most 227 flops, all shift through | `make check-scan` | met |
+| Test logic on the register files | one multiplexer level on inputs, none on read data | depth 1 on all 5,252 input pins, no test cell between the 2,304 read data bits and their first flops | `make check-testlogic` | met |
+| Outline | 11,245 / 8,487 / 74,955 um2 | 11,244.6 / 8,486.1 / 74,954.2 um2 | whole runs | met |
+| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 after synthesis; 4 x 25,878 + 25,501 + 10,396 = 139,409 routed, fill and taps left out | whole runs; `make check-slvt` | |
 
 `DOMAINS_PER_SLICE` is 15, the value whose slice came nearest the
 22,000-cell estimate (`runs/domains_per_slice.rst`), so domains 60 to 63 are
@@ -55,44 +53,58 @@ unowned and their completions are counted as late.
 
 Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, the Murphi models (`make model`), the RTL
-(frozen), the self-checking bench with twelve runs, the constraints of every
-level and mode, every level routed to GDS, flat timing, insertion and skew
-across the levels, the die ports against the neighbours' clock with the hold
-delay inside the top's flow, gate-level simulation, coverage in CI, and the
-top's supply mesh.
+(frozen at `d1d6a6a`), the self-checking bench with twelve runs, the
+constraints of every level and mode, every level routed to GDS and signed
+off, flat timing across the levels, the die ports against the neighbours'
+clock, the supply mesh with the partitions' power, the march on the routed
+netlists, the test logic around the register files, the hand-off views, the
+test manual (`doc/test.rst`) and the integration notes
+(`doc/integration.rst`).
 
-Open:
-- Mutants of the partitions: the present bench meets the bars in runs of
-  the mutant check alone (slice 26 of 30, release 26 of 30, both exactly at
-  the bar), and the whole runs are still to be made with it. The survivors
-  are listed in `runs/partition_mutants.rst`.
-- The partitions' GDS files were streamed again from unchanged DEF files
-  after their whole runs, so the top's levels check found no run on them,
-  and the top's whole run counted only its own power in the IR drop. The
-  top's drop with the partitions' power rests on a partial run (1.95% on
-  VSS against 2%). Whole runs of both partitions and then of the top on
-  the present files are still to be made.
-- The release partition's record row predates the present bench, whose
-  longer runs give a different cycle figure.
+Open, none of which fails a check:
+- The slice and the release partition catch exactly 26 of their 30 mutants,
+  the bar. The survivors and why the bench does not reach them are in
+  `runs/partition_mutants.rst`; no proof of their own shows that they change
+  no output.
+- No bench run drives a pending count to its write-back threshold (review
+  finding R3).
+- `make ci` runs the mutant draws of all three levels and took 22.5 minutes
+  with its steps in series at `4da4a2e`, over the 20-minute aim. The benches
+  and the draws now run side by side; CI_TIME_LINE
+- The top's drop on VSS (1.94%) is 0.06 points under its limit.
+- Crosstalk is not modelled, and the SDC sets no clock-path slew limit, so
+  only sign-off's clock slew check at the typical corner judges it.
+
+## Hand-off views
+
+`make handoff` (also run by `make signoff`) writes to `build/handoff`: GDS of
+each partition, of the top and of the merged unit; LEF of each partition and
+of the unit; Liberty of each at the slow, typical and fast corners; the routed
+netlists with scan; SPEF of each level at each corner; SDC of each level for
+`func`, `mbist` and `shift`; the scan chain order; and a manifest with
+checksums. The integration notes list them.
 
 ## Use
 
 The project needs the machine's tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-Yosys, Verilator, and the team's synthesis, layout, simulation and
-equivalence tools, described in `tools/README.rst`. `build/` holds every
-result and is never committed.
+KLayout's Python module, Yosys, Verilator, and the team's synthesis, layout,
+simulation and equivalence tools, described with the step each runs in
+`tools/README.rst`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench at every level, coverage of all the RTL, the mutant draws of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-test) |
-| `make final-rob_top` | every level from RTL to GDS |
-| `make signoff` | every level to GDS, then `signoff run` at each level and the own checks (scan shift, SLVT share, four-state reset, flat timing, die ports) |
+| `bash .ci/run` | the test command: `make ci` (bench at every level, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
+| `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
+| `make signoff` | every level to GDS, `signoff run` at each level, then the own checks and the hand-off views, about 50 minutes |
+| `make handoff` | the hand-off views |
 | `make model` | the Murphi models (outside CI) |
 
 The sign-off command is the project's sign-off; the project writes no copy
 or test of its checks. The project's own scripts cover what it does not
-measure: scan shift through every chain, a four-state check that no control
-output is unknown after reset, SLVT share, the floorplan and scan targets,
-flat timing, insertion and skew across the levels, and port timing against
-the neighbours' clock.
+measure: the floorplan and scan targets, scan shift through every chain, a
+four-state check that no control output is unknown after reset, SLVT share,
+flat timing, insertion and skew across the levels, port timing against the
+neighbours' clock, the march on the routed netlists, the test logic around
+the register files and the hand-off views. Each has a self-test in CI that
+shows it failing on a bad input.
