@@ -64,13 +64,10 @@ test manual (`doc/test.rst`) and the integration notes
 Open, none of which fails a check:
 - The slice and the release partition catch exactly 26 of their 30 mutants,
   the bar. The survivors and why the bench does not reach them are in
-  `runs/partition_mutants.rst`; no proof of their own shows that they change
+  `runs/partition_mutants.rst`; no own proof shows that they change
   no output.
 - No bench run drives a pending count to its write-back threshold (review
   finding R3).
-- `make ci` runs the mutant draws of all three levels and took 22.5 minutes
-  with its steps in series at `4da4a2e`, over the 20-minute aim. The benches
-  and the draws now run side by side; CI_TIME_LINE
 - The top's drop on VSS (1.94%) is 0.06 points under its limit.
 - Crosstalk is not modelled, and the SDC sets no clock-path slew limit, so
   only sign-off's clock slew check at the typical corner judges it.
@@ -94,7 +91,7 @@ simulation and equivalence tools, described with the step each runs in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (bench at every level, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
+| `bash .ci/run` | the test command, 17.9 minutes at `af5eefe`: `make ci` (bench at every level, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own checks and the hand-off views, about 50 minutes |
 | `make handoff` | the hand-off views |
