@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, so the synthesized netlist has the scan ports unconnected"
+
+# the partition alone, with its counters taken through the urgent write-back
+[[extra_bench]]
+top = "rob_release_tb"
+files = ["tb/rob_release_tb.sv"]
+plusargs = ["+test=urgent_releases", "+test=urgent_skips", "+test=loss_reset"]
