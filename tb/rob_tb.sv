@@ -16,6 +16,11 @@ module rob_tb;
   localparam int MARCH_BOUND = 12000;
   localparam real REG_PERIOD = 5.0;
 
+  // A netlist of the top shifts its reset distribution and credit registers with its chains, while
+  // the partitions' RTL around it does not. On the routed top a window of four cycles or more lets
+  // the release partition leave reset with a shifted credit in front of it.
+  localparam int SCAN_WINDOW = 3;
+
   typedef struct {
     logic [WORD_WIDTH-1:0] word;
     longint                not_before;
@@ -956,6 +961,26 @@ module rob_tb;
     end
   endtask
 
+  // scan_en is the test enable of every clock gate, so each macro clock has an edge in every cycle
+  task automatic scan_window(input int length);
+    activity_t earlier[$];
+    activity_t later[$];
+    @(negedge clk);
+    scan_en = 1'b1;
+    take_activity(earlier);
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    take_activity(later);
+    scan_en = 1'b0;
+    foreach (later[i]) begin
+      if (later[i].read_edges - earlier[i].read_edges != length || later[i].write_edges - earlier[i].write_edges != length) begin
+        model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d cycles with scan_en high", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             length));
+      end
+    end
+  endtask
+
   task automatic start_up(input bit minimum);
     if (minimum) begin
       fork
@@ -1000,7 +1025,14 @@ module rob_tb;
              REG_PERIOD, DOMAINS_PER_SLICE);
     traffic_only = test_name inside {"workload", "latency", "drops", "losses", "late", "credits", "polling",
                                      "random_start"};
-    start_up(test_name == "random_start");
+
+    // The window stands inside the first resets, which then last their minimum lengths, so that no
+    // partition leaves reset with a shifted state.
+    if (test_name == "bist") begin
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      scan_window(SCAN_WINDOW);
+    end
+    start_up(test_name inside {"random_start", "bist"});
     mark_activity();
     case (test_name)
       "workload": test_workload();
