@@ -1821,12 +1821,25 @@ module rob_tb;
     check_quiet(200);
   endtask
 
+  // a march reads and writes every word of each macro five times
+  function automatic void check_march_edges(ref activity_t earlier[$], ref activity_t later[$]);
+    foreach (later[i]) begin
+      if (later[i].read_edges - earlier[i].read_edges != 5 * later[i].words ||
+          later[i].write_edges - earlier[i].write_edges != 5 * later[i].words) begin
+        model.fail($sformatf("march: %s had %0d read and %0d write clock edges, expected %0d each", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             5 * later[i].words));
+      end
+    end
+  endfunction
+
   task automatic test_bist();
     real         start_request;
     logic [31:0] status;
     logic [31:0] value;
     logic [35:0] fails;
     int          cycles;
+    int          cycles_again;
     int          span;
     int          used[$];
     activity_t   earlier[$];
@@ -1836,18 +1849,11 @@ module rob_tb;
     wait_drained();
     set_timeout(300);
 
-    // march on clean macros, which reads and writes every word of each macro five times
+    // march on clean macros
     take_activity(earlier);
     run_march(status, fails, cycles, span);
     take_activity(later);
-    foreach (later[i]) begin
-      if (later[i].read_edges - earlier[i].read_edges != 5 * later[i].words ||
-          later[i].write_edges - earlier[i].write_edges != 5 * later[i].words) begin
-        model.fail($sformatf("march: %s had %0d read and %0d write clock edges, expected %0d each", later[i].name,
-                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
-                             5 * later[i].words));
-      end
-    end
+    check_march_edges(earlier, later);
     $display("bist: the march took %0d cycles, %0d seen from the register port, fail bits %h", cycles, span, fails);
     $display("FIGURE march_cycles %0d", cycles);
     if (cycles > MARCH_BOUND || cycles == 0) begin
@@ -1898,6 +1904,37 @@ module rob_tb;
     model.check_drained();
     used = '{0, 1, 63};
     check_counters(used);
+
+    // core reset in the middle of a march
+    // The results are not specified until a march is done, so only the status is judged.
+    reg_write(REG_BIST_CTRL, 32'd1);
+    wait_cycles(cycles / 2);
+    reg_read(REG_BIST_STATUS, status);
+    if (status[1:0] != 2'b01) begin
+      model.fail($sformatf("BIST_STATUS %h in the middle of a march", status));
+    end
+    core_reset(CORE_RESET_MIN);
+    reg_read(REG_BIST_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      model.fail($sformatf("BIST_STATUS %h after a core reset in the middle of a march", status));
+    end
+    reg_read(REG_BIST_FAIL0, value);
+    reg_read(REG_BIST_FAIL1, value);
+    first_completion_check(2);
+    wait_drained();
+
+    // a whole march after the aborted one
+    take_activity(earlier);
+    run_march(status, fails, cycles_again, span);
+    take_activity(later);
+    check_march_edges(earlier, later);
+    $display("bist: the march after an aborted one took %0d cycles, fail bits %h", cycles_again, fails);
+    if (cycles_again != cycles) begin
+      model.fail($sformatf("the march after an aborted one took %0d cycles, the first %0d", cycles_again, cycles));
+    end
+    check_march_result(status, fails, '0);
+    core_reset(CORE_RESET_MIN);
+    first_completion_check(3);
 
     // the register reset clears them
     reg_reset(REG_RESET_MIN);
