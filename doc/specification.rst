@@ -334,6 +334,20 @@ notice costs no egress cycle. One domain with a notice in place of every 8th
 completion sends 7 words per 8 cycles, and alternating filled and skipped slots
 send one per 2 cycles.
 
+A grant never finds a skipped slot at the head of its domain, although the
+slice would handle one. The arbiter grants only against filled slots that a
+report counted, and a report counts a slot only while every slot from the head
+to it is filled or skipped. While a grant is on its way the head is therefore
+never empty, so no drop notice can make it skipped. A counted slot lies within
+8 slots of the head that its report saw, so the pop of the filled slot before
+it passes the skipped slots up to it and stops there. A head becomes skipped
+only with no counted slot behind it: by a drop notice for an empty head (also
+one that lands as a pop frees the slot), by a pop or retirement that stops at
+its limit of 8 slots, or by a loss. The slice retires that head in the next
+cycle, and a report that counts the slots behind it reaches the state update
+no earlier than 4 cycles later. A grant's pop offset is therefore always 0,
+and no port sequence exercises a grant on a skipped head.
+
 Lost completions
 ~~~~~~~~~~~~~~~~
 
