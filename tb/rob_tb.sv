@@ -16,6 +16,11 @@ module rob_tb;
   localparam int MARCH_BOUND = 12000;
   localparam real REG_PERIOD = 5.0;
 
+  // A netlist of the top shifts its reset distribution and credit registers with its chains, while
+  // the partitions' RTL around it does not. On the routed top a window of four cycles or more lets
+  // the release partition leave reset with a shifted credit in front of it.
+  localparam int SCAN_WINDOW = 3;
+
   typedef struct {
     logic [WORD_WIDTH-1:0] word;
     longint                not_before;
@@ -956,6 +961,26 @@ module rob_tb;
     end
   endtask
 
+  // scan_en is the test enable of every clock gate, so each macro clock has an edge in every cycle
+  task automatic scan_window(input int length);
+    activity_t earlier[$];
+    activity_t later[$];
+    @(negedge clk);
+    scan_en = 1'b1;
+    take_activity(earlier);
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    take_activity(later);
+    scan_en = 1'b0;
+    foreach (later[i]) begin
+      if (later[i].read_edges - earlier[i].read_edges != length || later[i].write_edges - earlier[i].write_edges != length) begin
+        model.fail($sformatf("%s: %0d read and %0d write clock edges in %0d cycles with scan_en high", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             length));
+      end
+    end
+  endtask
+
   task automatic start_up(input bit minimum);
     if (minimum) begin
       fork
@@ -1000,7 +1025,14 @@ module rob_tb;
              REG_PERIOD, DOMAINS_PER_SLICE);
     traffic_only = test_name inside {"workload", "latency", "drops", "losses", "late", "credits", "polling",
                                      "random_start"};
-    start_up(test_name == "random_start");
+
+    // The window stands inside the first resets, which then last their minimum lengths, so that no
+    // partition leaves reset with a shifted state.
+    if (test_name == "bist") begin
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      scan_window(SCAN_WINDOW);
+    end
+    start_up(test_name inside {"random_start", "bist"});
     mark_activity();
     case (test_name)
       "workload": test_workload();
@@ -1789,12 +1821,25 @@ module rob_tb;
     check_quiet(200);
   endtask
 
+  // a march reads and writes every word of each macro five times
+  function automatic void check_march_edges(ref activity_t earlier[$], ref activity_t later[$]);
+    foreach (later[i]) begin
+      if (later[i].read_edges - earlier[i].read_edges != 5 * later[i].words ||
+          later[i].write_edges - earlier[i].write_edges != 5 * later[i].words) begin
+        model.fail($sformatf("march: %s had %0d read and %0d write clock edges, expected %0d each", later[i].name,
+                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
+                             5 * later[i].words));
+      end
+    end
+  endfunction
+
   task automatic test_bist();
     real         start_request;
     logic [31:0] status;
     logic [31:0] value;
     logic [35:0] fails;
     int          cycles;
+    int          cycles_again;
     int          span;
     int          used[$];
     activity_t   earlier[$];
@@ -1804,18 +1849,11 @@ module rob_tb;
     wait_drained();
     set_timeout(300);
 
-    // march on clean macros, which reads and writes every word of each macro five times
+    // march on clean macros
     take_activity(earlier);
     run_march(status, fails, cycles, span);
     take_activity(later);
-    foreach (later[i]) begin
-      if (later[i].read_edges - earlier[i].read_edges != 5 * later[i].words ||
-          later[i].write_edges - earlier[i].write_edges != 5 * later[i].words) begin
-        model.fail($sformatf("march: %s had %0d read and %0d write clock edges, expected %0d each", later[i].name,
-                             later[i].read_edges - earlier[i].read_edges, later[i].write_edges - earlier[i].write_edges,
-                             5 * later[i].words));
-      end
-    end
+    check_march_edges(earlier, later);
     $display("bist: the march took %0d cycles, %0d seen from the register port, fail bits %h", cycles, span, fails);
     $display("FIGURE march_cycles %0d", cycles);
     if (cycles > MARCH_BOUND || cycles == 0) begin
@@ -1866,6 +1904,37 @@ module rob_tb;
     model.check_drained();
     used = '{0, 1, 63};
     check_counters(used);
+
+    // core reset in the middle of a march
+    // The results are not specified until a march is done, so only the status is judged.
+    reg_write(REG_BIST_CTRL, 32'd1);
+    wait_cycles(cycles / 2);
+    reg_read(REG_BIST_STATUS, status);
+    if (status[1:0] != 2'b01) begin
+      model.fail($sformatf("BIST_STATUS %h in the middle of a march", status));
+    end
+    core_reset(CORE_RESET_MIN);
+    reg_read(REG_BIST_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      model.fail($sformatf("BIST_STATUS %h after a core reset in the middle of a march", status));
+    end
+    reg_read(REG_BIST_FAIL0, value);
+    reg_read(REG_BIST_FAIL1, value);
+    first_completion_check(2);
+    wait_drained();
+
+    // a whole march after the aborted one
+    take_activity(earlier);
+    run_march(status, fails, cycles_again, span);
+    take_activity(later);
+    check_march_edges(earlier, later);
+    $display("bist: the march after an aborted one took %0d cycles, fail bits %h", cycles_again, fails);
+    if (cycles_again != cycles) begin
+      model.fail($sformatf("the march after an aborted one took %0d cycles, the first %0d", cycles_again, cycles));
+    end
+    check_march_result(status, fails, '0);
+    core_reset(CORE_RESET_MIN);
+    first_completion_check(3);
 
     // the register reset clears them
     reg_reset(REG_RESET_MIN);
