@@ -8,6 +8,7 @@ proofs="small_pdr small_kind"
 if [ "${FULL:-0}" = 1 ]; then
   proofs="$proofs full_pdr full_kind"
 fi
+traces="starved_skips_small starved_releases_small starved_skips_full"
 
 # abc stalls with a long TMPDIR
 export TMPDIR=/tmp
@@ -53,16 +54,34 @@ for task in $proofs; do
 done
 wait
 
+# the known counterexamples, replayed into waveforms
+for task in $traces; do
+  dir=$out/pending_room_$task
+  run_task 1200 pending_room.sby "$task" "$dir"
+  if [ -s "$dir/engine_0/trace.aiw" ]; then
+    yosys-witness aiw2yw "$dir/engine_0/trace.aiw" "$dir/model/design_aiger.ywa" "$dir/trace.yw" > /dev/null
+    yosys -q -l "$dir/replay.log" -p "read_rtlil $dir/model/design_prep.il; sim -r $dir/trace.yw -hdlname -vcd $dir/trace.vcd" > /dev/null 2>&1
+  fi
+done
+
 # results
 failed=0
 printf '%-24s %-8s %s\n' task result seconds
-for task in loss_token $proofs; do
+for task in loss_token $proofs $traces; do
   dir=$out/$task
   [ "$task" = loss_token ] || dir=$out/pending_room_$task
   result=$(status_of "$dir" "$(cat "$dir.code" 2>/dev/null || echo 1)")
   seconds=$(grep -o 'Elapsed clock time.*(\([0-9]*\))' "$dir.log" 2>/dev/null | grep -o '([0-9]*)' | tr -d '()')
   printf '%-24s %-8s %s\n' "$task" "$result" "${seconds:--}"
-  [ "$result" = PASS ] || failed=1
+  case $task in
+    starved_*)
+      grep -h 'failed assertion\|Assertion .* failed' "$dir.log" "$dir/replay.log" 2>/dev/null | sed 's/^/    /'
+      grep -h 'was asserted in frame' "$dir.log" 2>/dev/null | sed 's/.*engine_0: /    /'
+      ;;
+    *)
+      [ "$result" = PASS ] || failed=1
+      ;;
+  esac
 done
 
 if [ "$failed" -ne 0 ]; then
