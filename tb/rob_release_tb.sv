@@ -208,6 +208,8 @@ module rob_release_tb;
   longint collide [longint];
   int     collide_last [$];
   bit     stream_live;
+  int     idle_run;
+  bit     idle_failed;
   longint stream_first;
   longint first_idle;
   bit     order_watch;
@@ -306,6 +308,8 @@ module rob_release_tb;
     displaced_total = 0;
     unmatched = 0;
     stream_live = 1'b0;
+    idle_run = 0;
+    idle_failed = 1'b0;
     stream_first = -1;
     first_idle = -1;
     order_watch = 1'b0;
@@ -761,6 +765,15 @@ module rob_release_tb;
       fail($sformatf("macro %0d word %0d has %0d increments not written back, above %0d", watch_macro, watch_word,
                      measured, PENDING_BOUND));
     end
+
+    // an idle slot writes back a word with pending counts, so a displaced count cannot outlast a
+    // run of idle slots longer than the write path
+    idle_run = (winner < 0 && !urgent && measured > 0) ? idle_run + 1 : 0;
+    if (idle_run > WRITE_DELAY + 4 && !idle_failed) begin
+      fail($sformatf("macro %0d word %0d kept %0d increments through %0d idle slots", watch_macro, watch_word,
+                     measured, idle_run));
+      idle_failed = 1'b1;
+    end
     if (watch_started && word[31:0] != watch_seen) begin
       if (!exact) begin
         predicted = measured;
@@ -1082,7 +1095,7 @@ module rob_release_tb;
       event_skip_now = 1'b1;
       read_plan[cycle] = DOMAINS + event_reads[event_read_next];
       event_read_next = (event_read_next + 1) % event_reads.size();
-    end else begin
+    end else if (event_others.size() > 0) begin
       event_domain_now = event_others[$urandom_range(event_others.size() - 1)];
       event_skip_now = 1'($urandom);
     end
@@ -1170,6 +1183,7 @@ module rob_release_tb;
       "urgent_releases": test_urgent_releases();
       "urgent_skips": test_urgent_skips();
       "loss_reset": test_loss_reset();
+      "starved_skips": test_starved_skips();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -1296,6 +1310,38 @@ module rob_release_tb;
     watch_macro = -1;
     check_quiet("after the events");
     read_every_counter("after the events");
+  endtask
+
+  // Every 16th cycle a skip of domain 0 meets a read of another word of macro 1, and nothing else
+  // happens, so every other slot is idle and should write the displaced count back. Release 1.0
+  // fails this run: its write-back search leaves out the word that it last held while no other
+  // word has pending counts, so the count of domain 0 is never written back and wraps past 255.
+  task automatic test_starved_skips();
+    watchdog_cycles = 8000;
+    start_up();
+
+    watch_macro = 1;
+    watch_word = 0;
+    event_others.delete();
+    event_reads = '{1, 2, 3, 63};
+    event_read_next = 0;
+    event_stride = READ_SPACING;
+    event_phase = cycle % READ_SPACING;
+    events_on = 1'b1;
+
+    while (skips[watch_word] < 260 && cycle < watchdog_cycles - 1500) begin
+      @(posedge clk);
+    end
+    events_on = 1'b0;
+    wait_done(200);
+
+    $display("%s: domain %0d counted %0d skips, %0d displaced, %0d met no read", test_name, watch_word,
+             skips[watch_word], displaced_total, unmatched);
+    $display("FIGURE starved_pending_max %0d", peak);
+
+    watch_macro = -1;
+    check_quiet("after the skips");
+    read_every_counter("after the skips");
   endtask
 
   // A loss meets a read of another word of macro 0 at the slot, and the core reset follows
