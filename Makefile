@@ -36,6 +36,14 @@ mutants:
 model:
 	bash model/murphi/run.sh
 
+# the pending-count bound of the counter pipelines by proof, with the failing case replayed
+PROOF_SECONDS ?= 300
+OWN_CHECKS += proof-pending
+.PHONY: proof-pending
+
+proof-pending:
+	PROOF_SECONDS=$(PROOF_SECONDS) bash formal/run.sh
+
 clean:
 	rm -rf build/*
 
