@@ -44,6 +44,13 @@ OWN_CHECKS += proof-pending
 proof-pending:
 	PROOF_SECONDS=$(PROOF_SECONDS) bash formal/run.sh
 
+# the surviving partition mutants that change no port, by proof
+OWN_CHECKS += proof-mutants
+.PHONY: proof-mutants
+
+proof-mutants:
+	bash formal/mutants/run.sh -j 3
+
 clean:
 	rm -rf build/*
 
