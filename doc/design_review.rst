@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R14 come from that review and S1 to S3 from a second review of the fixed
-plan. Every fix below is part of the specification. A case is covered by a run
+plan. F1 was found in the RTL of release 1.0 by the proof of the pending-count
+bound. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.
 
@@ -51,8 +52,11 @@ as in the run records.
        completions and words per 1,000 cycles, and every read matches the model.
        Once the unit is quiet, every counter word in both counter macros equals
        the model's count, in the polling, drops, losses, late and
-       ``random_start`` runs. No run reaches the write-back threshold, which
-       has no test yet.
+       ``random_start`` runs. The release partition's bench takes a release
+       count to 129 (``urgent_releases``) and a skip count to 128
+       (``urgent_skips``) through the urgent write-back, with the loss token
+       withheld for the first macro only. The proof of ``pending_room``
+       (``make proof-pending``) fails on finding F1.
    * - R4
      - Full ring at E = 100. A pop of slot 36 and an arrival of 164 (the same
        slot) in one state-update cycle. The window check repeated after the pop
@@ -220,3 +224,19 @@ as in the run records.
        ``closing_signoff`` (``make check-neighbour``) on the routed top reads
        egress hold +20.5 ps at the fast corner and credit setup +41.9 ps at
        the slow one.
+   * - F1
+     - After reset no counter word is pending. Every 16th cycle a skip of
+       domain 0 meets a counter read of another word of the second macro, and
+       nothing else reaches that macro. The write-back search holds word 0 with
+       its valid flag low and leaves the held word out, so word 0 is never
+       written back. Its pending count passes 203 at cycle 3,349 and wraps
+       after 255, losing 256 skips. On the first macro the same case with
+       releases keeps the urgent flag high and the loss token withheld.
+     - high
+     - The search must also take the held word while its valid flag is low.
+       That is a functional change of the frozen RTL, left to an ECO. A copy
+       of the pipeline with that change passes ``starved_skips`` and the
+       other runs of the release partition's bench.
+     - Release partition run ``starved_skips`` (``make check-write-back``),
+       which fails on release 1.0, and ``make proof-pending``, which replays
+       the failing case at the real size.

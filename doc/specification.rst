@@ -264,8 +264,27 @@ exceeds 128 + 2 + 64 + 4 + 5 = 203, below the limit of 255. The assertion
 The rule costs nothing in ordinary traffic. A probe on the pending counts
 during the bench runs ``workload``, ``latency``, ``drops``, ``losses``,
 ``late``, ``credits`` and ``polling`` saw at most 2 (in ``polling``, with counter reads during
-the sustained workload), so no run reaches the threshold and the urgent
-write-back is not exercised by a test.
+the sustained workload). The release partition's own bench takes a count
+through the threshold on each macro. In ``urgent_releases`` every release of
+one domain meets a loss, the count reaches 129, the loss token is withheld
+3 cycles after the count reaches 128 and returns as the word is written back.
+In ``urgent_skips`` every skip of one domain meets a counter read, and the
+count reaches 128 and is written back 6 cycles later without a pause of the
+token.
+
+The derivation holds only while the round-robin search can reach the word.
+In release 1.0 the search leaves out the word that it last held, and when no
+other word has a pending count it keeps that word with its valid flag low.
+A word that is then alone in holding pending counts is never written back,
+neither in an idle slot nor by the urgent rule. Its count grows at every
+increment that a counter read displaces, up to one in 16 cycles, and wraps
+after 255, so 256 events are lost. On the first macro the urgent flag also
+stays high, and the loss token is withheld until another word of that macro
+is updated or the word is read. The release partition's run
+``starved_skips`` shows the fault, and the proof of ``pending_room`` replays
+it at the real size (see Verification). A search that also takes the held
+word while its valid flag is low passes that run. The fix is a functional
+change of the frozen RTL and is not part of release 1.0.1.
 
 Top
 ---
@@ -750,6 +769,25 @@ counter against the model in twelve runs: ``workload``, ``latency``,
 ``bist_fault`` runs with a stuck bit in a slice macro and in a counter macro,
 ``resets`` and ``random_start``. The partitions are tested where they stand,
 by the top-level testbench.
+
+The release partition also has a testbench of its own, in which the testbench
+plays the four slices, the traffic manager and the top's counter reads at the
+partition's ports, so that it can choose the slot in which a loss or a
+counter read meets a release or an event. Its runs ``urgent_releases``,
+``urgent_skips`` and ``loss_reset`` take the counter pipelines through the
+urgent write-back and through core resets just after a displaced loss. The
+sign-off runs them with the top-level testbench for the release partition's
+coverage and mutants. Its fourth run, ``starved_skips``, fails on release 1.0
+(see Pending-count width) and is run by ``make check-write-back``.
+
+The bound on the pending counts is also checked by a proof of
+``pending_room`` in both counter pipelines, on the counter unit with its
+register files read as free data, under the partition's port rules only: one
+arrival event per cycle, a loss only 3 cycles after its slice held the token,
+and at most one counter read in 16 cycles. A separate proof shows that the
+arbiter gives the token as those rules assume. The prover finds the failing
+case of ``starved_skips`` at the real size (``make proof-pending``), so the
+property is not proved for release 1.0.
 
 ==========================  =========  ========  ============
 Figure                      Run        Target    Measured
