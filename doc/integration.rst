@@ -285,6 +285,15 @@ domains 60 to 63 (local number 15 in every slice) are unowned. Their
 completions are dropped and counted as late, and no descriptor of theirs is
 ever sent. The engine cluster must not use them.
 
+A counter can lose 256 counts in release 1.0.1 (review finding F1). While
+the counter words hold no pending count, a domain whose skips, lates or
+releases each meet a counter read of another word, with nothing else reaching
+that counter macro, is never written back, and its pending count wraps after
+255. On the first macro this also holds back the loss token until another
+word of that macro is updated or the domain's own word is read. Software that
+polls counters at one read in 16 cycles can meet it only if every such event
+lands in a read's cycle. Reading the domain's own word writes its count back.
+
 The register file models have one typical corner only, so every figure that
 rests on a path or clock pin of a macro, and the SRAM power, is an estimate.
 The die ports are checked against the neighbours' clock in the functional
