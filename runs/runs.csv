@@ -33,3 +33,6 @@ top_supply_mesh,flat,final,27.2,0,7.3,,,,flat in every mode; clk late max 523.0 
 march_flat,flat,final,,,,,,,march 1290 cycles; clean run and a stuck bit in a slice and in a release macro pass on the routed netlists of all levels
 closing_signoff,all,sign-off,11.0,0,6.3,0,0,,make signoff on a clean clone of b380ac4: SIGNOFF PASS at every level; flat setup +27.2 slow and hold +7.3 fast; every own check passes
 release,all,sign-off,11.0,0,6.3,0,0,,signoff run --release at every level on the clean build of b380ac4: SIGNOFF PASS
+counter_write_back,rob_release,bench,,,,,,,release bench takes pending counts to 129 and 128 through the urgent write-back; starved_skips fails on finding F1; draws slice 27/30 20/20 release 30/30 16/20 top 27/30 19/20
+release_1_0_1,all,sign-off,11.0,0,6.3,0,0,,make signoff on a clean clone of 07da1ad: SIGNOFF PASS at every level; check-write-back and proof-pending fail on finding F1
+release_1_0_1_runs,all,sign-off,11.0,0,6.3,0,0,,signoff run --release at every level on the clean build of 07da1ad: SIGNOFF PASS; not signed off, as check-write-back and proof-pending fail on F1

@@ -11,12 +11,22 @@ memory BIST and full scan.
 
 ![Routed top level: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top.png)
 
-**Release 1.0.** One `make signoff` on a clean checkout of commit `b380ac4`
-rebuilt every level from RTL to GDS and ended in SIGNOFF PASS at the slice,
-the release partition and the top, and every own check passed
-(`runs/closing_signoff.rst`). `signoff run --release` then passed at every
-level on the same build (`runs/release.rst`). `signoff/pending` is empty. The
-figures below come from the clean run unless a row names another.
+**Release 1.0.1 is not signed off.** It is the frozen design of release 1.0
+with new testbench runs and proofs. One `make signoff` on a clean checkout of
+commit `07da1ad` rebuilt every level from RTL to GDS and ended in SIGNOFF PASS
+at the slice, the release partition and the top, with the figures of release
+1.0, but two own checks fail (`runs/release_1_0_1.rst`). The proof of the
+counters' pending-count bound found that the write-back search of release 1.0
+can starve a lone pending word, so a counter can lose 256 counts (review
+finding F1, `runs/counter_write_back.rst`). The release partition's run
+`starved_skips` (`make check-write-back`) and `make proof-pending` show it and
+stand in `signoff/pending`. The RTL is frozen, so the fix needs a functional
+ECO. `signoff run --release` then passed at every level on the same build.
+The figures below come from the clean run unless a row
+names another.
+
+Release 1.0 was signed off on commit `b380ac4` (`runs/closing_signoff.rst`,
+`runs/release.rst`).
 
 ## Targets and results
 
@@ -36,7 +46,8 @@ Figures that pass through the register files rest on their single-corner
 | Die ports against the neighbours' 595 ps clock | no negative slack | worst hold +20.5 ps (egress, fast), worst setup +41.9 ps (credit, slow) | `make check-neighbour` | met |
 | Static IR drop | 1% per partition, 2% top, 3% summed | 0.45% / 0.43% slice, 0.84% / 0.78% release, 1.77% / 1.94% top with every partition's power; worst sums 2.61% / 2.72% (VDD / VSS) | whole runs | met |
 | Workload power | none | 33.5 mW slice, 23.2 mW release, 160.6 mW unit (106 mW of it SRAM, estimate) | whole runs | |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20, release 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | whole runs | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20, release 30 of 30 and 16 of 20 with its own bench (26 of 30 and 16 of 20 without, which binds at a release), top 27 of 30 and 19 of 20; every partition survivor caught, proved to change no port or given its reason | whole runs; `make proof-mutants`; `runs/counter_write_back.rst` | met |
+| Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back; a lone starved word passes 203 at cycle 3,349 and wraps; `pending_room` not proved, failing at step 4,102 | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | not met (F1) |
 | Gate-level simulation | every run from every start | 24 of 24 at each level | whole runs | met |
 | Coverage | 90% lines and branches | passed at every level | whole runs, `make coverage` in CI | met |
 | SLVT share | at most 32% | 14.0% of 139,409 cells | `make check-slvt` | met |
@@ -53,21 +64,31 @@ unowned and their completions are counted as late.
 
 Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, the Murphi models (`make model`), the RTL
-(frozen at `d1d6a6a`), the self-checking bench with twelve runs, the
-constraints of every level and mode, every level routed to GDS and signed
-off, flat timing across the levels, the die ports against the neighbours'
-clock, the supply mesh with the partitions' power, the march on the routed
-netlists, the test logic around the register files, the hand-off views, the
-test manual (`doc/test.rst`) and the integration notes
-(`doc/integration.rst`).
+(frozen at `d1d6a6a`), the self-checking bench with twelve runs and the
+release partition's own bench, the constraints of every level and mode, every
+level routed to GDS and passing the sign-off command, flat timing across the
+levels, the die ports against the neighbours' clock, the supply mesh with the
+partitions' power, the march on the routed netlists, the test logic around
+the register files, the hand-off views, the test manual (`doc/test.rst`) and
+the integration notes (`doc/integration.rst`).
 
-Open, none of which fails a check:
-- The slice and the release partition catch exactly 26 of their 30 mutants,
-  the bar. The survivors and why the bench does not reach them are in
-  `runs/partition_mutants.rst`; no own proof shows that they change
-  no output.
-- No bench run drives a pending count to its write-back threshold (review
-  finding R3).
+Open:
+- Review finding F1: a word that alone holds pending counts is never written
+  back, so a counter can lose 256 counts and, on the first counter macro, the
+  loss token can stay withheld. `make check-write-back` and `make
+  proof-pending` fail on it, and release 1.0.1 is not signed off. The fix is
+  a functional ECO. A copy of the counter pipeline with the search fixed
+  passed every run of the release partition's bench.
+- `pending_room` is not proved. The undirected proofs at 64 words and at 8
+  words ended undecided within 30 minutes even before the fault was found.
+- Slice mutants 1 and 11 survive with written reasons: mutant 1 sets a fail
+  flag that the next march clears before it can be read, and mutant 11 shows
+  only on a slice's return fields while they are not valid.
+- The scan window that catches slice mutant 6 passes gate-level simulation on
+  this layout only up to 3 cycles, since the top's shifted reset registers
+  meet the partitions' unshifted RTL. Seeds 6, 8 and 13 of the top's netlist
+  and 15 and 19 of the slice's fail from their random start before any
+  stimulus. The sign-off uses seeds 1 to 3 and all ones, which pass.
 - The top's drop on VSS (1.94%) is 0.06 points under its limit.
 - Crosstalk is not modelled, and the SDC sets no clock-path slew limit, so
   only sign-off's clock slew check at the typical corner judges it.
@@ -95,6 +116,9 @@ simulation and equivalence tools, described with the step each runs in
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own checks and the hand-off views, about 50 minutes |
 | `make handoff` | the hand-off views |
+| `make check-write-back` | the release partition's run `starved_skips` in the simulator, which fails on F1 |
+| `make proof-pending` | the proof of `pending_room` and the replay of its failing case (SBY), about 8 minutes |
+| `make proof-mutants` | the proofs that partition survivors change no port (SBY), about 7 minutes |
 | `make model` | the Murphi models (outside CI) |
 
 The sign-off command is the project's sign-off; the project writes no copy
@@ -104,4 +128,6 @@ four-state check that no control output is unknown after reset, SLVT share,
 flat timing, insertion and skew across the levels, port timing against the
 neighbours' clock, the march on the routed netlists, the test logic around
 the register files and the hand-off views. Each has a self-test in CI that
-shows it failing on a bad input.
+shows it failing on a bad input. The proofs under `formal/` use SBY with
+Yosys, abc and z3; each mutant proof comes with a failing case that must end
+in a counterexample.
