@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R14 come from that review and S1 to S3 from a second review of the fixed
-plan. F1 was found in the RTL of release 1.0 by the proof of the pending-count
+plan. F1 was found in the RTL of release 1.0 while proving the pending-count
 bound. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.

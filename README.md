@@ -15,15 +15,14 @@ memory BIST and full scan.
 with new testbench runs and proofs. One `make signoff` on a clean checkout of
 commit `07da1ad` rebuilt every level from RTL to GDS and ended in SIGNOFF PASS
 at the slice, the release partition and the top, with the figures of release
-1.0, but two own checks fail (`runs/release_1_0_1.rst`). The proof of the
+1.0, but two own checks fail (`runs/release_1_0_1.rst`). Work on a proof of the
 counters' pending-count bound found that the write-back search of release 1.0
 can starve a lone pending word, so a counter can lose 256 counts (review
 finding F1, `runs/counter_write_back.rst`). The release partition's run
 `starved_skips` (`make check-write-back`) and `make proof-pending` show it and
 stand in `signoff/pending`. The RTL is frozen, so the fix needs a functional
 ECO. `signoff run --release` then passed at every level on the same build.
-The figures below come from the clean run unless a row
-names another.
+The figures below come from the clean run unless a row names another.
 
 Release 1.0 was signed off on commit `b380ac4` (`runs/closing_signoff.rst`,
 `runs/release.rst`).
