@@ -111,7 +111,7 @@ simulation and equivalence tools, described with the step each runs in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, 17.9 minutes at `af5eefe`: `make ci` (bench at every level, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
+| `bash .ci/run` | the test command, 16.2 minutes at `11642c8`: `make ci` (bench at every level, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own checks and the hand-off views, about 50 minutes |
 | `make handoff` | the hand-off views |
