@@ -231,7 +231,8 @@ as in the run records.
        its valid flag low and leaves the held word out, so word 0 is never
        written back. Its pending count passes 203 at cycle 3,349 and wraps
        after 255, losing 256 skips. On the first macro the same case with
-       releases keeps the urgent flag high and the loss token withheld.
+       releases keeps the urgent flag high and the loss token withheld (read
+       from the RTL and replayed at 8 words, not simulated).
      - high
      - The search must also take the held word while its valid flag is low.
        That is a functional change of the frozen RTL, left to an ECO. A copy

@@ -290,7 +290,8 @@ the counter words hold no pending count, a domain whose skips, lates or
 releases each meet a counter read of another word, with nothing else reaching
 that counter macro, is never written back, and its pending count wraps after
 255. On the first macro this also holds back the loss token until another
-word of that macro is updated or the domain's own word is read. Software that
+word of that macro is updated or the domain's own word is read (from the RTL,
+not simulated). Software that
 polls counters at one read in 16 cycles can meet it only if every such event
 lands in a read's cycle. Reading the domain's own word writes its count back.
 

@@ -280,7 +280,7 @@ neither in an idle slot nor by the urgent rule. Its count grows at every
 increment that a counter read displaces, up to one in 16 cycles, and wraps
 after 255, so 256 events are lost. On the first macro the urgent flag also
 stays high, and the loss token is withheld until another word of that macro
-is updated or the word is read. The release partition's run
+is updated or the word is read, as the RTL reads (not simulated). The release partition's run
 ``starved_skips`` shows the fault, and the proof of ``pending_room`` replays
 it at the real size (see Verification). A search that also takes the held
 word while its valid flag is low passes that run. The fix is a functional
