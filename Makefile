@@ -3,7 +3,7 @@ SHELL := bash
 LEVELS := rob_slice rob_release rob_top
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all ci ci-mutants bench mutants coverage early model signoff clean
+.PHONY: all ci ci-mutants bench mutants coverage early model signoff signoff-1.0.1 clean
 
 all: signoff
 
@@ -89,12 +89,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# every level from a clean checkout to GDS, then the sign-off command at each
-# level, and the project's own checks on the routed levels. The runs are held
+# release 1.0.1: every level from a clean checkout to GDS, then the sign-off
+# command at each level, and the project's own checks on the routed levels.
+# make signoff signs off release 1.1, the ECO on this build (tools/eco.mk). The runs are held
 # to the figures in runs/signoff.csv; SIGNOFF_FLAGS=--record writes new ones.
 SIGNOFF_FLAGS ?=
 
-signoff: final-rob_slice final-rob_release final-rob_top
+signoff-1.0.1: final-rob_slice final-rob_release final-rob_top
 	status=0; \
 	for level in $(LEVELS); do \
 	  echo "=== $$level $$(date -u +%FT%TZ)"; \

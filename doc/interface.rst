@@ -211,6 +211,23 @@ that time. The traffic manager must not return more credits than it has
 received words since its own reset, which is the core reset (see the
 integration notes).
 
+The unit never holds more than 16 credits. A word is launched at the edge that
+raises ``egr_valid`` for it. A credit sampled at edge ``t`` is judged at edge
+``t + 2`` against the credits held then, which are 16 plus the credits taken
+from edges before ``t`` less the words launched at edges up to ``t + 2``. If
+fewer than 16 are held, the credit is taken, whether or not a word is launched
+in that cycle. If 16 are held, the credit is excess. It is discarded, also in
+a cycle with a launch, because the word launched then cannot yet have reached
+the traffic manager, and ``STATUS`` bit 2 (credit overrun) is set at edge
+``t + 3``.
+
+The rule cannot catch every faulty credit. An early credit, returned while
+fewer than 16 are held, cannot be told from a correct one, so it is taken
+without a flag, and the traffic manager's buffer can still be over-run by the
+word that it lets out. The count then runs one ahead of the traffic manager,
+and the next credit that finds 16 held, which can be a correct one, is
+discarded and sets bit 2.
+
 The credit loop, from a word's launch to the launch of the word sent on its
 returned credit, is 6 cycles when the traffic manager asserts ``egr_credit`` in
 the cycle after it samples the word. Full rate needs the loop to be no longer
@@ -275,8 +292,9 @@ Address  Name             Access  Reset value   Reset by        Contents
                                                                 A write below 64 is stored as 64
 0x0008   ``BURST``        RW      8             ``reg_rst_n``   [4:0] burst limit. A write of 0 is
                                                                 stored as 1, of 17 to 31 as 16
-0x000C   ``STATUS``       RO                                    [0] completions held off (counter clear
-                                                                or back-pressure), [1] march running
+0x000C   ``STATUS``       RO, W1C 0             see below       [0] completions held off (counter clear
+                                                                or back-pressure), [1] march running,
+                                                                [2] credit overrun
 0x0010   ``BIST_CTRL``    WO                                    a write with [0] = 1 starts a march
 0x0014   ``BIST_STATUS``  RO      0             see below       [0] running, [1] done, [2] any fail
 0x0018   ``BIST_FAIL0``   RO      0             ``reg_rst_n``   [31:0] slice macros, bit 8s + m for
@@ -294,6 +312,17 @@ Address  Name             Access  Reset value   Reset by        Contents
 ``TIMEOUT`` applies to running timers, so a timer that is already past a
 lowered value expires at its next token. A new ``BURST`` applies from the next
 grant and never reorders or loses a word.
+
+``STATUS`` bit 2 is set by every discarded credit (see Egress port) and is
+cleared by a write with bit 2 at 1 and by ``reg_rst_n``. It is kept through
+core resets, like the march results. Bits 0 and 1 follow the unit, and writes
+to them are ignored. A write that clears bit 2 in the cycle in which a
+discarded credit sets it leaves the bit set. At the ports this means that a
+discarded credit sampled at least 4 cycles before the ``reg_clk`` edge that
+samples the clearing request is cleared by it, one sampled after the edge that
+raises the write's ``reg_ack`` leaves bit 2 set, and for one in between the
+order is free. A read whose request is sampled at least 4 cycles after a
+discarded credit returns bit 2 set unless a clear has taken effect since.
 
 ``BIST_STATUS`` bit 0 follows the march controller, which the core reset
 clears. Bits 1 and 2 are held until the next march starts or ``reg_rst_n`` is
@@ -385,10 +414,11 @@ minimum length            16 ``clk`` cycles                     4 ``reg_clk`` cy
 clears                    rings, E (0), timers, ahead records,  ``TIMEOUT`` (1024), ``BURST`` (8),
                           every pipeline, staging buffer,       ``BIST_STATUS`` bits 1 and 2,
                           arbiter, credits (to 16), counters    ``BIST_FAIL0``, ``BIST_FAIL1``,
-                          (0, by the clear), march controller   ``BIST_CYCLES``, both halves of the
-                                                                register handshake
+                          (0, by the clear), march controller   ``BIST_CYCLES``, ``STATUS`` bit 2,
+                                                                both halves of the register handshake
 keeps                     ``TIMEOUT``, ``BURST``, march         traffic, counters, a running march
-                          results, the register handshake
+                          results, ``STATUS`` bit 2, the
+                          register handshake
 completion port           ``cmp_ready`` low, rises 64 to 80     not affected
                           cycles after ``rst_n`` is high
 egress port               ``egr_valid`` low until the first     not affected
@@ -462,11 +492,29 @@ march start during traffic                 words launched before the acknowledge
                                            still in the unit are lost and not counted
 march start while a march runs             ignored, acknowledged
 march start while the core is in reset     waits, then starts when the reset ends
-credit returned while ``rst_n`` is low      ignored. The unit holds 16 credits after the reset
-credit returned in the 8 cycles after      order free: counted or ignored. The traffic manager
-``rst_n`` rises                            must not return one, because it has received no word
-credit returned in a cycle with a word     both count. The credits held do not change
-sent
+credit returned in the 8 cycles after      order free: judged as in traffic (taken, or
+``rst_n`` falls                            discarded with ``STATUS`` bit 2 set) or ignored
+credit returned while ``rst_n`` is low      ignored, ``STATUS`` bit 2 unchanged. The unit holds
+(after those 8 cycles)                     16 credits after the reset
+credit returned in the 8 cycles after      order free: ignored, or discarded with ``STATUS``
+``rst_n`` rises                            bit 2 set. The traffic manager must not return one,
+                                           because it has received no word
+credit returned in a cycle with a word     taken if fewer than 16 are held, and the credits
+sent                                       held do not change. Discarded with ``STATUS`` bit 2
+                                           set if 16 are held
+credit returned during a march             judged as in traffic. Words that the unit launched
+                                           inside after the start still took credits although
+                                           egress holds them back, so the count can be lower
+                                           than the traffic manager's and an excess credit can
+                                           be taken. With the unit empty at the start, an
+                                           excess credit is discarded and sets ``STATUS`` bit
+                                           2, which the core reset after the march keeps
+discarded credit and a write that clears   the bit stays set. At the ports, as under Register
+``STATUS`` bit 2 in the same cycle         map
+discarded credit while ``reg_rst_n`` is    order free: bit 2 set or clear after the reset. A
+low or in the 8 cycles after it rises      discarded credit after that sets it
+write to ``STATUS`` during a core reset    waits, like every access, and takes effect after the
+                                           reset
 register request while one is outstanding  ignored, no acknowledge
 request while ``reg_rst_n`` is low or in   ignored, no acknowledge. The master must not make it
 the 3 ``reg_clk`` cycles after it rises
