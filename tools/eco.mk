@@ -96,5 +96,17 @@ signoff: final-rob_slice eco
 	  echo "=== $$check $$(date -u +%FT%TZ)"; \
 	  $(ECO_MAKE) $(ECO_KEEP) $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; }; \
 	done; \
+	echo "=== check-eco-equivalence $$(date -u +%FT%TZ)"; \
+	$(MAKE) --no-print-directory check-eco-equivalence || { status=1; echo "FAIL check-eco-equivalence"; }; \
 	echo "=== end $$(date -u +%FT%TZ)"; \
 	exit $$status
+
+# the ECO'd netlists against the patched RTL, scan held off as in 1.0.1; the
+# top keeps its partitions as boxes
+.PHONY: check-eco-equivalence
+check-eco-equivalence:
+	@$(FLOW_ROOT)/tools/eqcheck.sh $(ECO_DIR)/eqcheck/rob_release rob_release $(call eco_results,rob_release)/6_final.v $(ECO_BUILD)/rob_release/synth/stages \
+	  $(call level_files,$(ECO_SRC),$(FLOW_ROOT)/designs/rob_release.json)
+	@CLOCKS="clk reg_clk" BLACKBOX="rob_slice rob_release" HELD=test_mode \
+	  $(FLOW_ROOT)/tools/eqcheck.sh $(ECO_DIR)/eqcheck/rob_top rob_top $(call eco_results,rob_top)/6_final.v $(ECO_BUILD)/rob_top/synth/stages \
+	  $(call level_files,$(ECO_SRC),$(FLOW_ROOT)/design.json)

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # usage: tools/eqcheck.sh WORK TOP NETLIST HINTS RTL...
 # HINTS is the synthesis stages folder, or "none". CLOCKS lists the clocks (default clk).
+# BLACKBOX lists modules that both sides keep as boxes, HELD the inputs held
+# at 0 besides scan_en.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "$1")
@@ -38,7 +40,11 @@ lib_options=()
 for lib in "$libdir"/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib "$libdir/fakeregfile_128x64.lib" "$libdir/fakeregfile_64x64.lib"; do
   lib_options+=(--lib "$lib")
 done
-if ! gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out \
+box_options=()
+for module in ${BLACKBOX:-}; do
+  box_options+=(--blackbox "$module")
+done
+if ! gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/findings.txt" "$@" > "$work/ref.log" 2>&1; then
   tail -5 "$work/ref.log"
   echo "FAIL eqcheck $top: the reference was not written"
@@ -66,13 +72,14 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: $(quote $clocks)
-constants: {scan_en: 0}
+constants: {$(for port in scan_en ${HELD:-}; do printf '%s: 0, ' "$port"; done | sed 's/, $//')}
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 $hint_line
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
 budget_wall_s: $budget
+$([ "$(echo $clocks | wc -w)" -gt 1 ] && echo "control_rule: off")
 JOB
 
 # only exit 0 is a proof; 2 (no answer) fails like 1
