@@ -216,10 +216,11 @@ raises ``egr_valid`` for it. A credit sampled at edge ``t`` is judged at edge
 ``t + 2`` against the credits held then, which are 16 plus the credits taken
 from edges before ``t`` less the words launched at edges up to ``t + 2``. If
 fewer than 16 are held, the credit is taken, whether or not a word is launched
-in that cycle. If 16 are held, the credit is excess. It is discarded, also in
-a cycle with a launch, because the word launched then cannot yet have reached
+in that cycle. If 16 are held, the credit is excess. It is discarded even when
+a word is launched at the next edge, because that word cannot yet have reached
 the traffic manager, and ``STATUS`` bit 2 (credit overrun) is set at edge
-``t + 3``.
+``t + 3``. A read shows no credit sampled after the edge that raises its
+``reg_ack``.
 
 The rule cannot catch every faulty credit. An early credit, returned while
 fewer than 16 are held, cannot be told from a correct one, so it is taken
@@ -512,7 +513,8 @@ credit returned during a march             judged as in traffic. Words that the 
 discarded credit and a write that clears   the bit stays set. At the ports, as under Register
 ``STATUS`` bit 2 in the same cycle         map
 discarded credit while ``reg_rst_n`` is    order free: bit 2 set or clear after the reset. A
-low or in the 8 cycles after it rises      discarded credit after that sets it
+low or before the 4th ``reg_clk`` edge     discarded credit after that sets it
+after it rises
 write to ``STATUS`` during a core reset    waits, like every access, and takes effect after the
                                            reset
 register request while one is outstanding  ignored, no acknowledge
