@@ -8,6 +8,7 @@ ECO_PATCHES := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 ECO_LEVELS := rob_release rob_top
 eco_results = $(ECO_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ECO_THREADS ?= 8
+ECO_SIGNOFF := rob_release_eco rob_top_eco
 
 # in the copy every flow stage counts as done, since its build holds the
 # ECO'd results
@@ -82,8 +83,6 @@ eco: eco-rob_top eco-synth
 # sign-off of release 1.1: the slices as built, the release partition and the
 # top in their ECO configurations from the patched copy, then the project's
 # own checks on the ECO'd unit. The floorplan checks read the final layouts.
-ECO_SIGNOFF := rob_release_eco rob_top_eco
-
 signoff: final-rob_slice eco
 	status=0; \
 	echo "=== rob_slice $$(date -u +%FT%TZ)"; \
@@ -110,3 +109,14 @@ check-eco-equivalence:
 	@CLOCKS="clk reg_clk" BLACKBOX="rob_slice rob_release" HELD=test_mode \
 	  $(FLOW_ROOT)/tools/eqcheck.sh $(ECO_DIR)/eqcheck/rob_top rob_top $(call eco_results,rob_top)/6_final.v $(ECO_BUILD)/rob_top/synth/stages \
 	  $(call level_files,$(ECO_SRC),$(FLOW_ROOT)/design.json)
+
+# CI: the patched design's benches beside release 1.0.1's, and the lone
+# starved word of the release partition's bench
+.PHONY: eco-bench
+eco-bench: eco-src
+	@status=0; \
+	for config in $(ECO_SIGNOFF); do \
+	  (cd $(ECO_SRC) && signoff run signoff/$$config.toml -j 4 --only design,bench --out build/signoff/bench-$$config) || status=1; \
+	done; \
+	$(ECO_MAKE) check-write-back || status=1; \
+	exit $$status

@@ -12,8 +12,8 @@ check-write-back:
 	@status=0; \
 	timeout 900 poppy sim --top rob_release_tb --seed 1 --threads 4 --timescale 1ns/1ps \
 	  $(RELEASE_BENCH_FILES) +test=starved_skips +period_ns=0.941 > $(CHECKS)/release_bench/starved_skips.log 2>&1 || status=$$?; \
-	grep -m 2 -E '^BENCH FAIL|^ERROR' $(CHECKS)/release_bench/starved_skips.log; \
-	grep -E '^FIGURE|^starved_skips:|^BENCH (PASS|FAIL)' $(CHECKS)/release_bench/starved_skips.log | grep -v ' at ' | tail -4; \
+	grep -m 2 -E '^BENCH FAIL|^ERROR' $(CHECKS)/release_bench/starved_skips.log || true; \
+	grep -E '^FIGURE|^starved_skips:|^BENCH (PASS|FAIL)' $(CHECKS)/release_bench/starved_skips.log | grep -v ' at ' | tail -4 || true; \
 	if [ $$status -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/release_bench/starved_skips.log | tail -1)" != "BENCH PASS" ]; then \
 	  echo "FAIL check-write-back: exit $$status, see $(CHECKS)/release_bench/starved_skips.log"; exit 1; \
 	fi; \
