@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R14 come from that review and S1 to S3 from a second review of the fixed
 plan. F1 was found in the RTL of release 1.0 while proving the pending-count
-bound. Every fix below is part of the specification. A case is covered by a run
+bound. E1 to E3 come from a review of the request for release 1.1's ECO, E4 to
+E10 from a review of the ECO's plan by a reviewer who had only the
+requirements, the specification and the plan, and E11 from the ECO's
+testbench. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.
 
@@ -234,10 +237,111 @@ as in the run records.
        releases keeps the urgent flag high and the loss token withheld (read
        from the RTL and replayed at 8 words, not simulated).
      - high
-     - The search must also take the held word while its valid flag is low.
-       That is a functional change of the frozen RTL, left to an ECO. A copy
-       of the pipeline with that change passes ``starved_skips`` and the
-       other runs of the release partition's bench.
+     - Release 1.1's ECO: a search that finds no other word sets the valid
+       flag when word 0 is pending (see E4 for why word 0 is the only held
+       word with the flag low).
      - Release partition run ``starved_skips`` (``make check-write-back``),
-       which fails on release 1.0, and ``make proof-pending``, which replays
-       the failing case at the real size.
+       which fails on release 1.0 and passes on release 1.1, and
+       ``make proof-pending``, which replays the failing case at the real
+       size.
+   * - E1
+     - The request discarded an excess credit only when no word was launched
+       in its cycle. At full rate a credit that finds 16 held is then counted
+       (16 + 1 - 1), 17 words go into 16 entries, and the 16 credits that
+       follow bring the count back to 16 without a flag.
+     - high
+     - Every credit that finds 16 held is discarded and flagged, because the
+       word launched in that cycle cannot yet have reached the traffic
+       manager.
+     - Run ``credits``, case b: an excess credit beside the first launch of a
+       stream sets the flag and the count ends at 16 - 1.
+   * - E2
+     - The request promised that no excess credit can over-run the traffic
+       manager's buffer. In a credit pause at a count of 0 a faulty credit
+       lets word 17 out, and the count later returns to 16 unflagged.
+     - high
+     - The requirement is stated as what a counter can guarantee: the count
+       never exceeds 16, and a credit that finds it full is discarded and
+       flagged. The interface specification and the integration notes state
+       the limit.
+     - Run ``credits``, case e: an early credit with 12 held is taken
+       without a flag, against the model.
+   * - E3
+     - An ECO's detailed route on a routed block of this size can stop on
+       pins without an access point on nets that were not touched, and the
+       request forbade rerouting them.
+     - medium
+     - Such nets may be ripped up and routed again, and are counted and
+       listed.
+     - Run record ``eco_release_1_1``: no net was reported without pin
+       access. Two untouched nets of the top were moved by the router and
+       are listed there.
+   * - E4
+     - The plan's F1 fix tests only word 0. If the search could hold another
+       word with its valid flag low (the 1.0.1 specification said it keeps the
+       word it last held), that word would still starve.
+     - high
+     - The held word is 0 whenever the valid flag is low, because the encoder
+       of an empty search gives 0. The specification is corrected, and the
+       fix rests on the assertion ``held_word_zero``, which is proved.
+     - ``make proof-pending`` (``held_word_zero`` and ``pending_room``) on
+       release 1.1.
+   * - E5
+     - An extra credit below 16 is taken, and the flag rises later on a
+       correct credit that then finds 16 held. The plan said such a credit is
+       counted with no flag.
+     - medium
+     - The interface specification gives the rule at the ports (judged at
+       t + 2 against 16 plus credits taken less words launched) and the
+       consequence.
+     - Run ``credits``, cases b and e: the drain credit sets the flag where
+       the model predicts.
+   * - E6
+     - A clear of ``STATUS`` bit 2 near an excess credit had no window at the
+       ports, so neither a testbench nor software could tell the outcome.
+     - medium
+     - A discarded credit at least 4 cycles before the ``reg_clk`` edge that
+       samples the clear is cleared by it, one after the clear's acknowledge
+       leaves the bit set, and in between the order is free.
+     - Run ``credits``, case f.
+   * - E7
+     - With 16 held, a credit just after ``rst_n`` falls is judged before the
+       reset reaches the credit logic and sets bit 2, which the reset keeps.
+       Three rows of the interface specification became false, and the
+       ``reg_rst_n`` window was not stated.
+     - medium
+     - The rows give the windows: 8 cycles after ``rst_n`` falls or rises,
+       order free. ``STATUS`` bit 2 is added to the reset table.
+     - Run ``credits``, case c.
+   * - E8
+     - During a march the partition still launches words that the top holds
+       back, so an excess credit may be taken without a flag.
+     - medium
+     - The interface specification and integration notes state it. With the
+       unit empty at the march start an excess credit is flagged.
+     - Run ``credits``, case d.
+   * - E9
+     - The new flop placed near the credit counter, by the east edge, would
+       leave 75 um or more of wire to the south-edge pin within the
+       partition's 200 ps.
+     - low
+     - The compare stays at the counter and the flop sits beside the counter
+       block's acknowledge register, next to the pin, so the long wire is the
+       flop's input with a whole cycle.
+     - Sign-off of ``rob_release_eco``, check ``slack``.
+   * - E10
+     - Each new flop joins a chain and changes its length and polarity, and
+       the plan did not rewrite the scan description.
+     - low
+     - The test manual and the hand-off's chain order are written from the
+       ECO'd netlists.
+     - ``make check-scan`` on the ECO'd layouts, and the test manual.
+   * - E11
+     - A discarded credit 9 cycles after ``reg_rst_n`` rises, just after a
+       ``reg_clk`` edge, was lost, against the 8-cycle window first written.
+       The configuration reset passes two ``reg_clk`` flops and three ``clk``
+       flops.
+     - medium
+     - The window runs to the 4th ``reg_clk`` edge after the rise, the edge
+       from which the register port accepts requests.
+     - Run ``credits``, case f, at both phases of the rise.

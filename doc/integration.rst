@@ -185,6 +185,18 @@ loop. With in-order traffic a credit pause of any length loses nothing,
 because the unit stages up to 128 descriptors and then lowers ``cmp_ready``.
 Completions that wait behind a gap in their domain's ring do not lower it.
 
+From release 1.1 the unit never holds more than 16 credits. A credit that
+finds 16 held is discarded and sets ``STATUS`` bit 2 (credit overrun), which
+software clears by writing 1 to it and which only ``reg_rst_n`` also clears.
+The check has a limit that the chip team should know: an early credit,
+returned while fewer than 16 are held, looks exactly like a correct one. It is
+taken without a flag, and the word that it lets out can over-run the traffic
+manager's buffer. The count then stays one ahead, and bit 2 is set only when
+a later credit, which may be a correct one, finds 16 held. A set bit 2 means
+that the traffic manager returned more credits than it received words, not
+that a word was lost. During a march words launched inside the unit still
+take credits, so an excess credit in that time may pass without a flag.
+
 Latencies
 ---------
 
@@ -285,15 +297,14 @@ domains 60 to 63 (local number 15 in every slice) are unowned. Their
 completions are dropped and counted as late, and no descriptor of theirs is
 ever sent. The engine cluster must not use them.
 
-A counter can lose 256 counts in release 1.0.1 (review finding F1). While
-the counter words hold no pending count, a domain whose skips, lates or
-releases each meet a counter read of another word, with nothing else reaching
-that counter macro, is never written back, and its pending count wraps after
-255. On the first macro this also holds back the loss token until another
-word of that macro is updated or the domain's own word is read (from the RTL,
-not simulated). Software that
-polls counters at one read in 16 cycles can meet it only if every such event
-lands in a read's cycle. Reading the domain's own word writes its count back.
+A counter can lose 256 counts in release 1.0.1 (review finding F1), and
+release 1.1 mends it. In 1.0.1, while the counter words hold no pending
+count, domain 0, whose skips, lates or releases each meet a counter read of
+another word, with nothing else reaching that counter macro, is never written
+back, and its pending count wraps after 255. On the first macro this also
+holds back the loss token until another word of that macro is updated or the
+domain's own word is read (from the RTL, not simulated). Reading the domain's
+own word writes its count back.
 
 The register file models have one typical corner only, so every figure that
 rests on a path or clock pin of a macro, and the SRAM power, is an estimate.
@@ -336,6 +347,14 @@ The unit's Liberty leaves out the path exceptions that end inside the unit
 (the ``rst_n`` and clock-crossing bounds), so its arcs there can be
 pessimistic. The register files have a typical view only, so every view that
 times a path through a macro is an estimate.
+
+Release 1.1 is built by ``make signoff`` and its views by ``make handoff``
+in the patched copy (``build/eco/build/handoff``). Against release 1.0.1 the
+release partition's LEF gains the output pin ``credit_overrun`` on the south
+edge, on M5, and its Liberty the pin's arcs. The release partition's and the
+top's GDS, Verilog, SPEF and chain order change with the ECO. The unit's LEF
+and its die pins do not change, and its Liberty changes only where the
+edited paths reach a port. The slices' views are those of 1.0.1.
 
 The unit's flat timing uses the netlists and parasitics of both levels
 together. The memory test and scan description for the test team is the test

@@ -273,18 +273,21 @@ count reaches 128 and is written back 6 cycles later without a pause of the
 token.
 
 The derivation holds only while the round-robin search can reach the word.
-In release 1.0 the search leaves out the word that it last held, and when no
-other word has a pending count it keeps that word with its valid flag low.
-A word that is then alone in holding pending counts is never written back,
-neither in an idle slot nor by the urgent rule. Its count grows at every
+In release 1.0 the search leaves out the word that it holds, and a search that
+finds no pending word holds word 0 with its valid flag low (the encoder of an
+empty vector gives 0). Word 0 is then left out of every later search, so when
+it alone holds pending counts it is never written back, neither in an idle
+slot nor by the urgent rule. Its count grows at every
 increment that a counter read displaces, up to one in 16 cycles, and wraps
 after 255, so 256 events are lost. On the first macro the urgent flag also
 stays high, and the loss token is withheld until another word of that macro
 is updated or the word is read, as the RTL reads (not simulated). The release partition's run
 ``starved_skips`` shows the fault, and the proof of ``pending_room`` replays
-it at the real size (see Verification). A search that also takes the held
-word while its valid flag is low passes that run. The fix is a functional
-change of the frozen RTL and is not part of release 1.0.1.
+it at the real size (see Verification). Release 1.1 mends it (see Release 1.1
+ECO): a search that finds no other word sets the valid flag when word 0 is
+pending, so word 0 becomes the live candidate. The assertion
+``held_word_zero`` states that the held word is 0 whenever the valid flag is
+low, which the fix relies on.
 
 Top
 ---
@@ -816,3 +819,53 @@ are final, and the partitions' port lists and the register map are fixed with
 it. After the freeze an RTL change needs a reason from a sign-off or run
 report, a review finding or a failing test, and its commit names that reason.
 The testbench, the constraints and the layout scripts are not frozen.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the function of release 1.0.1 by an ECO on its routed
+databases. The frozen RTL and scripts still build release 1.0.1, and the
+change is a patch in ``eco/`` that the build applies to a copy of the
+checkout (``tools/eco.mk``). The slices are not touched, so their 1.0.1 GDS
+and sign-off runs stand.
+
+======================  ============================================================
+Unit                    Change
+======================  ============================================================
+``rob_credit``          A credit that finds 16 held is discarded, and the new
+                        register ``overrun`` pulses for one cycle
+``rob_release``         New output port ``credit_overrun``, the ``overrun`` register
+``rob_top``             ``credit_overrun`` wired to the register block
+``rob_csr``             ``STATUS`` bit 2, the register ``overrun_flag``: set by
+                        ``credit_overrun``, cleared by a write of 1 and by the
+                        configuration reset, kept through core resets
+``rob_counter_pipe``    Word 0 becomes the write-back candidate when it alone is
+                        pending (finding F1), in both counter pipelines
+======================  ============================================================
+
+The edits are made on the routed databases by ``flow/eco_rob_release.tcl``
+and ``flow/eco_rob_top.tcl``, which find every register and net that they
+join by query. The release partition gains 12 cells: the compare of the
+count with 16, the gate into the adder's credit input, the ``overrun`` scan
+flop with its inverter and port buffer, and two gates in each counter
+pipeline. ``credit_overrun`` stands on the south edge, on M5 and its track
+grid like the neighbouring configuration pins, and the ``overrun`` flop sits
+beside the counter block's acknowledge register, whose port is on the same
+edge, so that the long wire is the flop's input with a whole cycle. The top
+gains 16 cells: the decode of a ``STATUS`` access, the flag's scan flop with
+its set, clear and reset gates, and a gate that ORs the flag into bit 2 of
+the read data register. Each new flop is a scan flop, joins the chain of its
+neighbour and takes that neighbour's clock leaf and scan enable. Existing
+cells are locked while the new ones are placed in free sites, and only the
+nets that the edits join are routed again, apart from two neighbouring nets
+of the top that the router moved (see the run record).
+
+The ECO'd netlists are proved equal to the patched RTL by the sign-off
+command's equivalence check and by the equivalence tool, with scan held off.
+Each changed level is signed off in its own configuration
+(``signoff/rob_release_eco.toml``, ``signoff/rob_top_eco.toml``) with the same
+locked limits, a frozen table against the 1.0.1 layout (placement, pins and
+their order, outline and clock tree, with the new pin and flop listed) and
+goals for cells added and moved, nets rerouted, and setup and hold at most
+5 ps below release 1.0.1's.
+
