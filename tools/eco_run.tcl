@@ -26,6 +26,11 @@ if {[info exists ::env(LEFS)]} {
     read_lef $lef
   }
   read_def $::env(DEF)
+
+  # the DEF carries no supply rules, so the grid script's are given again
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
 } else {
   read_db $::env(ODB)
 }
