@@ -204,6 +204,10 @@ module rob_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
+    // The design's assertions start once the first core reset has reached every level. Before that a
+    // netlist's reset registers hold their power-up values, and a one-cycle pulse of a slice's reset
+    // arms its checkers while the release partition still grants from an arbitrary state.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1025,6 +1029,8 @@ module rob_tb;
              REG_PERIOD, DOMAINS_PER_SLICE);
     traffic_only = test_name inside {"workload", "latency", "drops", "losses", "late", "credits", "polling",
                                      "random_start"};
+    repeat (8) @(posedge clk);
+    $asserton;
 
     // The window stands inside the first resets, which then last their minimum lengths, so that no
     // partition leaves reset with a shifted state.
