@@ -293,7 +293,7 @@ Address  Name             Access  Reset value   Reset by        Contents
                                                                 A write below 64 is stored as 64
 0x0008   ``BURST``        RW      8             ``reg_rst_n``   [4:0] burst limit. A write of 0 is
                                                                 stored as 1, of 17 to 31 as 16
-0x000C   ``STATUS``       RO, W1C 0             see below       [0] completions held off (counter clear
+0x000C   ``STATUS``       R/W1C   0             see below       [0] completions held off (counter clear
                                                                 or back-pressure), [1] march running,
                                                                 [2] credit overrun
 0x0010   ``BIST_CTRL``    WO                                    a write with [0] = 1 starts a march
