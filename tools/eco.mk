@@ -9,6 +9,7 @@ ECO_LEVELS := rob_release rob_top
 eco_results = $(ECO_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ECO_THREADS ?= 8
 ECO_SIGNOFF := rob_release_eco rob_top_eco
+ECO_SIGNOFF_ALL := rob_slice $(ECO_SIGNOFF)
 
 # in the copy every flow stage counts as done, since its build holds the
 # ECO'd results
@@ -80,14 +81,14 @@ eco-rob_top: eco-rob_release final-rob_top
 
 eco: eco-rob_top eco-synth
 
-# sign-off of release 1.1: the slices as built, the release partition and the
-# top in their ECO configurations from the patched copy, then the project's
-# own checks on the ECO'd unit. The floorplan checks read the final layouts.
+# sign-off of release 1.1 from the patched copy: the slice on its 1.0.1
+# layout, run again because its bench is the top's, whose RTL changed; the
+# release partition and the top in their ECO configurations; then the
+# project's own checks on the ECO'd unit. The floorplan checks read the final
+# layouts.
 signoff: final-rob_slice eco
 	status=0; \
-	echo "=== rob_slice $$(date -u +%FT%TZ)"; \
-	signoff run signoff/rob_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rob_slice || status=1; \
-	for config in $(ECO_SIGNOFF); do \
+	for config in $(ECO_SIGNOFF_ALL); do \
 	  echo "=== $$config $$(date -u +%FT%TZ)"; \
 	  (cd $(ECO_SRC) && signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$config) || status=1; \
 	done; \
