@@ -493,6 +493,9 @@ release    4,529   20      226 to 227
 top        823     6       148 to 151, one chain of 74 on ``reg_clk``
 =========  ======  ======  ===========================================
 
+Release 1.1's ECO adds one flop to a release chain (226 to 227) and one to a
+top chain (150 to 151), as the test manual gives.
+
 The unit has 98 chains. Most of the flops are the 2,048 slot-state flops of
 a slice and the 2,048 pending-count flops of the release partition (256
 counters of 8 bits).

@@ -147,28 +147,33 @@ level. The top carries every partition's chains to its own pins, so die chain
 from the scan trace of the routed netlists (``scripts/scan_chains.py``, run by
 ``make check-scan-rob_top SCAN_STAGE=final``).
 
-=========  =============  ===========================  ======  ======  =========  ===============
-Level      Die chains     Partition ports              Chains  Flops   Length     Clock
-=========  =============  ===========================  ======  ======  =========  ===============
-slice 0    0 to 17        ``u_slice0/scan_in[0:17]``   18      3,854   214, 215   ``clk``
-slice 1    18 to 35       ``u_slice1/scan_in[0:17]``   18      3,854   214, 215   ``clk``
-slice 2    36 to 53       ``u_slice2/scan_in[0:17]``   18      3,854   214, 215   ``clk``
-slice 3    54 to 71       ``u_slice3/scan_in[0:17]``   18      3,854   214, 215   ``clk``
-release    72 to 91       ``u_release/scan_in[0:19]``  20      4,529   226, 227   ``clk``
-top        92 to 96       top pins                     5       749     149, 150   ``clk``
-top        97             top pins                     1       74      74         ``reg_clk``
-=========  =============  ===========================  ======  ======  =========  ===============
+=========  =============  ===========================  ======  ======  ==========  ===============
+Level      Die chains     Partition ports              Chains  Flops   Length      Clock
+=========  =============  ===========================  ======  ======  ==========  ===============
+slice 0    0 to 17        ``u_slice0/scan_in[0:17]``   18      3,854   214, 215    ``clk``
+slice 1    18 to 35       ``u_slice1/scan_in[0:17]``   18      3,854   214, 215    ``clk``
+slice 2    36 to 53       ``u_slice2/scan_in[0:17]``   18      3,854   214, 215    ``clk``
+slice 3    54 to 71       ``u_slice3/scan_in[0:17]``   18      3,854   214, 215    ``clk``
+release    72 to 91       ``u_release/scan_in[0:19]``  20      4,530   226, 227    ``clk``
+top        92 to 96       top pins                     5       750     149 to 151  ``clk``
+top        97             top pins                     1       74      74          ``reg_clk``
+=========  =============  ===========================  ======  ======  ==========  ===============
 
-A partition's chain ``i`` ends at its own ``scan_out[i]``. Of the 20,768
-flops, every one is on a chain. The longest chain holds 227 flops.
+A partition's chain ``i`` ends at its own ``scan_out[i]``. Of the 20,770
+flops, every one is on a chain. The longest chain holds 227 flops. The figures
+are those of release 1.1, whose ECO added one flop to release chain 6 (die
+chain 78, now 227 flops), the partition's ``u_credit.overrun``, and one to die
+chain 96 (now 151 flops), the top's ``u_csr.overrun_flag``. In release 1.0.1
+these chains held 226 and 150 flops and were true.
 
 Because every flop passes ``QN`` to the next scan input and the stitch adds no
 inverter, the flop at position ``p`` of a chain (counted from 0 at the flop
 fed by ``scan_in``) holds the shifted bit inverted when ``p`` is odd, and a
 chain of odd length delivers its bits inverted at ``scan_out``. The inverting
 chains are 4 and 13 of each slice (die chains 4, 13, 22, 31, 40, 49, 58 and
-67), release chains 1, 3, 5, 7, 9, 12, 14, 16 and 18 (die chains 73, 75, 77,
-79, 81, 84, 86, 88 and 90) and die chain 94. Every other chain is true.
+67), release chains 1, 3, 5, 6, 7, 9, 12, 14, 16 and 18 (die chains 73, 75,
+77, 78, 79, 81, 84, 86, 88 and 90) and die chains 94 and 96. Every other chain
+is true.
 
 Chain order file
 ~~~~~~~~~~~~~~~~
