@@ -11,11 +11,11 @@ ECO_THREADS ?= 8
 ECO_SIGNOFF := rob_release_eco rob_top_eco
 ECO_SIGNOFF_ALL := rob_slice $(ECO_SIGNOFF)
 
-# in the copy every flow stage counts as done, since its build holds the
-# ECO'd results
+# in the copy the layout stages count as done, since its build holds the
+# ECO'd results; LAYOUT_KEPT (tools/flow.mk) does the same for synthesis too,
+# and for the make calls inside the checks
 ECO_LAYOUT_KEEP := $(foreach level,$(LEVELS),$(foreach stage,floorplan global-place place cts global-route route final image,-o $(stage)-$(level))) \
   $(foreach partition,$(PARTITIONS),-o views-$(partition)) -o synth-rob_top-boxes
-ECO_KEEP := $(ECO_LAYOUT_KEEP) $(foreach level,$(LEVELS),-o synth-$(level))
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD_DIR=$(ECO_BUILD)
 
 ECO_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -94,7 +94,7 @@ signoff: final-rob_slice eco
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check $$(date -u +%FT%TZ)"; \
-	  $(ECO_MAKE) $(ECO_KEEP) $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; }; \
+	  $(ECO_MAKE) LAYOUT_KEPT=1 $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; }; \
 	done; \
 	echo "=== check-eco-equivalence $$(date -u +%FT%TZ)"; \
 	$(MAKE) --no-print-directory check-eco-equivalence || { status=1; echo "FAIL check-eco-equivalence"; }; \
@@ -119,5 +119,5 @@ eco-bench: eco-src
 	for config in $(ECO_SIGNOFF); do \
 	  (cd $(ECO_SRC) && signoff run signoff/$$config.toml -j 4 --only design,bench --out build/signoff/bench-$$config) || status=1; \
 	done; \
-	$(ECO_MAKE) check-write-back || status=1; \
+	$(ECO_MAKE) LAYOUT_KEPT=1 check-write-back || status=1; \
 	exit $$status

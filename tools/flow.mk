@@ -167,8 +167,18 @@ views-$(1): final-$(1)
 	    $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_views.tcl > $(BUILD_DIR)/views/$(1)_$$$$corner.log 2>&1 || exit 1; done'
 endef
 
+# LAYOUT_KEPT=1 takes the layouts and views in BUILD_DIR as they stand, so
+# that checks in the ECO's copy, and the make calls they make, run on the
+# ECO'd layouts without a rebuild
+ifeq ($(LAYOUT_KEPT),1)
+KEPT_STAGES := synth floorplan global-place place cts global-route route final image
+.PHONY: $(foreach level,$(LEVELS),$(addsuffix -$(level),$(KEPT_STAGES))) $(addprefix views-,$(PARTITIONS))
+$(foreach level,$(LEVELS),$(addsuffix -$(level),$(KEPT_STAGES))) $(addprefix views-,$(PARTITIONS)):
+	@true
+else
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+endif
 
 # CI: the slice through global placement, held to its constraints in every
 # timed mode, its macros, supplies, floorplan and scan targets
