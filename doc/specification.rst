@@ -784,7 +784,22 @@ counter read meets a release or an event. Its runs ``urgent_releases``,
 urgent write-back and through core resets just after a displaced loss. The
 sign-off runs them with the top-level testbench for the release partition's
 coverage and mutants. Its fourth run, ``starved_skips``, fails on release 1.0
-(see Pending-count width) and is run by ``make check-write-back``.
+(see Pending-count width) and is run by ``make check-write-back``. Release
+1.1's sign-off runs it with the other three.
+
+In release 1.1 the testbench's model judges every returned credit against the
+16 that the unit can hold, two edges after it is sampled, and checks
+``STATUS`` bit 2 on every read outside the windows in which the interface
+specification leaves the order free. The ``credits`` run ends with the cases
+of the change: excess credits in a quiet unit, an excess credit beside the
+first launch of a stream, an early credit with 12 held, credits around core
+resets and during a march, clearing writes against excess credits, and
+``reg_rst_n`` at both phases of ``reg_clk``. The sign-off allows 12 runs, so
+these cases extend an existing run instead of adding one. The design's
+assertions are checked from the 8th cycle after power-up, once the first core
+reset has reached every level, because a netlist's reset registers can pulse a
+slice's reset in the first cycles and arm its checkers while the release
+partition still grants from an arbitrary state.
 
 The bound on the pending counts is also checked by a proof of
 ``pending_room`` in both counter pipelines, on the counter unit with its
@@ -794,6 +809,21 @@ and at most one counter read in 16 cycles. A separate proof shows that the
 arbiter gives the token as those rules assume. The prover finds the failing
 case of ``starved_skips`` at the real size (``make proof-pending``), so the
 property is not proved for release 1.0.
+
+For release 1.1 ``pending_room`` and ``held_word_zero`` are proved by
+one-step induction at 8 words with 6-bit counts, together with invariants
+that are proved with them (``formal/pending_invariants.sv``): the pending
+counts against ``nonzero_q`` and the urgent flag, the counts during the clear
+and a waiting read, and a potential that bounds each count above the
+threshold by the search's distance to it, the losses still due and the wait
+for the next read. A lemma that the next candidate is never further from a
+pending word than the present one is proved at both sizes and assumed by the
+induction. The potential gives 50 against the limit of 63 at that size, and
+205 against 255 at the real size on paper. The induction at 64 words ended
+undecided after 10 minutes, so the real size rests on the same invariants
+without a machine proof. The replays of the 1.0 failing case pass, and the
+same replay on a copy with the unfixed line must fail, which it does at step
+4,102.
 
 ==========================  =========  ========  ============
 Figure                      Run        Target    Measured
