@@ -146,6 +146,9 @@ image-$(1): final-$(1)
 	  EXTRA_LEFS="$(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).lef))" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_ROOT)/flow/save_image.tcl > $(BUILD_DIR)/$(1)/image.log 2>&1
 
+endef
+
+define floorplan_check_rules
 # floorplan and scan targets, and the placed timing at the slow corner
 .PHONY: check-$(1)
 check-$(1): place-$(1)
@@ -179,6 +182,7 @@ else
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 endif
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check_rules,$(level))))
 
 # CI: the slice through global placement, held to its constraints in every
 # timed mode, its macros, supplies, floorplan and scan targets
