@@ -16,8 +16,25 @@ rob_release,setup_slack_ns,0.011016
 rob_release,synth_cells,21627
 rob_release,timed_endpoints,28748
 rob_release,wire_length_um,118529
+rob_release_eco,bench_completions_per_kcycle,1000
+rob_release_eco,bench_cycles,10692
+rob_release_eco,bench_descriptors_per_kcycle,1000
+rob_release_eco,bench_head_latency_cycles,15
+rob_release_eco,bench_march_cycles,1290
+rob_release_eco,cell_area_um2,3550.35
+rob_release_eco,core_area_um2,8061.17
+rob_release_eco,die_area_um2,8486.08
+rob_release_eco,excepted_endpoints,0
+rob_release_eco,exceptions,5
+rob_release_eco,hold_slack_ns,0.006695
+rob_release_eco,period_ns,0.941
+rob_release_eco,power_mw,23.1973
+rob_release_eco,setup_slack_ns,0.009106
+rob_release_eco,synth_cells,21616
+rob_release_eco,timed_endpoints,28757
+rob_release_eco,wire_length_um,118976
 rob_slice,bench_completions_per_kcycle,1000
-rob_slice,bench_cycles,10676
+rob_slice,bench_cycles,10692
 rob_slice,bench_descriptors_per_kcycle,1000
 rob_slice,bench_head_latency_cycles,15
 rob_slice,bench_march_cycles,1290
@@ -28,7 +45,7 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,5
 rob_slice,hold_slack_ns,0.006311
 rob_slice,period_ns,0.941
-rob_slice,power_mw,33.5451
+rob_slice,power_mw,33.5353
 rob_slice,setup_slack_ns,0.011828
 rob_slice,synth_cells,22355
 rob_slice,timed_endpoints,25592
@@ -51,3 +68,21 @@ rob_top,setup_slack_ns,0.101276
 rob_top,synth_cells,2257
 rob_top,timed_endpoints,9133
 rob_top,wire_length_um,208048
+rob_top_eco,bench_completions_per_kcycle,1000
+rob_top_eco,bench_cycles,10692
+rob_top_eco,bench_descriptors_per_kcycle,1000
+rob_top_eco,bench_head_latency_cycles,15
+rob_top_eco,bench_march_cycles,1290
+rob_top_eco,cell_area_um2,1102.5
+rob_top_eco,core_area_um2,72463.9
+rob_top_eco,die_area_um2,74954.2
+rob_top_eco,excepted_endpoints,414
+rob_top_eco,exceptions,14
+rob_top_eco,hold_slack_ns,0.007482
+rob_top_eco,max_delays_ns,0.941
+rob_top_eco,period_ns,0.941
+rob_top_eco,power_mw,160.537
+rob_top_eco,setup_slack_ns,0.103406
+rob_top_eco,synth_cells,2267
+rob_top_eco,timed_endpoints,9139
+rob_top_eco,wire_length_um,208537
