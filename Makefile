@@ -91,8 +91,8 @@ ci:
 
 # release 1.0.1: every level from a clean checkout to GDS, then the sign-off
 # command at each level, and the project's own checks on the routed levels.
-# make signoff signs off release 1.1, the ECO on this build (tools/eco.mk). The runs are held
-# to the figures in runs/signoff.csv; SIGNOFF_FLAGS=--record writes new ones.
+# The runs are held to the figures in runs/signoff.csv; SIGNOFF_FLAGS=--record
+# writes new ones. make signoff signs off release 1.1 (tools/eco.mk).
 SIGNOFF_FLAGS ?=
 
 signoff-1.0.1: final-rob_slice final-rob_release final-rob_top

@@ -36,3 +36,6 @@ release,all,sign-off,11.0,0,6.3,0,0,,signoff run --release at every level on the
 counter_write_back,rob_release,bench,,,,,,,release bench takes pending counts to 129 and 128 through the urgent write-back; starved_skips fails on finding F1; draws slice 27/30 20/20 release 30/30 16/20 top 27/30 19/20
 release_1_0_1,all,sign-off,11.0,0,6.3,0,0,,make signoff on a clean clone of 07da1ad: SIGNOFF PASS at every level; check-write-back and proof-pending fail on finding F1
 release_1_0_1_runs,all,sign-off,11.0,0,6.3,0,0,,signoff run --release at every level on the clean build of 07da1ad: SIGNOFF PASS; not signed off, as check-write-back and proof-pending fail on F1
+eco_release_1_1_first,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of b466374: rob_top_eco failed grid ir gatesim levels; the top read from DEF lacked supply rules and the slice run was stale
+eco_release_1_1_second,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of c49c492: SIGNOFF PASS at every level; the three floorplan checks had no rule under LAYOUT_KEPT
+eco_release_1_1,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of c19b35c: release 1.1 SIGNOFF PASS at the slice and both ECO configurations and every own check; 12 and 16 cells added and none moved
