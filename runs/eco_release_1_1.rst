@@ -79,6 +79,9 @@ top:
   showed the same at seeds 6, 8 and 13. The new cells changed which values
   the seeds draw. The testbench now turns the design's assertions on 8 cycles
   after power-up, and all 24 gate-level runs pass.
+- ``mutants``: that run's patch held the bench of release 1.0.1, so the
+  mutants ``status_clear`` stuck at 0 and ``overrun`` with its reset inverted
+  survived (25 of 30). The ``credits`` run's new cases catch both.
 - ``levels``: the slice's 1.0.1 run was stale, because the slice's bench is
   the top's, whose RTL changed. The slice is now signed off again from the
   patched copy, on its 1.0.1 layout.
