@@ -144,3 +144,23 @@ induction at 8 words with 6-bit counts, and the replays of the 1.0 failing
 case pass, while the same replay on a copy with the unfixed line fails at
 frame 1,030. The induction at 64 words was stopped undecided after 10 minutes
 and is not part of the check.
+
+Release 1.1
+-----------
+
+``signoff run --release -j 12`` ran from the patched copy of that build, one
+level at a time:
+
+==================  ===========  ==========================================
+Configuration       Time         Result
+==================  ===========  ==========================================
+``rob_slice``       7 m 54 s     SIGNOFF PASS rob_slice: 28 passed
+``rob_release_eco`` 7 m 09 s     SIGNOFF PASS rob_release_eco: 29 passed
+``rob_top_eco``     19 m 32 s    SIGNOFF PASS rob_top_eco: 30 passed
+==================  ===========  ==========================================
+
+The copy holds no locked copies beside it, so ``lock`` had nothing to judge
+there. ``signoff lock`` in the checkout passes: the frozen RTL and the locked
+limits are those of release 1.0. CI (``bash .ci/run``) on a clean clone of
+``c8530b1`` gave 13 passed and 0 failed in 17 minutes 25 seconds, most of it
+beside the top's release run.

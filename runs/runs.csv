@@ -39,3 +39,4 @@ release_1_0_1_runs,all,sign-off,11.0,0,6.3,0,0,,signoff run --release at every l
 eco_release_1_1_first,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of b466374: rob_top_eco failed grid ir gatesim levels; the top read from DEF lacked supply rules and the slice run was stale
 eco_release_1_1_second,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of c49c492: SIGNOFF PASS at every level; the three floorplan checks had no rule under LAYOUT_KEPT
 eco_release_1_1,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of c19b35c: release 1.1 SIGNOFF PASS at the slice and both ECO configurations and every own check; 12 and 16 cells added and none moved
+eco_release_1_1_runs,all,sign-off,9.1,0,6.3,0,0,,signoff run --release from the patched copy of c19b35c's build: SIGNOFF PASS rob_slice rob_release_eco rob_top_eco; release 1.1

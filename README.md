@@ -17,8 +17,10 @@ release 1.0.1 (`runs/eco_release_1_1.rst`). `make signoff` on a clean clone of
 commit `c19b35c` rebuilt release 1.0.1 from RTL to GDS, applied the ECO to the
 release partition and the top, and ended in SIGNOFF PASS at the slice, at the
 release partition and the top in their ECO configurations, with every own
-check passing. The figures below come from that run unless a row names
-another.
+check passing. `signoff run --release` then passed at each of the three on
+the same build (`runs/eco_release_1_1.rst`), and `signoff lock` passes, since
+the frozen RTL and the locked limits are unchanged. The figures below come
+from the clean run unless a row names another.
 
 What changed since release 1.0.1:
 - A credit that finds the unit holding all 16 is discarded, also in a cycle
@@ -130,7 +132,7 @@ simulation and equivalence tools, described with the step each runs in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, CI_TIME: `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
+| `bash .ci/run` | the test command, 17.4 minutes at `c8530b1`: `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
 | `make signoff-1.0.1` | release 1.0.1 signed off as before, which fails `check-write-back` and `proof-pending` on F1 |
