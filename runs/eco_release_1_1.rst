@@ -151,13 +151,13 @@ Release 1.1
 ``signoff run --release -j 12`` ran from the patched copy of that build, one
 level at a time:
 
-==================  ===========  ==========================================
-Configuration       Time         Result
-==================  ===========  ==========================================
-``rob_slice``       7 m 54 s     SIGNOFF PASS rob_slice: 28 passed
-``rob_release_eco`` 7 m 09 s     SIGNOFF PASS rob_release_eco: 29 passed
-``rob_top_eco``     19 m 32 s    SIGNOFF PASS rob_top_eco: 30 passed
-==================  ===========  ==========================================
+=====================  ===========  ==========================================
+Configuration          Time         Result
+=====================  ===========  ==========================================
+``rob_slice``          7 m 54 s     SIGNOFF PASS rob_slice: 28 passed
+``rob_release_eco``    7 m 09 s     SIGNOFF PASS rob_release_eco: 29 passed
+``rob_top_eco``        19 m 32 s    SIGNOFF PASS rob_top_eco: 30 passed
+=====================  ===========  ==========================================
 
 The copy holds no locked copies beside it, so ``lock`` had nothing to judge
 there. ``signoff lock`` in the checkout passes: the frozen RTL and the locked
