@@ -121,3 +121,8 @@ eco-bench: eco-src
 	done; \
 	$(ECO_MAKE) LAYOUT_KEPT=1 check-write-back || status=1; \
 	exit $$status
+
+# release 1.1's hand-off views, from the ECO'd layouts, in build/eco/build/handoff
+.PHONY: eco-handoff
+eco-handoff: eco
+	@$(ECO_MAKE) LAYOUT_KEPT=1 handoff
