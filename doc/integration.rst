@@ -348,8 +348,8 @@ The unit's Liberty leaves out the path exceptions that end inside the unit
 pessimistic. The register files have a typical view only, so every view that
 times a path through a macro is an estimate.
 
-Release 1.1 is built by ``make signoff`` and its views by ``make handoff``
-in the patched copy (``build/eco/build/handoff``). Against release 1.0.1 the
+Release 1.1 is built by ``make signoff``, and ``make eco-handoff`` writes its
+views from the patched copy to ``build/eco/build/handoff``. Against release 1.0.1 the
 release partition's LEF gains the output pin ``credit_overrun`` on the south
 edge, on M5, and its Liberty the pin's arcs. The release partition's and the
 top's GDS, Verilog, SPEF and chain order change with the ECO. The unit's LEF

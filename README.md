@@ -114,8 +114,9 @@ Open:
 
 ## Hand-off views
 
-`make handoff` writes release 1.0.1's views to `build/handoff`, and `make
-signoff` writes release 1.1's to `build/eco/build/handoff`: GDS of
+`make eco-handoff` (also run by `make signoff`) writes release 1.1's views to
+`build/eco/build/handoff`, and `make handoff` release 1.0.1's to
+`build/handoff`: GDS of
 each partition, of the top and of the merged unit; LEF of each partition and
 of the unit; Liberty of each at the slow, typical and fast corners; the routed
 netlists with scan; SPEF of each level at each corner; SDC of each level for
@@ -137,6 +138,7 @@ simulation and equivalence tools, described with the step each runs in
 | `make signoff` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
 | `make signoff-1.0.1` | release 1.0.1 signed off as before, which fails `check-write-back` and `proof-pending` on F1 |
 | `make eco` | the ECO alone, on a built 1.0.1, about a minute |
+| `make eco-handoff` | release 1.1's hand-off views |
 | `make handoff` | release 1.0.1's hand-off views |
 | `make check-write-back` | the release partition's run `starved_skips` in the simulator, which fails on F1 in 1.0.1 and passes in the patched copy |
 | `make proof-pending` | on the patched copy: the induction proof of `pending_room` at 8 words and the F1 replays (SBY), about 3 minutes |
