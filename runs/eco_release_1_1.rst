@@ -163,4 +163,5 @@ The copy holds no locked copies beside it, so ``lock`` had nothing to judge
 there. ``signoff lock`` in the checkout passes: the frozen RTL and the locked
 limits are those of release 1.0. CI (``bash .ci/run``) on a clean clone of
 ``c8530b1`` gave 13 passed and 0 failed in 17 minutes 25 seconds, most of it
-beside the top's release run.
+beside the top's release run, and on a clean clone of ``c2754a5``, alone,
+13 passed and 0 failed in 15 minutes 10 seconds.

@@ -133,7 +133,7 @@ simulation and equivalence tools, described with the step each runs in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, 17.4 minutes at `c8530b1`: `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
+| `bash .ci/run` | the test command, 15.2 minutes at `c2754a5`: `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
 | `make signoff-1.0.1` | release 1.0.1 signed off as before, which fails `check-write-back` and `proof-pending` on F1 |
