@@ -1,0 +1,45 @@
+# the 1.125 GHz speed grade. It runs from the grade's patched copy, where
+# flow/ holds the grade's settings and constraints (grade_1125/flow here).
+include = "signoff/rob_slice_1125.limits.toml"
+design = "designs/rob_slice_1125.json"
+
+[files]
+synth = "build/rob_slice/synth/rob_slice.v"
+def = "build/rob_slice/final.def"
+gds = "build/rob_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rob_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/sram/fakeregfile_128x64.sv"]
+
+# the release partition's counter macros stand in the bench around the slice
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/sram/fakeregfile_64x64.sv"]
+
+# ports are registered on both sides. The slice keeps 200 ps of the
+# 860 ps left after uncertainty for its own pin paths, and 660 ps lie outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.660]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, so the synthesized netlist has the scan ports unconnected"
