@@ -1,0 +1,77 @@
+# the 1.125 GHz speed grade: release 1.1's function, built whole from
+# synthesis at a 0.888 ns core period in a copy of its own. The copy takes
+# both release 1.1 patches, then the grade's own patches by name, and
+# grade_1125/flow over flow/, so every stage and check runs there unchanged.
+GRADE_DIR := $(BUILD_DIR)/grade_1125
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_BUILD := $(GRADE_DIR)/build
+GRADE_PATCHES := eco/credit_overrun_rtl.patch eco/credit_overrun_tests.patch
+GRADE_OWN_PATCHES :=
+GRADE_LEVELS := rob_slice rob_release rob_top
+GRADE_SIGNOFF := $(addsuffix _1125,$(GRADE_LEVELS))
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUILD)
+
+# the project's own checks on the grade's routed levels; the proofs and the
+# release partition's write-back run judge the RTL, which is release 1.1's
+GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop \
+  check-flat check-neighbour check-march-flat check-testlogic
+
+.PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
+
+grade-src:
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC) $(GRADE_BUILD)
+	@cd $(FLOW_ROOT) && git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(GRADE_SRC)
+	@for patch in $(GRADE_PATCHES) $(addprefix grade_1125/patches/,$(GRADE_OWN_PATCHES)); do \
+	  patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $(FLOW_ROOT)/$$patch || { echo "FAIL grade: $$patch does not apply"; exit 1; }; \
+	done
+	@cp -r $(GRADE_SRC)/grade_1125/flow/. $(GRADE_SRC)/flow/
+	@cp $(GRADE_SRC)/designs/rob_top_1125.json $(GRADE_SRC)/design.json
+	@cp $(GRADE_SRC)/designs/rob_slice_1125.json $(GRADE_SRC)/designs/rob_slice.json
+	@cp $(GRADE_SRC)/designs/rob_release_1125.json $(GRADE_SRC)/designs/rob_release.json
+	@ln -sfn $(GRADE_BUILD) $(GRADE_SRC)/build
+	@echo "grade 1125: $(words $(GRADE_PATCHES) $(GRADE_OWN_PATCHES)) patches applied to a copy in $(GRADE_SRC)"
+
+grade-synth: grade-src
+	@$(GRADE_MAKE) synth-rob_slice synth-rob_release
+
+# every level through global placement, for judging a change
+grade-place: grade-src
+	@$(GRADE_MAKE) -j 2 global-place-rob_slice global-place-rob_release
+
+grade-final: grade-src
+	@$(GRADE_MAKE) -j 2 final-rob_slice final-rob_release
+	@$(GRADE_MAKE) final-rob_top image-rob_top image-rob_slice image-rob_release
+
+# the lock is judged in the checkout, since the copy has no locked files
+# beside it; then the three grade levels from the copy and the own checks on
+# its routed layouts
+signoff-1125:
+	@echo "=== lock $$(date -u +%FT%TZ)"
+	@signoff lock
+	@$(MAKE) --no-print-directory grade-final
+	@status=0; \
+	for config in $(GRADE_SIGNOFF); do \
+	  echo "=== $$config $$(date -u +%FT%TZ)"; \
+	  (cd $(GRADE_SRC) && signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$config) || status=1; \
+	done; \
+	for check in $(GRADE_CHECKS); do \
+	  echo "=== $$check $$(date -u +%FT%TZ)"; \
+	  $(GRADE_MAKE) LAYOUT_KEPT=1 $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; }; \
+	done; \
+	echo "=== end $$(date -u +%FT%TZ)"; \
+	exit $$status
+
+handoff-1125: grade-final
+	@$(GRADE_MAKE) LAYOUT_KEPT=1 handoff
+
+# CI: each grade level's constraints on its synthesized netlist; the top with
+# its partitions as empty boxes, so that no partition is routed
+early-1125: grade-src
+	@$(GRADE_MAKE) synth-rob_slice synth-rob_release synth-rob_top-boxes
+	@status=0; \
+	for level in rob_slice rob_release; do \
+	  (cd $(GRADE_SRC) && signoff run signoff/$${level}_1125.toml -j 4 --early build/$$level/synth/$$level.v --out build/signoff/early-$${level}_1125) || status=1; \
+	done; \
+	(cd $(GRADE_SRC) && signoff run signoff/rob_top_1125.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v --out build/signoff/early-rob_top_1125) || status=1; \
+	exit $$status
