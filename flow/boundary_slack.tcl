@@ -107,6 +107,7 @@ if {[info exists ::env(SDC)]} {
 }
 set rows {}
 set clock_rows {}
+set pin_rows {}
 foreach mode $modes {
   puts "\nmode $mode"
   link_flat
@@ -160,6 +161,63 @@ foreach mode $modes {
         $group $direction [llength $pins] {*}$shown [join $ends {, }]]
     }
 
+    # per pin, for deriving the partition budgets: the arrival at the cells
+    # behind each input and the required time at the driver of each output,
+    # both against the mean clock arrival at the partition's registers
+    if {[info exists ::env(PIN_TABLE)] && $mode in {func mbist}} {
+      set middles {}
+      foreach pin [all_registers -clock_pins -rise_clock clk] {
+        if {[string match $instance/* [get_full_name $pin]]} {
+          with_output_to_variable text [list report_arrival -digits 3 $pin]
+          if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend middles [expr {($early + $late) / 2.0}]
+          }
+        }
+      }
+      if {![llength $middles]} {
+        fail "$mode: no register clock arrivals in $instance"
+        continue
+      }
+      set register_mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      foreach pin [get_pins $instance/*] {
+        set port [lindex [split [get_full_name $pin] /] end]
+        if {$port in {clk scan_en}} {
+          continue
+        }
+        set direction [get_property $pin direction]
+        set leaves [get_pins -quiet -of_objects [get_nets -quiet $instance/$port] \
+          -filter "direction == [expr {$direction eq {input} ? {input} : {output}}]"]
+        set late {}
+        set early {}
+        foreach leaf $leaves {
+          with_output_to_variable text [list report_arrival -digits 3 $leaf]
+          foreach {-> low high} [regexp -all -inline {\(clk [\^v]\) [rf] ([-0-9.]+):([-0-9.]+)} $text] {
+            lappend early $low
+            lappend late $high
+          }
+        }
+        if {![llength $late]} {
+          lappend pin_rows [format "pin %s %s %s %s %.1f untimed" $corner $mode $instance $port $register_mean]
+          continue
+        }
+        set latest [tcl::mathfunc::max {*}$late]
+        set earliest [tcl::mathfunc::min {*}$early]
+        if {$direction eq "input"} {
+          lappend pin_rows [format "pin %s %s %s %s %.1f input %.1f %.1f" $corner $mode $instance $port \
+            $register_mean $latest $earliest]
+          continue
+        }
+        set setup [worst_through $leaves max]
+        set hold [worst_through $leaves min]
+        if {![llength $setup] || ![llength $hold]} {
+          lappend pin_rows [format "pin %s %s %s %s %.1f untimed" $corner $mode $instance $port $register_mean]
+          continue
+        }
+        lappend pin_rows [format "pin %s %s %s %s %.1f output %.1f %.1f" $corner $mode $instance $port \
+          $register_mean [expr {$latest + [lindex $setup 0]}] [expr {$earliest - [lindex $hold 0]}]]
+      }
+    }
+
     # arrival at the clock pin, taken at the cells on its net inside the
     # partition, whose netlist is flat
     set leaves [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
@@ -191,6 +249,11 @@ puts [format "%-8s %-5s %-6s %-9s %-10s %-6s %4s %9s %9s  %s" "" corner mode ins
 puts [join $rows \n]
 puts "\nclock pin arrival, mid-point of early and late, in ps"
 puts [join $clock_rows \n]
+if {[info exists ::env(PIN_TABLE)]} {
+  set out [open $::env(PIN_TABLE) w]
+  puts $out [join $pin_rows \n]
+  close $out
+}
 if {[llength $failures]} {
   puts "FAIL: boundary slack at the $corner corner, [llength $failures] failures"
   exit 1

@@ -1,6 +1,6 @@
 # the 1.125 GHz speed grade. It runs from the grade's patched copy, where
 # flow/ holds the grade's settings and constraints (grade_1125/flow here).
-include = "signoff/rob_slice_1125.limits.toml"
+include = ["signoff/rob_slice_1125.limits.toml", "signoff/rob_slice_1125.budgets.toml"]
 design = "designs/rob_slice_1125.json"
 
 [files]
@@ -29,14 +29,8 @@ model = ["model/sram/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["model/sram/fakeregfile_64x64.sv"]
 
-# ports are registered on both sides. The slice keeps 200 ps of the
-# 860 ps left after uncertainty for its own pin paths, and 660 ps lie outside.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.660]
-output_ns = [0.0, 0.660]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+# the port budgets of every pin stand in the included budgets file, written
+# with the constraints' pin budgets
 
 [[inserted]]
 hold = { scan_en = 0 }

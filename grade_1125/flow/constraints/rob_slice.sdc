@@ -44,9 +44,10 @@ if {![info exists ::env(ABSTRACT_VIEW)]} {
 set_load 5 [all_outputs]
 
 # partition ports
-# every port is registered on both sides, so a crossing runs flop, pin, top
-# wiring, pin, flop in one cycle. Each partition keeps 200 ps at its end and
-# the driving partition and the top share the rest.
+# each pin has its own budget, from the top's measured earliest and latest
+# arrivals at the grade's period, so that hold repair at an input adds no
+# delay that the top's wiring already gives. Shift keeps one budget a pin,
+# from the shift period, and so do pins that no core-clock path crosses.
 set inside 200.0
 set budget [expr {$period - 28.0 - $inside}]
 source /opt/signoff/sdc.tcl
@@ -56,6 +57,20 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+if {$mode ne "shift"} {
+  source [file join [file dirname [info script]] rob_slice_budgets.tcl]
+  dict for {name budget} $pin_budgets {
+    lassign $budget direction latest earliest
+    set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$direction eq "input"} {
+      set_input_delay {*}$outside -max $latest $port
+      set_input_delay {*}$outside -min $earliest $port
+    } elseif {$direction eq "output"} {
+      set_output_delay {*}$outside -max $latest $port
+      set_output_delay {*}$outside -min $earliest $port
+    }
+  }
+}
 
 # scan enable
 if {$mode eq "merged"} {
