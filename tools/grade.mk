@@ -35,12 +35,19 @@ grade-src:
 grade-synth: grade-src
 	@$(GRADE_MAKE) synth-rob_slice synth-rob_release
 
-# every level through global placement, for judging a change
+# the two partitions side by side, each make with its own job server, since
+# the flow's stages of one level must run in order: $(call grade_partitions,STAGE)
+grade_partitions = $(GRADE_MAKE) $(1)-rob_slice > $(GRADE_DIR)/$(1)-rob_slice.out 2>&1 & slice=$$!; \
+  $(GRADE_MAKE) $(1)-rob_release > $(GRADE_DIR)/$(1)-rob_release.out 2>&1 & release=$$!; \
+  status=0; wait $$slice || status=1; wait $$release || status=1; \
+  cat $(GRADE_DIR)/$(1)-rob_slice.out $(GRADE_DIR)/$(1)-rob_release.out; exit $$status
+
+# both partitions through global placement, for judging a change
 grade-place: grade-src
-	@$(GRADE_MAKE) -j 2 global-place-rob_slice global-place-rob_release
+	@$(call grade_partitions,global-place)
 
 grade-final: grade-src
-	@$(GRADE_MAKE) -j 2 final-rob_slice final-rob_release
+	@$(call grade_partitions,final)
 	@$(GRADE_MAKE) final-rob_top image-rob_top image-rob_slice image-rob_release
 
 # the lock is judged in the checkout, since the copy has no locked files
@@ -75,3 +82,25 @@ early-1125: grade-src
 	done; \
 	(cd $(GRADE_SRC) && signoff run signoff/rob_top_1125.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v --out build/signoff/early-rob_top_1125) || status=1; \
 	exit $$status
+
+# the partitions' pin budgets from the grade's routed top, timed flat in
+# func and mbist at the slow and fast corners, written back into the
+# checkout's constraints and limits
+GRADE_BUDGETS := $(GRADE_DIR)/budgets
+grade_routed = $(GRADE_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+.PHONY: derive-budgets-1125
+derive-budgets-1125:
+	@mkdir -p $(GRADE_BUDGETS)
+	@status=0; for corner in slow fast; do \
+	  CORNER_NAME=$$corner MODES="func mbist" PIN_TABLE=$(GRADE_BUDGETS)/pins_$$corner.txt \
+	    SDC=$(FLOW_ROOT)/grade_1125/flow/constraints/rob_top.sdc TOP_RESULTS=$(call grade_routed,rob_top) \
+	    SLICE_RESULTS=$(call grade_routed,rob_slice) RELEASE_RESULTS=$(call grade_routed,rob_release) \
+	    laypnr -threads 4 -exit $(FLOW_ROOT)/flow/boundary_slack.tcl > $(GRADE_BUDGETS)/boundary_$$corner.txt 2>&1 & \
+	done; for corner in slow fast; do wait -n || status=1; done; \
+	grep -h '^FAIL' $(GRADE_BUDGETS)/boundary_*.txt; [ $$status -eq 0 ]
+	@for level in rob_slice rob_release; do \
+	  python3 $(FLOW_ROOT)/scripts/pin_budgets.py --period 888 --level $$level \
+	    --tcl $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_budgets.tcl --toml $(FLOW_ROOT)/signoff/$${level}_1125.budgets.toml \
+	    $(GRADE_BUDGETS)/pins_slow.txt $(GRADE_BUDGETS)/pins_fast.txt || exit 1; \
+	done
