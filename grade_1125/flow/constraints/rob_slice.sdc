@@ -58,7 +58,13 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 if {$mode ne "shift"} {
-  source [file join [file dirname [info script]] rob_slice_budgets.tcl]
+  # the flow reads a copy of this file from its results, so the budgets are
+  # found beside the level's own constraints
+  set folder [file dirname [info script]]
+  if {[info exists ::env(LEVEL_SDC)]} {
+    set folder [file dirname $::env(LEVEL_SDC)]
+  }
+  source [file join $folder rob_slice_budgets.tcl]
   dict for {name budget} $pin_budgets {
     lassign $budget direction latest earliest
     set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
