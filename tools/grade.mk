@@ -18,17 +18,22 @@ GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check
 
 .PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
 
+# the copy is put together beside the old one and then brought over, so a
+# file that did not change keeps its place for a run that is reading it
+GRADE_NEXT := $(GRADE_DIR)/next
 grade-src:
-	@rm -rf $(GRADE_SRC)
-	@mkdir -p $(GRADE_SRC) $(GRADE_BUILD)
-	@cd $(FLOW_ROOT) && git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(GRADE_SRC)
+	@rm -rf $(GRADE_NEXT)
+	@mkdir -p $(GRADE_NEXT) $(GRADE_SRC) $(GRADE_BUILD)
+	@cd $(FLOW_ROOT) && git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(GRADE_NEXT)
 	@for patch in $(GRADE_PATCHES) $(addprefix grade_1125/patches/,$(GRADE_OWN_PATCHES)); do \
-	  patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $(FLOW_ROOT)/$$patch || { echo "FAIL grade: $$patch does not apply"; exit 1; }; \
+	  patch -d $(GRADE_NEXT) -p1 --no-backup-if-mismatch --quiet < $(FLOW_ROOT)/$$patch || { echo "FAIL grade: $$patch does not apply"; exit 1; }; \
 	done
-	@cp -r $(GRADE_SRC)/grade_1125/flow/. $(GRADE_SRC)/flow/
-	@cp $(GRADE_SRC)/designs/rob_top_1125.json $(GRADE_SRC)/design.json
-	@cp $(GRADE_SRC)/designs/rob_slice_1125.json $(GRADE_SRC)/designs/rob_slice.json
-	@cp $(GRADE_SRC)/designs/rob_release_1125.json $(GRADE_SRC)/designs/rob_release.json
+	@cp -r $(GRADE_NEXT)/grade_1125/flow/. $(GRADE_NEXT)/flow/
+	@cp $(GRADE_NEXT)/designs/rob_top_1125.json $(GRADE_NEXT)/design.json
+	@cp $(GRADE_NEXT)/designs/rob_slice_1125.json $(GRADE_NEXT)/designs/rob_slice.json
+	@cp $(GRADE_NEXT)/designs/rob_release_1125.json $(GRADE_NEXT)/designs/rob_release.json
+	@rsync -rlc --delete --exclude /build $(GRADE_NEXT)/ $(GRADE_SRC)/
+	@rm -rf $(GRADE_NEXT)
 	@ln -sfn $(GRADE_BUILD) $(GRADE_SRC)/build
 	@echo "grade 1125: $(words $(GRADE_PATCHES) $(GRADE_OWN_PATCHES)) patches applied to a copy in $(GRADE_SRC)"
 
