@@ -13,6 +13,11 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# clock-path slew
+# the limit stays within the clock cells' characterized tables up to 80 ps, 9%
+# of the core period
+set_max_transition 80 -clock_path [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -67,7 +72,14 @@ if {$mode ne "shift"} {
   source [file join $folder rob_release_budgets.tcl]
   dict for {name budget} $pin_budgets {
     lassign $budget direction latest earliest
-    set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    # timers differ on whether a bus bit's brackets are escaped
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {![llength $port]} {
+      error "pin budget for $name, which is no port"
+    }
     if {$direction eq "input"} {
       set_input_delay {*}$outside -max $latest $port
       set_input_delay {*}$outside -min $earliest $port

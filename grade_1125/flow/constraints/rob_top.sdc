@@ -18,6 +18,11 @@ create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-path slew
+# the limit stays within the clock cells' characterized tables up to 80 ps, 9%
+# of the core period
+set_max_transition 80 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
