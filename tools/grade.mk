@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUIL
 # the project's own checks on the grade's routed levels; the proofs and the
 # release partition's write-back run judge the RTL, which is release 1.1's
 GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop \
-  check-flat check-neighbour check-march-flat check-testlogic
+  check-flat check-neighbour check-clock-slew check-march-flat check-testlogic
 
 .PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
 
