@@ -3,7 +3,7 @@ SHELL := bash
 LEVELS := rob_slice rob_release rob_top
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all ci ci-mutants bench mutants coverage early model signoff signoff-1.0.1 clean
+.PHONY: all ci ci-mutants bench mutants coverage early model signoff signoff-1.0.1 signoff-1.1 signoff-1125 clean
 
 all: signoff
 
@@ -77,7 +77,7 @@ ci-mutants:
 $(CI_MUTANTS): ci-mutants-%:
 	signoff run signoff/$*.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/ci-mutants-$*
 
-CI_STEPS = bench eco-bench coverage ci-mutants ci-flow equivalence-rob_slice early check-xprop-rtl $(SELFTESTS)
+CI_STEPS = bench eco-bench coverage ci-mutants ci-flow equivalence-rob_slice early early-1125 check-xprop-rtl $(SELFTESTS)
 
 ci:
 	@passed=0; failed=0; \
@@ -92,7 +92,8 @@ ci:
 # release 1.0.1: every level from a clean checkout to GDS, then the sign-off
 # command at each level, and the project's own checks on the routed levels.
 # The runs are held to the figures in runs/signoff.csv; SIGNOFF_FLAGS=--record
-# writes new ones. make signoff signs off release 1.1 (tools/eco.mk).
+# writes new ones. make signoff signs off release 1.1 (tools/eco.mk) and then
+# the 1.125 GHz grade (tools/grade.mk).
 SIGNOFF_FLAGS ?=
 
 signoff-1.0.1: final-rob_slice final-rob_release final-rob_top

@@ -199,7 +199,7 @@ def check_view(folder, name, kind, level, extra, args):
         if not all(found) or (float(found[0][1]), float(found[1][1])) != (voltage, temperature):
             raise Failure(f"{name} is not characterized at the {extra} corner ({voltage} V, {temperature} C)")
     if kind == "sdc":
-        check_sdc(text, level, extra, tomllib.loads((args.root / f"signoff/{level}.limits.toml").read_text()))
+        check_sdc(text, level, extra, tomllib.loads((args.root / f"signoff/{level}{args.limits}.limits.toml").read_text()))
     if kind == "chains":
         declared = sum(int(count) for count in re.findall(r"^chain \d+ \S+ \S+ (\d+) ", text, re.M))
         listed = len(re.findall(r"^  \d+ \S+ \S+ [01]$", text, re.M))
@@ -304,6 +304,7 @@ def main():
     writer.add_argument("folder", type=pathlib.Path)
     writer.add_argument("--root", type=pathlib.Path, required=True)
     writer.add_argument("--def", dest="def_pairs", action="append", default=[], help="LEVEL=DEF")
+    writer.add_argument("--limits", default="", help="suffix of the limits files, such as _1125 for a speed grade")
     checker = commands.add_parser("check")
     checker.add_argument("folder", type=pathlib.Path)
     single = commands.add_parser("gds")
