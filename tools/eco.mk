@@ -86,7 +86,7 @@ eco: eco-rob_top eco-synth
 # release partition and the top in their ECO configurations; then the
 # project's own checks on the ECO'd unit. The floorplan checks read the final
 # layouts.
-signoff: final-rob_slice eco
+signoff-1.1: final-rob_slice eco
 	status=0; \
 	for config in $(ECO_SIGNOFF_ALL); do \
 	  echo "=== $$config $$(date -u +%FT%TZ)"; \

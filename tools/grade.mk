@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUIL
 # the project's own checks on the grade's routed levels; the proofs and the
 # release partition's write-back run judge the RTL, which is release 1.1's
 GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop \
-  check-flat check-neighbour check-clock-slew check-march-flat check-testlogic
+  check-flat check-neighbour check-clock-slew check-march-flat check-testlogic handoff
 
 .PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
 
@@ -69,13 +69,13 @@ signoff-1125:
 	done; \
 	for check in $(GRADE_CHECKS); do \
 	  echo "=== $$check $$(date -u +%FT%TZ)"; \
-	  $(GRADE_MAKE) LAYOUT_KEPT=1 $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; }; \
+	  $(GRADE_MAKE) LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125 $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; }; \
 	done; \
 	echo "=== end $$(date -u +%FT%TZ)"; \
 	exit $$status
 
 handoff-1125: grade-final
-	@$(GRADE_MAKE) LAYOUT_KEPT=1 handoff
+	@$(GRADE_MAKE) LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125 handoff
 
 # CI: each grade level's constraints on its synthesized netlist; the top with
 # its partitions as empty boxes, so that no partition is routed
@@ -109,3 +109,11 @@ derive-budgets-1125:
 	    --tcl $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_budgets.tcl --toml $(FLOW_ROOT)/signoff/$${level}_1125.budgets.toml \
 	    $(GRADE_BUDGETS)/pins_slow.txt $(GRADE_BUDGETS)/pins_fast.txt || exit 1; \
 	done
+
+# release 1.1, then the grade, each from its own copy
+.PHONY: signoff-1.1
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1125 || status=1; \
+	exit $$status

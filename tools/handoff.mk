@@ -8,6 +8,8 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func mbist shift
 HANDOFF_ASAP7 := $(FLOW_HOME)/platforms/asap7
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
+# the limits files that the SDC are held to: signoff/LEVEL$(HANDOFF_LIMITS).limits.toml
+HANDOFF_LIMITS ?=
 HANDOFF_LEFS := $(foreach flavour,R L SL,$(HANDOFF_ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(HANDOFF_ASAP7)/lef/fakeregfile_128x64.lef $(HANDOFF_ASAP7)/lef/fakeregfile_64x64.lef
 handoff_results = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
@@ -59,7 +61,7 @@ handoff: final-rob_slice final-rob_release final-rob_top views-rob_slice views-r
 	done
 	@python3 $(HANDOFF_ROOT)/scripts/scan_order.py --top rob_top $(addprefix --lef ,$(HANDOFF_LEFS)) \
 	  --out $(HANDOFF)/rob_top.chains $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).v)
-	@$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py write $(HANDOFF) --root $(HANDOFF_ROOT) \
+	@$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py write $(HANDOFF) --root $(HANDOFF_ROOT) --limits "$(HANDOFF_LIMITS)" \
 	  $(foreach level,$(HANDOFF_LEVELS),--def $(level)=$(BUILD_DIR)/$(level)/final.def)
 	@$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py check $(HANDOFF)
 
