@@ -8,7 +8,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # core clock
-set period [expr {$mode eq "shift" ? 10000.0 : 888.0}]
+set core_period 888.0
+set period [expr {$mode eq "shift" ? 10000.0 : $core_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -50,9 +51,10 @@ set_load 5 [all_outputs]
 
 # partition ports
 # each pin has its own budget, from the top's measured earliest and latest
-# arrivals at the grade's period, so that hold repair at an input adds no
-# delay that the top's wiring already gives. Shift keeps one budget a pin,
-# from the shift period, and so do pins that no core-clock path crosses.
+# arrivals at the core period, so that hold repair at an input adds no delay
+# that the top's wiring already gives. In shift the outside of each path
+# gains the longer period, and the inside keeps its share. Pins that no
+# core-clock path crosses keep one budget from the period.
 set inside 200.0
 set budget [expr {$period - 28.0 - $inside}]
 source /opt/signoff/sdc.tcl
@@ -62,31 +64,31 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-if {$mode ne "shift"} {
-  # the flow reads a copy of this file from its results, so the budgets are
-  # found beside the level's own constraints
-  set folder [file dirname [info script]]
-  if {[info exists ::env(LEVEL_SDC)]} {
-    set folder [file dirname $::env(LEVEL_SDC)]
+set stretch [expr {$period - $core_period}]
+# the flow reads a copy of this file from its results, so the budgets are
+# found beside the level's own constraints
+set folder [file dirname [info script]]
+if {[info exists ::env(LEVEL_SDC)]} {
+  set folder [file dirname $::env(LEVEL_SDC)]
+}
+source [file join $folder rob_release_budgets.tcl]
+dict for {name budget} $pin_budgets {
+  lassign $budget direction latest earliest
+  set latest [expr {$latest + $stretch}]
+  # timers differ on whether a bus bit's brackets are escaped
+  set port [get_ports -quiet $name]
+  if {![llength $port]} {
+    set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
   }
-  source [file join $folder rob_release_budgets.tcl]
-  dict for {name budget} $pin_budgets {
-    lassign $budget direction latest earliest
-    # timers differ on whether a bus bit's brackets are escaped
-    set port [get_ports -quiet $name]
-    if {![llength $port]} {
-      set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {![llength $port]} {
-      error "pin budget for $name, which is no port"
-    }
-    if {$direction eq "input"} {
-      set_input_delay {*}$outside -max $latest $port
-      set_input_delay {*}$outside -min $earliest $port
-    } elseif {$direction eq "output"} {
-      set_output_delay {*}$outside -max $latest $port
-      set_output_delay {*}$outside -min $earliest $port
-    }
+  if {![llength $port]} {
+    error "pin budget for $name, which is no port"
+  }
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $latest $port
+    set_input_delay {*}$outside -min $earliest $port
+  } elseif {$direction eq "output"} {
+    set_output_delay {*}$outside -max $latest $port
+    set_output_delay {*}$outside -min $earliest $port
   }
 }
 
