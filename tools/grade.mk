@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUIL
 # the project's own checks on the grade's routed levels; the proofs and the
 # release partition's write-back run judge the RTL, which is release 1.1's
 GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop \
-  check-flat check-neighbour check-clock-slew check-march-flat check-testlogic handoff
+  check-flat check-neighbour check-clock-slew check-die-pins check-march-flat check-testlogic handoff
 
 .PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
 
@@ -117,3 +117,22 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1125 || status=1; \
 	exit $$status
+
+# the die pins of the grade's routed top against its pin plan, which is
+# release 1.1's; written again from release 1.1's routed top with die-pins-1125
+.PHONY: check-die-pins die-pins-1125 selftest-die-pins
+check-die-pins:
+	@python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(BUILD_DIR)/rob_top/final.def --plan $(FLOW_ROOT)/flow/rob_top/die_pins.tcl
+
+die-pins-1125:
+	@python3 $(FLOW_ROOT)/scripts/die_pin_plan.py write --def $(ECO_BUILD)/rob_top/final.def --plan $(FLOW_ROOT)/grade_1125/flow/rob_top/die_pins.tcl
+
+SELFTESTS += selftest-die-pins
+selftest-die-pins: SELFTEST := $(CHECKS)/selftest-die-pins
+selftest-die-pins:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@failures=0; \
+	$(call expect_fail,die_pins_moved,python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(CASES)/die_pins_moved.def --plan $(CASES)/die_pins_plan.tcl,'cmp_valid stands on M6 at 0.034 96.336'); \
+	$(call expect_fail,die_pins_no_section,python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(CASES)/die_pins_plan.tcl --plan $(CASES)/die_pins_plan.tcl,'has no UNITS or PINS section'); \
+	if [ $$failures -ne 0 ]; then echo "FAIL selftest-die-pins: $$failures cases passed"; exit 1; fi; \
+	echo "PASS selftest-die-pins: every bad case failed"
