@@ -36,12 +36,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rob_top/post_floorplan.tcl
 
-# die pins
-# the grade keeps release 1.1's die pins, each on its layer and place, so
-# the pin placer does not run
-export FOOTPRINT_TCL = $(FLOW_DIR)/rob_top/die_pins.tcl
-
 # placement
+# the grade keeps release 1.1's die pins, each on its layer and place; they
+# are fixed after the first placement without pins, as the pin placer stood
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rob_top/die_pins.tcl
 # registers beside their pins are held before global placement, and the
 # chains are stitched once everything has its place
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rob_top/registers.tcl
