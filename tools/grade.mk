@@ -132,7 +132,7 @@ selftest-die-pins: SELFTEST := $(CHECKS)/selftest-die-pins
 selftest-die-pins:
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@failures=0; \
-	$(call expect_fail,die_pins_moved,python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(CASES)/die_pins_moved.def --plan $(CASES)/die_pins_plan.tcl,'cmp_valid stands on M6 at 0.034 96.336'); \
+	$(call expect_fail,die_pins_moved,python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(CASES)/die_pins_moved.def --plan $(CASES)/die_pins_plan.tcl,'cmp_valid stands on M6 at 0.000 96.320'); \
 	$(call expect_fail,die_pins_no_section,python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(CASES)/die_pins_plan.tcl --plan $(CASES)/die_pins_plan.tcl,'has no UNITS or PINS section'); \
 	if [ $$failures -ne 0 ]; then echo "FAIL selftest-die-pins: $$failures cases passed"; exit 1; fi; \
 	echo "PASS selftest-die-pins: every bad case failed"
