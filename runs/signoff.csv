@@ -86,3 +86,20 @@ rob_top_eco,setup_slack_ns,0.103406
 rob_top_eco,synth_cells,2267
 rob_top_eco,timed_endpoints,9139
 rob_top_eco,wire_length_um,208537
+rob_slice_1125,bench_completions_per_kcycle,1000
+rob_slice_1125,bench_cycles,10870
+rob_slice_1125,bench_descriptors_per_kcycle,1000
+rob_slice_1125,bench_head_latency_cycles,15
+rob_slice_1125,bench_march_cycles,1290
+rob_slice_1125,cell_area_um2,3515.92
+rob_slice_1125,core_area_um2,10779.3
+rob_slice_1125,die_area_um2,11244.6
+rob_slice_1125,excepted_endpoints,0
+rob_slice_1125,exceptions,5
+rob_slice_1125,hold_slack_ns,0.011206
+rob_slice_1125,period_ns,0.888
+rob_slice_1125,power_mw,34.8693
+rob_slice_1125,setup_slack_ns,0.028956
+rob_slice_1125,synth_cells,22343
+rob_slice_1125,timed_endpoints,25592
+rob_slice_1125,wire_length_um,173223
