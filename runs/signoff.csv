@@ -103,3 +103,20 @@ rob_slice_1125,setup_slack_ns,0.028956
 rob_slice_1125,synth_cells,22343
 rob_slice_1125,timed_endpoints,25592
 rob_slice_1125,wire_length_um,173223
+rob_release_1125,bench_completions_per_kcycle,1000
+rob_release_1125,bench_cycles,10870
+rob_release_1125,bench_descriptors_per_kcycle,1000
+rob_release_1125,bench_head_latency_cycles,15
+rob_release_1125,bench_march_cycles,1290
+rob_release_1125,cell_area_um2,3398.41
+rob_release_1125,core_area_um2,8061.17
+rob_release_1125,die_area_um2,8486.08
+rob_release_1125,excepted_endpoints,0
+rob_release_1125,exceptions,5
+rob_release_1125,hold_slack_ns,0.008273
+rob_release_1125,period_ns,0.888
+rob_release_1125,power_mw,23.9889
+rob_release_1125,setup_slack_ns,0.046166
+rob_release_1125,synth_cells,21358
+rob_release_1125,timed_endpoints,28757
+rob_release_1125,wire_length_um,116212
