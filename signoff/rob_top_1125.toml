@@ -125,8 +125,7 @@ reason = "test_mode is set before scan test and held for its whole length, and i
 
 # bumps of each rail stand on a 40 um grid, the two rails offset by 20 um in
 # both directions. Each bump's pad lands on the rail's two M9 straps under it
-# over about 14 um, given as three feed points 6 um apart on each strap. The
-# grade's third strap under each bump's middle takes three points of its own.
+# over about 14 um, given as three feed points 6 um apart on each strap.
 [power]
 sources.VDD = [
   ["M9", 28.96, 10.8], ["M9", 28.96, 16.8], ["M9", 28.96, 22.8], ["M9", 34.96, 10.8], ["M9", 34.96, 16.8], ["M9", 34.96, 22.8], ["M9", 28.96, 50.8], ["M9", 28.96, 56.8], ["M9", 28.96, 62.8], ["M9", 34.96, 50.8], ["M9", 34.96, 56.8], ["M9", 34.96, 62.8], ["M9", 28.96, 90.8], ["M9", 28.96, 96.8], ["M9", 28.96, 102.8], ["M9", 34.96, 90.8], ["M9", 34.96, 96.8], ["M9", 34.96, 102.8], ["M9", 28.96, 130.8], ["M9", 28.96, 136.8], ["M9", 28.96, 142.8], ["M9", 34.96, 130.8], ["M9", 34.96, 136.8], ["M9", 34.96, 142.8], ["M9", 28.96, 170.8], ["M9", 28.96, 176.8], ["M9", 28.96, 182.8], ["M9", 34.96, 170.8], ["M9", 34.96, 176.8], ["M9", 34.96, 182.8],
@@ -138,7 +137,6 @@ sources.VDD = [
   ["M9", 268.96, 10.8], ["M9", 268.96, 16.8], ["M9", 268.96, 22.8], ["M9", 274.96, 10.8], ["M9", 274.96, 16.8], ["M9", 274.96, 22.8], ["M9", 268.96, 50.8], ["M9", 268.96, 56.8], ["M9", 268.96, 62.8], ["M9", 274.96, 50.8], ["M9", 274.96, 56.8], ["M9", 274.96, 62.8], ["M9", 268.96, 90.8], ["M9", 268.96, 96.8], ["M9", 268.96, 102.8], ["M9", 274.96, 90.8], ["M9", 274.96, 96.8], ["M9", 274.96, 102.8], ["M9", 268.96, 130.8], ["M9", 268.96, 136.8], ["M9", 268.96, 142.8], ["M9", 274.96, 130.8], ["M9", 274.96, 136.8], ["M9", 274.96, 142.8], ["M9", 268.96, 170.8], ["M9", 268.96, 176.8], ["M9", 268.96, 182.8], ["M9", 274.96, 170.8], ["M9", 274.96, 176.8], ["M9", 274.96, 182.8],
   ["M9", 308.96, 10.8], ["M9", 308.96, 16.8], ["M9", 308.96, 22.8], ["M9", 314.96, 10.8], ["M9", 314.96, 16.8], ["M9", 314.96, 22.8], ["M9", 308.96, 50.8], ["M9", 308.96, 56.8], ["M9", 308.96, 62.8], ["M9", 314.96, 50.8], ["M9", 314.96, 56.8], ["M9", 314.96, 62.8], ["M9", 308.96, 90.8], ["M9", 308.96, 96.8], ["M9", 308.96, 102.8], ["M9", 314.96, 90.8], ["M9", 314.96, 96.8], ["M9", 314.96, 102.8], ["M9", 308.96, 130.8], ["M9", 308.96, 136.8], ["M9", 308.96, 142.8], ["M9", 314.96, 130.8], ["M9", 314.96, 136.8], ["M9", 314.96, 142.8], ["M9", 308.96, 170.8], ["M9", 308.96, 176.8], ["M9", 308.96, 182.8], ["M9", 314.96, 170.8], ["M9", 314.96, 176.8], ["M9", 314.96, 182.8],
   ["M9", 348.96, 10.8], ["M9", 348.96, 16.8], ["M9", 348.96, 22.8], ["M9", 354.96, 10.8], ["M9", 354.96, 16.8], ["M9", 354.96, 22.8], ["M9", 348.96, 50.8], ["M9", 348.96, 56.8], ["M9", 348.96, 62.8], ["M9", 354.96, 50.8], ["M9", 354.96, 56.8], ["M9", 354.96, 62.8], ["M9", 348.96, 90.8], ["M9", 348.96, 96.8], ["M9", 348.96, 102.8], ["M9", 354.96, 90.8], ["M9", 354.96, 96.8], ["M9", 354.96, 102.8], ["M9", 348.96, 130.8], ["M9", 348.96, 136.8], ["M9", 348.96, 142.8], ["M9", 354.96, 130.8], ["M9", 354.96, 136.8], ["M9", 354.96, 142.8], ["M9", 348.96, 170.8], ["M9", 348.96, 176.8], ["M9", 348.96, 182.8], ["M9", 354.96, 170.8], ["M9", 354.96, 176.8], ["M9", 354.96, 182.8],
-  ["M9", 31.96, 10.8], ["M9", 31.96, 16.8], ["M9", 31.96, 22.8], ["M9", 31.96, 50.8], ["M9", 31.96, 56.8], ["M9", 31.96, 62.8], ["M9", 31.96, 90.8], ["M9", 31.96, 96.8], ["M9", 31.96, 102.8], ["M9", 31.96, 130.8], ["M9", 31.96, 136.8], ["M9", 31.96, 142.8], ["M9", 31.96, 170.8], ["M9", 31.96, 176.8], ["M9", 31.96, 182.8], ["M9", 71.96, 10.8], ["M9", 71.96, 16.8], ["M9", 71.96, 22.8], ["M9", 71.96, 50.8], ["M9", 71.96, 56.8], ["M9", 71.96, 62.8], ["M9", 71.96, 90.8], ["M9", 71.96, 96.8], ["M9", 71.96, 102.8], ["M9", 71.96, 130.8], ["M9", 71.96, 136.8], ["M9", 71.96, 142.8], ["M9", 71.96, 170.8], ["M9", 71.96, 176.8], ["M9", 71.96, 182.8], ["M9", 111.96, 10.8], ["M9", 111.96, 16.8], ["M9", 111.96, 22.8], ["M9", 111.96, 50.8], ["M9", 111.96, 56.8], ["M9", 111.96, 62.8], ["M9", 111.96, 90.8], ["M9", 111.96, 96.8], ["M9", 111.96, 102.8], ["M9", 111.96, 130.8], ["M9", 111.96, 136.8], ["M9", 111.96, 142.8], ["M9", 111.96, 170.8], ["M9", 111.96, 176.8], ["M9", 111.96, 182.8], ["M9", 151.96, 10.8], ["M9", 151.96, 16.8], ["M9", 151.96, 22.8], ["M9", 151.96, 50.8], ["M9", 151.96, 56.8], ["M9", 151.96, 62.8], ["M9", 151.96, 90.8], ["M9", 151.96, 96.8], ["M9", 151.96, 102.8], ["M9", 151.96, 130.8], ["M9", 151.96, 136.8], ["M9", 151.96, 142.8], ["M9", 151.96, 170.8], ["M9", 151.96, 176.8], ["M9", 151.96, 182.8], ["M9", 191.96, 10.8], ["M9", 191.96, 16.8], ["M9", 191.96, 22.8], ["M9", 191.96, 50.8], ["M9", 191.96, 56.8], ["M9", 191.96, 62.8], ["M9", 191.96, 90.8], ["M9", 191.96, 96.8], ["M9", 191.96, 102.8], ["M9", 191.96, 130.8], ["M9", 191.96, 136.8], ["M9", 191.96, 142.8], ["M9", 191.96, 170.8], ["M9", 191.96, 176.8], ["M9", 191.96, 182.8], ["M9", 231.96, 10.8], ["M9", 231.96, 16.8], ["M9", 231.96, 22.8], ["M9", 231.96, 50.8], ["M9", 231.96, 56.8], ["M9", 231.96, 62.8], ["M9", 231.96, 90.8], ["M9", 231.96, 96.8], ["M9", 231.96, 102.8], ["M9", 231.96, 130.8], ["M9", 231.96, 136.8], ["M9", 231.96, 142.8], ["M9", 231.96, 170.8], ["M9", 231.96, 176.8], ["M9", 231.96, 182.8], ["M9", 271.96, 10.8], ["M9", 271.96, 16.8], ["M9", 271.96, 22.8], ["M9", 271.96, 50.8], ["M9", 271.96, 56.8], ["M9", 271.96, 62.8], ["M9", 271.96, 90.8], ["M9", 271.96, 96.8], ["M9", 271.96, 102.8], ["M9", 271.96, 130.8], ["M9", 271.96, 136.8], ["M9", 271.96, 142.8], ["M9", 271.96, 170.8], ["M9", 271.96, 176.8], ["M9", 271.96, 182.8], ["M9", 311.96, 10.8], ["M9", 311.96, 16.8], ["M9", 311.96, 22.8], ["M9", 311.96, 50.8], ["M9", 311.96, 56.8], ["M9", 311.96, 62.8], ["M9", 311.96, 90.8], ["M9", 311.96, 96.8], ["M9", 311.96, 102.8], ["M9", 311.96, 130.8], ["M9", 311.96, 136.8], ["M9", 311.96, 142.8], ["M9", 311.96, 170.8], ["M9", 311.96, 176.8], ["M9", 311.96, 182.8], ["M9", 351.96, 10.8], ["M9", 351.96, 16.8], ["M9", 351.96, 22.8], ["M9", 351.96, 50.8], ["M9", 351.96, 56.8], ["M9", 351.96, 62.8], ["M9", 351.96, 90.8], ["M9", 351.96, 96.8], ["M9", 351.96, 102.8], ["M9", 351.96, 130.8], ["M9", 351.96, 136.8], ["M9", 351.96, 142.8], ["M9", 351.96, 170.8], ["M9", 351.96, 176.8], ["M9", 351.96, 182.8]
 ]
 sources.VSS = [
   ["M9", 8.96, 30.8], ["M9", 8.96, 36.8], ["M9", 8.96, 42.8], ["M9", 14.96, 30.8], ["M9", 14.96, 36.8], ["M9", 14.96, 42.8], ["M9", 8.96, 70.8], ["M9", 8.96, 76.8], ["M9", 8.96, 82.8], ["M9", 14.96, 70.8], ["M9", 14.96, 76.8], ["M9", 14.96, 82.8], ["M9", 8.96, 110.8], ["M9", 8.96, 116.8], ["M9", 8.96, 122.8], ["M9", 14.96, 110.8], ["M9", 14.96, 116.8], ["M9", 14.96, 122.8], ["M9", 8.96, 150.8], ["M9", 8.96, 156.8], ["M9", 8.96, 162.8], ["M9", 14.96, 150.8], ["M9", 14.96, 156.8], ["M9", 14.96, 162.8],
@@ -151,5 +149,4 @@ sources.VSS = [
   ["M9", 288.96, 30.8], ["M9", 288.96, 36.8], ["M9", 288.96, 42.8], ["M9", 294.96, 30.8], ["M9", 294.96, 36.8], ["M9", 294.96, 42.8], ["M9", 288.96, 70.8], ["M9", 288.96, 76.8], ["M9", 288.96, 82.8], ["M9", 294.96, 70.8], ["M9", 294.96, 76.8], ["M9", 294.96, 82.8], ["M9", 288.96, 110.8], ["M9", 288.96, 116.8], ["M9", 288.96, 122.8], ["M9", 294.96, 110.8], ["M9", 294.96, 116.8], ["M9", 294.96, 122.8], ["M9", 288.96, 150.8], ["M9", 288.96, 156.8], ["M9", 288.96, 162.8], ["M9", 294.96, 150.8], ["M9", 294.96, 156.8], ["M9", 294.96, 162.8],
   ["M9", 328.96, 30.8], ["M9", 328.96, 36.8], ["M9", 328.96, 42.8], ["M9", 334.96, 30.8], ["M9", 334.96, 36.8], ["M9", 334.96, 42.8], ["M9", 328.96, 70.8], ["M9", 328.96, 76.8], ["M9", 328.96, 82.8], ["M9", 334.96, 70.8], ["M9", 334.96, 76.8], ["M9", 334.96, 82.8], ["M9", 328.96, 110.8], ["M9", 328.96, 116.8], ["M9", 328.96, 122.8], ["M9", 334.96, 110.8], ["M9", 334.96, 116.8], ["M9", 334.96, 122.8], ["M9", 328.96, 150.8], ["M9", 328.96, 156.8], ["M9", 328.96, 162.8], ["M9", 334.96, 150.8], ["M9", 334.96, 156.8], ["M9", 334.96, 162.8],
   ["M9", 368.96, 30.8], ["M9", 368.96, 36.8], ["M9", 368.96, 42.8], ["M9", 374.96, 30.8], ["M9", 374.96, 36.8], ["M9", 374.96, 42.8], ["M9", 368.96, 70.8], ["M9", 368.96, 76.8], ["M9", 368.96, 82.8], ["M9", 374.96, 70.8], ["M9", 374.96, 76.8], ["M9", 374.96, 82.8], ["M9", 368.96, 110.8], ["M9", 368.96, 116.8], ["M9", 368.96, 122.8], ["M9", 374.96, 110.8], ["M9", 374.96, 116.8], ["M9", 374.96, 122.8], ["M9", 368.96, 150.8], ["M9", 368.96, 156.8], ["M9", 368.96, 162.8], ["M9", 374.96, 150.8], ["M9", 374.96, 156.8], ["M9", 374.96, 162.8],
-  ["M9", 11.96, 30.8], ["M9", 11.96, 36.8], ["M9", 11.96, 42.8], ["M9", 11.96, 70.8], ["M9", 11.96, 76.8], ["M9", 11.96, 82.8], ["M9", 11.96, 110.8], ["M9", 11.96, 116.8], ["M9", 11.96, 122.8], ["M9", 11.96, 150.8], ["M9", 11.96, 156.8], ["M9", 11.96, 162.8], ["M9", 51.96, 30.8], ["M9", 51.96, 36.8], ["M9", 51.96, 42.8], ["M9", 51.96, 70.8], ["M9", 51.96, 76.8], ["M9", 51.96, 82.8], ["M9", 51.96, 110.8], ["M9", 51.96, 116.8], ["M9", 51.96, 122.8], ["M9", 51.96, 150.8], ["M9", 51.96, 156.8], ["M9", 51.96, 162.8], ["M9", 91.96, 30.8], ["M9", 91.96, 36.8], ["M9", 91.96, 42.8], ["M9", 91.96, 70.8], ["M9", 91.96, 76.8], ["M9", 91.96, 82.8], ["M9", 91.96, 110.8], ["M9", 91.96, 116.8], ["M9", 91.96, 122.8], ["M9", 91.96, 150.8], ["M9", 91.96, 156.8], ["M9", 91.96, 162.8], ["M9", 131.96, 30.8], ["M9", 131.96, 36.8], ["M9", 131.96, 42.8], ["M9", 131.96, 70.8], ["M9", 131.96, 76.8], ["M9", 131.96, 82.8], ["M9", 131.96, 110.8], ["M9", 131.96, 116.8], ["M9", 131.96, 122.8], ["M9", 131.96, 150.8], ["M9", 131.96, 156.8], ["M9", 131.96, 162.8], ["M9", 171.96, 30.8], ["M9", 171.96, 36.8], ["M9", 171.96, 42.8], ["M9", 171.96, 70.8], ["M9", 171.96, 76.8], ["M9", 171.96, 82.8], ["M9", 171.96, 110.8], ["M9", 171.96, 116.8], ["M9", 171.96, 122.8], ["M9", 171.96, 150.8], ["M9", 171.96, 156.8], ["M9", 171.96, 162.8], ["M9", 211.96, 30.8], ["M9", 211.96, 36.8], ["M9", 211.96, 42.8], ["M9", 211.96, 70.8], ["M9", 211.96, 76.8], ["M9", 211.96, 82.8], ["M9", 211.96, 110.8], ["M9", 211.96, 116.8], ["M9", 211.96, 122.8], ["M9", 211.96, 150.8], ["M9", 211.96, 156.8], ["M9", 211.96, 162.8], ["M9", 251.96, 30.8], ["M9", 251.96, 36.8], ["M9", 251.96, 42.8], ["M9", 251.96, 70.8], ["M9", 251.96, 76.8], ["M9", 251.96, 82.8], ["M9", 251.96, 110.8], ["M9", 251.96, 116.8], ["M9", 251.96, 122.8], ["M9", 251.96, 150.8], ["M9", 251.96, 156.8], ["M9", 251.96, 162.8], ["M9", 291.96, 30.8], ["M9", 291.96, 36.8], ["M9", 291.96, 42.8], ["M9", 291.96, 70.8], ["M9", 291.96, 76.8], ["M9", 291.96, 82.8], ["M9", 291.96, 110.8], ["M9", 291.96, 116.8], ["M9", 291.96, 122.8], ["M9", 291.96, 150.8], ["M9", 291.96, 156.8], ["M9", 291.96, 162.8], ["M9", 331.96, 30.8], ["M9", 331.96, 36.8], ["M9", 331.96, 42.8], ["M9", 331.96, 70.8], ["M9", 331.96, 76.8], ["M9", 331.96, 82.8], ["M9", 331.96, 110.8], ["M9", 331.96, 116.8], ["M9", 331.96, 122.8], ["M9", 331.96, 150.8], ["M9", 331.96, 156.8], ["M9", 331.96, 162.8], ["M9", 371.96, 30.8], ["M9", 371.96, 36.8], ["M9", 371.96, 42.8], ["M9", 371.96, 70.8], ["M9", 371.96, 76.8], ["M9", 371.96, 82.8], ["M9", 371.96, 110.8], ["M9", 371.96, 116.8], ["M9", 371.96, 122.8], ["M9", 371.96, 150.8], ["M9", 371.96, 156.8], ["M9", 371.96, 162.8]
 ]

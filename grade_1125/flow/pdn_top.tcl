@@ -10,8 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bumps at 40 um per rail. At 1.125 GHz the partitions draw about 170 mW
 # through this mesh. The drop at the slices lay mostly in the M8 run from the
 # nearest bump column across the slice, so M8 carries a 2 um strap of each
-# rail every 6 um (the wide-metal spacing of 1 um between them), and a third
-# 2 um M9 strap stands under the middle of each bump, 1 um from the other two.
+# rail every 6 um, with the wide-metal spacing of 1 um between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,10 +18,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-foreach offset {26.8 29.8 32.8} {
+foreach offset {26.8 32.8} {
   add_pdn_stripe -grid core -layer M9 -nets VDD -width 2.0 -pitch 40.0 -offset $offset
 }
-foreach offset {6.8 9.8 12.8} {
+foreach offset {6.8 12.8} {
   add_pdn_stripe -grid core -layer M9 -nets VSS -width 2.0 -pitch 40.0 -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
