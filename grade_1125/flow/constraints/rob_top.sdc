@@ -86,6 +86,13 @@ set_output_delay {*}$core -max 444 [get_ports {egr_valid egr_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {egr_valid egr_data[*]}]
 set_input_delay {*}$core -max 444 [get_ports egr_credit]
 set_input_delay {*}$core -min 0 [get_ports egr_credit]
+# the traffic manager launches credits at its own insertion of 595 ps, about
+# 130 ps after the mean at the top's flops, and its hold margin is wide. The
+# layout alone times the credit from that launch, so that hold repair leaves
+# the path its setup time; the sign-off modes keep the die budget.
+if {$mode eq "merged"} {
+  set_input_delay {*}$core -max [expr {444 + 130}] [get_ports egr_credit]
+}
 
 # register port on the south edge
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}]
