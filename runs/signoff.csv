@@ -120,3 +120,21 @@ rob_release_1125,setup_slack_ns,0.046166
 rob_release_1125,synth_cells,21358
 rob_release_1125,timed_endpoints,28757
 rob_release_1125,wire_length_um,116212
+rob_top_1125,bench_completions_per_kcycle,1000
+rob_top_1125,bench_cycles,10870
+rob_top_1125,bench_descriptors_per_kcycle,1000
+rob_top_1125,bench_head_latency_cycles,15
+rob_top_1125,bench_march_cycles,1290
+rob_top_1125,cell_area_um2,1163.35
+rob_top_1125,core_area_um2,72463.9
+rob_top_1125,die_area_um2,74954.2
+rob_top_1125,excepted_endpoints,414
+rob_top_1125,exceptions,14
+rob_top_1125,hold_slack_ns,0.008229
+rob_top_1125,max_delays_ns,0.888
+rob_top_1125,period_ns,0.888
+rob_top_1125,power_mw,166.95
+rob_top_1125,setup_slack_ns,0.078638
+rob_top_1125,synth_cells,2264
+rob_top_1125,timed_endpoints,9139
+rob_top_1125,wire_length_um,209912
