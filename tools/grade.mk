@@ -83,9 +83,13 @@ early-1125: grade-src
 	@$(GRADE_MAKE) synth-rob_slice synth-rob_release synth-rob_top-boxes
 	@status=0; \
 	for level in rob_slice rob_release; do \
-	  (cd $(GRADE_SRC) && signoff run signoff/$${level}_1125.toml -j 4 --early build/$$level/synth/$$level.v --out build/signoff/early-$${level}_1125) || status=1; \
+	  (cd $(GRADE_SRC) && signoff run signoff/$${level}_1125.toml -j 4 --early build/$$level/synth/$$level.v \
+	    --out build/signoff/early-$${level}_1125 > $(GRADE_DIR)/early-$$level.out 2>&1) & \
 	done; \
-	(cd $(GRADE_SRC) && signoff run signoff/rob_top_1125.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v --out build/signoff/early-rob_top_1125) || status=1; \
+	(cd $(GRADE_SRC) && signoff run signoff/rob_top_1125.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v \
+	  --out build/signoff/early-rob_top_1125 > $(GRADE_DIR)/early-rob_top.out 2>&1) & \
+	for level in 1 2 3; do wait -n || status=1; done; \
+	cat $(GRADE_DIR)/early-rob_slice.out $(GRADE_DIR)/early-rob_release.out $(GRADE_DIR)/early-rob_top.out; \
 	exit $$status
 
 # the partitions' pin budgets from the grade's routed top, timed flat in
