@@ -8,7 +8,9 @@ plan. F1 was found in the RTL of release 1.0 while proving the pending-count
 bound. E1 to E3 come from a review of the request for release 1.1's ECO, E4 to
 E10 from a review of the ECO's plan by a reviewer who had only the
 requirements, the specification and the plan, and E11 from the ECO's
-testbench. Every fix below is part of the specification. A case is covered by a run
+testbench. G1 to G5 come from a review of the request for the 1.125 GHz
+grade, and P1 to P4 from a review of release 1.1's layouts and records that
+the grade acts on. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.
 
@@ -345,3 +347,83 @@ as in the run records.
      - The window runs to the 4th ``reg_clk`` edge after the rise, the edge
        from which the register port accepts requests.
      - Run ``credits``, case f, at both phases of the rise.
+   * - G1
+     - Release 1.1's make include applies every patch in ``eco/``, so a grade
+       patch placed there would reach release 1.1's copy, whose ECO'd
+       netlists would then differ from its RTL in ``equiv``, the ECO's
+       equivalence check and ``levels``.
+     - high
+     - Grade patches stand in ``grade_1125/patches`` and are applied by name
+       after the two release 1.1 patches; release 1.1 keeps exactly its two.
+       The grade needed none.
+     - Release 1.1's sign-off in the same ``make signoff`` as the grade.
+   * - G2
+     - On the 40 um grid of each rail a fifth VSS bump row falls at
+       y = 196.8 um, off the 193.59 um die, and an eleventh column at
+       x = 411.96 um, off the 387.18 um die. Swapping the rails leaves VDD at
+       about 2.11%.
+     - medium
+     - The bump grid stays. The top's M8 carries a strap of each rail every
+       6 um in place of every 10 um.
+     - Sign-off of ``rob_top_1125``, check ``ir``.
+   * - G3
+     - The grade is signed off from a patched copy without the locked files
+       beside it, so its runs report ``lock`` as not applicable.
+     - medium
+     - ``make signoff-1125`` runs ``signoff lock`` in the checkout first and
+       stops if it fails.
+     - ``signoff lock`` in the clean checkout of the release run.
+   * - G4
+     - Release 1.1's layouts route with no DRC at a global-route overflow of
+       38 (top), 3 (slice) and 1 (release) on derated gcell edges that still
+       have free tracks, so "no overflow" before detailed routing would stop
+       a floorplan that routes clean.
+     - medium
+     - Detailed routing starts with overflow no worse than release 1.1's, as
+       the runs table counts it.
+     - The grade's rows of the runs table.
+   * - G5
+     - 1 / 1.125 GHz is 0.88889 ns, so a period of 0.889 ns would sign off a
+       clock 0.11 ps slower than the product's.
+     - low
+     - The period and the top's longest ``set_max_delay`` are 0.888 ns. The
+       port budgets (355 and 444 ps) and the macro power (3.18 and 2.12 mW)
+       round the safe way.
+     - The locked limits, held by ``signoff lock``.
+   * - P1
+     - At 1.0625 GHz the worst setup paths of both partitions were input
+       port paths, such as ``cfg_timeout[10]`` to
+       ``u_slot_state.timeout[10]`` behind three hold buffers (+11.9 ps). The
+       partition budgets had a minimum of 0 ps against the mean clock
+       arrival, so hold repair added delay that setup then paid.
+     - medium
+     - Each grade partition pin has its own budget from the top's measured
+       earliest and latest arrivals at 888 ps, derived in the specification
+       and listed in the integration notes.
+     - Sign-off of ``rob_slice_1125`` and ``rob_release_1125``, check
+       ``slack``; the port paths before and after in the run record
+       ``grade_1125``.
+   * - P2
+     - The top's VSS drop is 1.94% of its 2% share at 1.0625 GHz, about
+       2.05% scaled by the clock.
+     - medium
+     - The grade's M8 strap plan (G2), derived in the specification and the
+       integration notes.
+     - Sign-off of ``rob_top_1125``, check ``ir``.
+   * - P3
+     - No constraint limits the slew on clock paths, so only the sign-off's
+       clock slew check at the typical corner judges the trees.
+     - medium
+     - The grade's constraints at every level set an 80 ps clock-path slew
+       limit, derived in the specification, and the project's own check
+       reads every clock tree pin at each corner and mode on the final
+       layouts.
+     - ``make check-clock-slew`` in the grade's sign-off, and its self-test
+       in CI.
+   * - P4
+     - The README's row for gate-level simulation said "every run from every
+       start", while the sign-off runs seeds 1 to 3 and all ones.
+     - low
+     - Every bench run was run once on release 1.1's final netlists of each
+       level from seeds 1 to 20, and the row states what was run.
+     - Run record ``gatesim_seeds``.

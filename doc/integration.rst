@@ -359,3 +359,104 @@ edited paths reach a port. The slices' views are those of 1.0.1.
 The unit's flat timing uses the netlists and parasitics of both levels
 together. The memory test and scan description for the test team is the test
 manual.
+
+Speed grade 1.125 GHz
+---------------------
+
+The 1.125 GHz grade is a separate build of release 1.1's function, signed
+off at a 0.888 ns core period (specification, Speed grade 1.125 GHz). It
+drops into the same place on the chip as release 1.1: the outline, the die
+pins, the bump grid and the supply pins are the same, and the register port,
+resets, programming and test are unchanged.
+
+Every die pin stands on the layer and at the place that release 1.1's routed
+top gives it, within the 1 nm grid. The grade's top is built with release
+1.1's pin plan (``grade_1125/flow/rob_top/die_pins.tcl``, written by
+``make die-pins-1125``), and ``make check-die-pins`` holds the routed top to
+it. The neighbours are timed at 888 ps with the grade's die budgets, 355 ps
+on the completion port and 444 ps on egress and credit, and the top's hold
+delay on the outputs is sized to those budgets.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The grade's partitions are built to a budget for each pin, derived from the
+top's measured arrivals at 888 ps (specification, Speed grade 1.125 GHz,
+Partition budgets). A replacement of a partition must meet the budget of
+every pin. The table gives the ranges over the pins of each group, in ps
+against the mean clock arrival at the partition's registers. Pins that no
+core-clock path crosses keep 660 ps and 0 ps.
+
+===============  ======  ==================  ==========  ==========
+Partition        Dir     Group               Max delay   Min delay
+===============  ======  ==================  ==========  ==========
+``rob_slice``    input   ``arr_*``           179 to 284  15 to 49
+``rob_slice``    input   ``bist_*``          480 to 625  36 to 90
+``rob_slice``    input   ``cfg_*``           467 to 559  39 to 68
+``rob_slice``    input   ``evt_*``           589         84
+``rob_slice``    input   ``gnt_*``           530 to 593  68 to 88
+``rob_slice``    input   ``rst_n``           181         16
+``rob_slice``    input   ``scan_*``          314 to 498  2 to 101
+``rob_slice``    output  ``bist_fail``       495 to 628  81 to 111
+``rob_slice``    output  ``evt_*``           524 to 605  70 to 108
+``rob_slice``    output  ``ret_*``           533 to 621  72 to 146
+``rob_slice``    output  ``run_*``           424 to 609  28 to 91
+``rob_slice``    output  ``scan_*``          270 to 484  24 to 111
+``rob_release``  input   ``bist_*``          419 to 572  128 to 193
+``rob_release``  input   ``cfg_*``           167 to 216  21 to 43
+``rob_release``  input   ``cnt_*``           166 to 231  22 to 47
+``rob_release``  input   ``egr_*``           138         7
+``rob_release``  input   ``evt_*``           251 to 615  62 to 225
+``rob_release``  input   ``ret_*``           260 to 622  63 to 239
+``rob_release``  input   ``rst_n``           171         24
+``rob_release``  input   ``run_*``           167 to 605  20 to 221
+``rob_release``  input   ``scan_*``          199 to 256  -7 to 17
+``rob_release``  output  ``bist_fail``       135 to 212  22 to 62
+``rob_release``  output  ``cmp_hold``        588         70
+``rob_release``  output  ``cnt_*``           166 to 408  13 to 83
+``rob_release``  output  ``credit_overrun``  187         32
+``rob_release``  output  ``egr_*``           106 to 591  9 to 221
+``rob_release``  output  ``evt_*``           313 to 609  101 to 234
+``rob_release``  output  ``gnt_*``           268 to 599  78 to 228
+``rob_release``  output  ``scan_*``          197 to 245  27 to 49
+===============  ======  ==================  ==========  ==========
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clock windows are release 1.1's. The grade's constraints also limit the
+slew on every clock path to 80 ps at every level. Timed flat on the routed
+levels, the latest arrival at any flop or register file clock pin is
+520.5 ps at the slow corner and 288.9 ps at the fast one, and the skew over
+every ``clk`` sink is 28.5 ps and 29.5 ps.
+
+The bump grid and the partitions' M6 supply pins are release 1.1's. The
+top's M8 mesh of the grade carries a 2 um strap of each rail every 6 um,
+against every 10 um in release 1.1, so the current from the bump columns to
+the slices between them meets 40% less resistance. The macro power is taken
+as 3.18 mW and 2.12 mW per macro, scaled with the clock.
+
+====================  ==========  ===============  ===============
+Level                 Workload    Drop VDD / VSS   Limit
+                      power
+====================  ==========  ===============  ===============
+slice, each           34.9 mW     0.47% / 0.46%    1%
+release               24.0 mW     0.88% / 0.82%    1%
+top, with every       167.0 mW    1.49% / 1.61%    2%
+partition's power
+====================  ==========  ===============  ===============
+
+Adding the worst partition's drop to the top's gives 2.37% on VDD and 2.43%
+on VSS, under the 3% per rail. These are estimates, because the SRAM power
+and models are.
+
+Views
+~~~~~
+
+``make handoff-1125`` writes the grade's views to
+``build/grade_1125/build/handoff``, in the same files and formats as
+release 1.1's, with each mode's SDC held to the grade's limits. The unit's
+LEF keeps release 1.1's outline and pins. Its Liberty, the partitions' LEF
+pin positions, and every GDS, netlist, SPEF and chain order are the grade's
+own. The register files have a typical view only, so every view that times
+a path through a macro is an estimate.

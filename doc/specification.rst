@@ -902,3 +902,127 @@ their order, outline and clock tree, with the new pin and flop listed) and
 goals for cells added and moved, nets rerouted, and setup and hold at most
 5 ps below release 1.0.1's.
 
+
+Speed grade 1.125 GHz
+---------------------
+
+The 1.125 GHz grade is release 1.1's function built whole from synthesis at
+a core period of 0.888 ns, so that the 1.125 GHz product (0.88889 ns) is
+covered. The outline, the die pins, the bump grid, the 36 macros, the three
+modes, scan, clock gating, the march and the collar rules are those of
+release 1.1, and so is every mission figure other than the period. The
+register clock stays at 5 ns and scan shift at 10 ns, with the same
+uncertainty. The completion and egress budgets keep their share of the cycle
+(355 and 444 ps), and the macro power estimates scale with the clock (3.18 mW
+for a 128 x 64 macro, 2.12 mW for a 64 x 64 macro).
+
+The grade is built in a copy of the checkout (``build/grade_1125/src``),
+which takes both release 1.1 patches from ``eco/``, then the grade's own
+patches by name from ``grade_1125/patches``, and the grade's settings and
+constraints from ``grade_1125/flow`` over ``flow/`` (``tools/grade.mk``). The
+grade needed no RTL change, so ``grade_1125/patches`` holds none, and
+release 1.1's copy still takes exactly its two patches. Its levels are
+signed off as ``rob_slice_1125``, ``rob_release_1125`` and ``rob_top_1125``.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+At 941 ps every partition port had one budget, 713 ps for setup and 0 ps for
+hold against the mean clock arrival at the partition's registers. The top's
+wires and launching flops put every real arrival well after that mean, so the
+0 ps hold budget made the partition add hold buffers at its inputs, which the
+setup side then paid for: the worst paths of both partitions were input port
+paths behind two or three hold buffers.
+
+The grade gives every partition pin a budget of its own, derived from the
+top's measured arrivals at the grade's period. The routed levels are timed
+flat in ``func`` and ``mbist`` at the slow and fast corners
+(``make derive-budgets-1125``). For an input, the latest arrival at the
+cells behind the pin at the slow corner, less the mean clock arrival at that
+partition's registers, is the maximum delay, and the earliest arrival at
+either corner on the same reference is the minimum. For an output, the
+maximum delay is the period plus the mean arrival, less the setup uncertainty
+and the latest required time at the pin's driver, and the minimum is the mean
+arrival plus the hold uncertainty, less the earliest hold requirement. The
+worst of the four slices is taken, 10 ps is added to each maximum and taken
+from each minimum, and a pin that no core-clock path crosses keeps
+888 - 28 - 200 = 660 ps and 0 ps. In shift each maximum gains the
+difference between the shift and core periods, so the inside of each path
+keeps its share. The generated budgets stand in
+``grade_1125/flow/constraints/rob_slice_budgets.tcl`` and
+``rob_release_budgets.tcl``, and the limits' port entries of each level in
+``signoff/LEVEL_1125.budgets.toml``. The integration notes give the ranges
+by port group.
+
+Clock tree and clock-path slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees, windows and insertion limit are those of release 1.1. The
+constraints of every level also limit the slew on clock paths to 80 ps
+(``set_max_transition -clock_path``). The clock buffers' inputs, the clock
+gate's clock pin and the flops' clock pins all allow 320 ps in the slow
+corner's Liberty, and their tables are characterized at 5, 10, 20, 40, 80,
+160 and 320 ps. 80 ps is the largest table point within 10% of the period
+(88.8 ps), so every clock pin is timed inside the dense part of its tables.
+A scan flop's clock to output grows from 90.9 ps at a 40 ps clock slew to
+101.5 ps at 80 ps and 116.5 ps at 160 ps, so the limit also bounds what a
+slow edge costs a path. A ``BUFx16f`` drives about 73 fF and a ``BUFx12f``
+about 58 fF within 80 ps.
+The project's own check reads the slew at every pin of each clock tree
+(buffers, clock gates, muxes and clock pins) of each level at the slow and
+fast corners in every mode, and ``make signoff`` fails where one is over
+(``make check-clock-slew``).
+
+Supply grid
+~~~~~~~~~~~
+
+At 1.0625 GHz the top's drop reached 1.77% on VDD and 1.94% on VSS of its 2%
+share, and scaled with the clock the VSS figure would pass 2%. The worst
+points lay at the slices' supply pins midway between two bump columns of the
+rail (VSS at x = 229 um over slices 1 and 3, VDD at x = 84 um over slices 0
+and 2), so the drop was mostly the horizontal run on M8 from the nearest
+column across the slice. Two VSS bump rows more or an eleventh column do not
+fit the die (a fifth row would stand at y = 196.8 um and an eleventh column at
+x = 411.96 um), so the bump grid stays as published. The grade's M8 carries a
+2 um strap of each rail every 6 um instead of every 10 um, with the 1 um
+spacing that the technology asks between wide straps, which raises each
+rail's M8 share from 20% to 33% of the width and cuts the horizontal
+resistance by 40%. The M9 straps, their vias and the feed points under the
+bumps are those of release 1.1. A third M9 strap of each rail under every
+bump was tried, and the grid generator did not build it (run record
+``grade_1125``). The split of the drop between the levels is unchanged.
+
+Sign-off's drop analysis with the bump sources and every partition's power at
+the grade's clock reads 0.47% on VDD and 0.46% on VSS in a slice, 0.88% and
+0.82% in the release partition, and 1.49% and 1.61% at the top, 167.0 mW for
+the unit. The worst partition's drop added to the top's gives 2.37% and
+2.43%, under the 3% per rail. These are estimates, since they include the
+SRAM power.
+
+Results
+~~~~~~~
+
+The grade's figures come from its sign-off runs from the copy (run record
+``grade_1125``) and the project's own checks on the same layouts. Figures
+through the register files rest on their typical-only models and are
+estimates.
+
+==================================  =================  =====================
+Item                                Limit              Grade
+==================================  =================  =====================
+setup at SS, sign-off               0 ps               +29.0 slice, +46.2
+                                                       release, +78.6 top
+hold at FF, sign-off                0 ps               +11.2 slice, +8.3
+                                                       release, +8.2 top
+flat setup (slow) and hold (fast)   0 ps               +23.4 and +8.3 in
+                                                       every mode
+latest clock arrival, flat          595 ps             520.5 slow, 288.9 fast
+clock skew, flat                    100 ps             28.5 slow, 29.5 fast
+clock-path slew, own check          80 ps              66.7 (top), 63.0
+                                                       (slice), 59.0
+                                                       (release) at slow
+die ports against the neighbours    0 ps               +72.5 setup (credit,
+                                                       slow), +20.4 hold
+                                                       (egress, fast)
+SLVT share                          32%                10.7% of 137,561 cells
+==================================  =================  =====================

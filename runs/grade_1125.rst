@@ -1,0 +1,136 @@
+Speed grade 1.125 GHz
+=====================
+
+The grade is release 1.1's function built whole at a 0.888 ns core period,
+in the copy that ``make grade-final`` puts together (``build/grade_1125``).
+The runs below were made one after the other on the same machine, each from
+the commit named. The figures of the flow are its own reports at the final
+stage (``final_timing_slow.txt``); sign-off figures come from the sign-off
+command's runs from the copy.
+
+First layout at 888 ps
+----------------------
+
+The first build kept release 1.1's budget rule, 888 - 28 - 200 = 660 ps for
+setup and 0 ps for hold on every partition port (commit ``54274cb``, built
+with the side-by-side partition stage of ``44cb6ae``). Every level reached the routed stage with timing
+met in the flow's own report.
+
+=================  ==========  ==========  =====================================
+Level              Setup (ps)  Hold (ps)   Worst setup path
+=================  ==========  ==========  =====================================
+``rob_slice``      +14.0       +31.0       ``evt_loss_ready`` to
+                                           ``u_slot_state.loss_token``
+``rob_release``    +9.8        +24.9       ``ret_desc[218]`` to
+                                           ``u_staging.return_desc[218]``
+``rob_top``        +40.9       +36.7       ``rst_n`` to its synchronizer
+=================  ==========  ==========  =====================================
+
+Both partitions' worst paths, and nearly all of their twelve worst, were
+input port paths, and each ran through hold buffers that the 0 ps hold
+budget had called for::
+
+     660.0  926.2 v input external delay
+      2.4  928.6 v evt_loss_ready (in)
+     30.8  959.4 v input118/Y (BUFx2_ASAP7_75t_R)
+     29.1  988.5 v _40345_/Y (AND2x2_ASAP7_75t_R)
+     28.8 1017.3 v hold6391/Y (BUFx2_ASAP7_75t_R)
+     39.1 1056.3 v hold6392/Y (BUFx4_ASAP7_75t_R)
+                                           14.0   slack (MET)
+
+     660.0  934.6 v input external delay
+      2.6  937.2 v ret_desc[218] (in)
+     29.6  966.8 v input220/Y (BUFx3_ASAP7_75t_R)
+     52.5 1019.4 v hold3375/Y (HB2xp67_ASAP7_75t_R)
+     43.6 1062.9 v hold3376/Y (BUFx4_ASAP7_75t_R)
+                                            9.8   slack (MET)
+
+The global route left overflows of 2 (slice), 3 (release) and 24 (top) on
+the router's last pass, and detailed routing ended with no violation.
+
+Pin budgets
+-----------
+
+The flat timing of that first layout, in ``func`` and ``mbist`` at both
+corners, gave the arrival at every partition pin (``derive-budgets-1125``).
+``scripts/pin_budgets.py`` turned it into a budget for each of the 312 slice
+pins and 869 release pins (specification, Speed grade 1.125 GHz, Partition
+budgets). Against these budgets the input paths lost their hold buffers and
+the worst paths became register to register paths inside the partitions
+(commit ``057475c`` onwards).
+
+=================  ================  ================  =========================
+Level              Setup, 660/0 ps   Setup, pin        Worst path with pin
+                   budgets           budgets           budgets
+=================  ================  ================  =========================
+``rob_slice``      +14.0             +23.4             ``ahead_target[0]`` to
+                                                       ``ahead_valid`` in a
+                                                       domain's slot state
+``rob_release``    +9.8              +35.5             ``candidate[2]`` to
+                                                       ``candidate[3]`` in a
+                                                       counter pipeline
+=================  ================  ================  =========================
+
+The port paths of the last review, on the final layouts at the slow corner,
+``func`` mode:
+
+==============================================  ============  ============  ==========
+Path                                            Release 1.1,  First layout  Final,
+                                                941 ps        at 888 ps     888 ps
+==============================================  ============  ============  ==========
+``bist_addr[1]`` to ``bist_addr_q[1]``          +11.8         not read      +168.1
+``cfg_timeout[10]`` to ``timeout[10]``          +11.9         not read      +274.5
+``evt_loss_domain[2]`` to ``loss_domain[2]``    +9.1          not read      +172.6
+``evt_loss_ready`` to ``loss_token``            not read      +14.0         +148.1
+``ret_desc[218]`` to ``return_desc[218]``       not read      +9.8          +424.6
+==============================================  ============  ============  ==========
+
+The hold buffers of the final layouts fell from 854 to 567 in a slice and
+from 1,858 to 397 in the release partition, against release 1.1's clean
+build.
+
+Runs that failed
+----------------
+
+- Sign-off of ``rob_slice_1125`` with the first pin budgets failed ``slack``
+  in every mode: the constraints named each pin with escaped brackets, which
+  the sign-off's timer does not match, and ``get_ports -quiet`` hid it, so
+  every pin kept 660 and 0 ps. The constraints now try both forms and stop
+  on a name that matches no port.
+- The next sign-off of the slice passed ``func`` and ``mbist`` and failed
+  hold and setup in ``shift`` on the scan ports (-44.5 ps hold, 89
+  endpoints): shift kept one budget from the 10 ns period and a 0 ps hold
+  budget, while the layout had been repaired to the pin budgets. In shift
+  each pin's maximum now gains the longer period and keeps its minimum.
+- A third M9 strap of each rail under every bump, with three feed points of
+  its own, was not built by the grid generator, and the top's sign-off
+  stopped at ``ir`` with "power.sources: ['M9', 11.96, 30.8] lies on no wire
+  of VSS". The third strap and its feed points were taken out, and the M8
+  plan alone brought the drop under its share.
+- The top placed its die pins anew at the first layout, so that 476 of the
+  545 pins stood elsewhere than in release 1.1. The grade's top now fixes
+  every pin from release 1.1's pin plan, and ``make check-die-pins`` holds
+  the routed top to it.
+- With the die pins fixed, ``make check-neighbour`` failed the credit input
+  against the traffic manager's clock at the slow corner by 21.9 ps: four
+  hold buffers stood before ``u_egress.release_credit``, whose own hold slack
+  at the fast corner was 37.7 ps. The layout now times that input from the
+  traffic manager's launch at 595 ps; the credit's neighbour setup became
+  +72.5 ps.
+
+Supply grid
+-----------
+
+Sign-off's drop analysis at the top, with every partition's power, read
+1.77% on VDD and 1.94% on VSS at 1.0625 GHz. With M8 straps of each rail
+every 6 um in place of every 10 um, the grade reads 1.49% and 1.61% at its
+own power (``signoff run --only ir`` from the copy at commit ``9dbeff1``).
+
+==================  =================  =================
+Level               1.0625 GHz         1.125 GHz
+==================  =================  =================
+slice               0.45% / 0.43%      0.47% / 0.46%
+release partition   0.84% / 0.78%      0.88% / 0.82%
+top                 1.77% / 1.94%      1.49% / 1.61%
+worst sums          2.61% / 2.72%      2.37% / 2.43%
+==================  =================  =================
