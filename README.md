@@ -4,70 +4,68 @@ Iserlohn-ROB is the egress reorder unit of one egress pipeline of a router
 network processor. Packet engines finish packets out of order, and the unit
 releases each of 64 ordering domains' descriptors to the traffic manager in
 sequence order, one completion in and one descriptor out per cycle. It is
-built in ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as four copies of
+built in ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), and as a speed
+grade at 1.125 GHz (888 ps), as four copies of
 a hardened reorder slice (`rob_slice`), a hardened release partition
 (`rob_release`) and the top logic (`rob_top`), with 36 register-file macros,
 memory BIST and full scan.
 
 ![Routed top level: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top.png)
 
+**Release 1.2** is the 1.125 GHz speed grade of release 1.1: the same
+function, outline, die pins, bump grid and macros, built whole from synthesis
+at a core period of 0.888 ns (`grade_1125/`, `tools/grade.mk`, specification
+section "Speed grade 1.125 GHz"). Its levels `rob_slice_1125`,
+`rob_release_1125` and `rob_top_1125` each gave SIGNOFF PASS from the grade's
+copy at commit `ce8fa9f` (slice and release partition) and `694f37f` (top,
+the same layouts), and every own check of the grade passed on those layouts
+(`runs/grade_1125.rst`). The grade closed by implementation alone, with no
+RTL change: a budget for every partition pin from the top's measured
+arrivals, release 1.1's die pins kept by a pin plan, an 80 ps clock-path slew
+limit, and a denser M8 supply mesh over the slices.
+
 **Release 1.1** adds the credit overrun of the egress link (`STATUS` bit 2)
 and mends review finding F1, as a functional ECO on the routed databases of
-release 1.0.1 (`runs/eco_release_1_1.rst`). `make signoff` on a clean clone of
-commit `c19b35c` rebuilt release 1.0.1 from RTL to GDS, applied the ECO to the
-release partition and the top, and ended in SIGNOFF PASS at the slice, at the
-release partition and the top in their ECO configurations, with every own
-check passing. `signoff run --release` then passed at each of the three on
-the same build (`runs/eco_release_1_1.rst`), and `signoff lock` passes, since
-the frozen RTL and the locked limits are unchanged. The figures below come
-from the clean run unless a row names another.
-
-What changed since release 1.0.1:
-- A credit that finds the unit holding all 16 is discarded, also in a cycle
-  with a launch, and sets `STATUS` bit 2, which is kept through core resets
-  and cleared by writing 1 to it or by `reg_rst_n`. An early credit while
-  fewer than 16 are held still cannot be caught (interface specification,
-  Egress port).
-- The counters' write-back search takes word 0 when it alone is pending, so
-  no count is lost any more (F1).
-- The release partition gains the output pin `credit_overrun` on its south
-  edge. The unit's own pins and outline are unchanged.
-
-The frozen RTL under `rtl/` is release 1.0.1, which `make signoff-1.0.1`
-still builds and runs through the sign-off as before. Release 1.0 was signed off on commit `b380ac4`
-(`runs/closing_signoff.rst`, `runs/release.rst`).
+release 1.0.1 (`runs/eco_release_1_1.rst`). It was signed off on commit
+`c19b35c` and is built and signed off by `make signoff-1.1`, which `make
+signoff` runs before the grade. The frozen RTL under `rtl/` is release
+1.0.1, which `make signoff-1.0.1` still builds and runs through the sign-off
+as before. Release 1.0 was signed off on commit `b380ac4`.
 
 ## Targets and results
 
 Figures that pass through the register files rest on their single-corner
-(typical) timing and power models and are estimates.
+(typical) timing and power models and are estimates. Release 1.1's figures
+come from the clean run of `c19b35c`, the grade's from its runs named above.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Core clock, setup at SS | 941 ps | +11.8 ps slice, +9.1 ps release, +103.4 ps top (sign-off; 1.0.1: +11.8, +11.0, +101.3); +27.2 ps flat in every mode | whole runs; `make check-flat` | met |
-| Hold at FF | 0 ps | +6.3 ps slice, +6.7 ps release, +7.5 ps top (sign-off, as in 1.0.1); +7.3 ps flat | as above | met |
-| Completions per 1,000 cycles | at least 1,000 | 1,000 | bench run `workload` | met |
-| Descriptors per 1,000 cycles | at least 1,000 | 1,000 | bench run `workload` | met |
-| Idle-head latency | at most 20 cycles | 15 | bench run `latency` | met |
-| March test | at most 12,000 cycles | 1,290, on the RTL and on the routed netlists of all levels together | bench run `bist`; `make check-march-flat` | met |
-| Clock insertion | at most 595 ps | 523.0 ps slow, 288.1 ps fast, latest pin flat | `make check-flat` | met |
-| Clock skew | at most 100 ps | 23.0 ps slow, 17.7 ps fast, flat over every clk pin | `make check-flat` | met |
-| Die ports against the neighbours' 595 ps clock | no negative slack | worst hold +20.5 ps (egress, fast), worst setup +41.9 ps (credit, slow) | `make check-neighbour` | met |
-| Static IR drop | 1% per partition, 2% top, 3% summed | 0.45% / 0.43% slice, 0.84% / 0.78% release, 1.77% / 1.94% top with every partition's power; worst sums 2.61% / 2.72% (VDD / VSS) | whole runs | met |
-| Workload power | none | 33.5 mW slice, 23.2 mW release, 160.5 mW unit (106 mW of it SRAM, estimate) | whole runs | |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20, release 30 of 30 and 16 of 20 with its own bench (26 of 30 and 16 of 20 without, which binds at a release), top 27 of 30 and 19 of 20, on the patched design; every new-logic mutant caught; earlier survivors proved to change no port or given their reason | whole runs; `make proof-mutants`; `runs/eco_release_1_1.rst` | met |
-| Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back, 1 for the lone starved word; `pending_room` proved by induction at 8 words with 6-bit counts (50 of 63); at 64 words the induction is undecided | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | met in every run; proved at 8 words only |
-| Gate-level simulation | every run from every start | 24 of 24 at each level | whole runs | met |
-| Coverage | 90% lines and branches | passed at every level | whole runs, `make coverage` in CI | met |
-| SLVT share | at most 32% | 14.0% of 139,437 cells | `make check-slvt` | met |
-| Scan chains | at most 250 flops | 98 chains of at most 227 flops (20,770 flops), all shift through | `make check-scan` | met |
-| Test logic on the register files | one multiplexer level on inputs, none on read data | depth 1 on all 5,252 input pins, no test cell between the 2,304 read data bits and their first flops | `make check-testlogic` | met |
-| Outline | 11,245 / 8,487 / 74,955 um2 | 11,244.6 / 8,486.1 / 74,954.2 um2 | whole runs | met |
-| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 after the 1.0.1 synthesis; 4 x 25,878 + 25,513 + 10,412 = 139,437 routed with the ECO, fill and taps left out | whole runs; `make check-slvt` | |
-| Excess credits (release 1.1) | none held over 16, each discarded credit flagged | every case of the interface specification against the model: quiet unit, beside a launch, early credit, both resets, march, clears | bench run `credits` | met |
-| ECO changes (release 1.1) | no start cell moved | 12 cells added at the release partition and 16 at the top, none moved or removed, 28 and 45 nets rerouted (2 at the top that the edits do not join); frozen placement, pins, pin order, outline and clock tree hold | `rob_release_eco`, `rob_top_eco` | met |
-| ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | whole runs; `make check-flat` | met |
-| ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | `equiv`; `make check-eco-equivalence` | met |
+| Target | Limit (1.1 / grade) | Release 1.1, 1.0625 GHz | Release 1.2, 1.125 GHz | Source | State |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 941 / 888 ps | +11.8 slice, +9.1 release, +103.4 top; +27.2 flat | +29.0 slice, +46.2 release, +78.6 top; +23.4 flat in every mode | whole runs; `make check-flat` | met |
+| Hold at FF | 0 ps | +6.3, +6.7, +7.5; +7.3 flat | +11.2, +8.3, +8.2; +8.3 flat | as above | met |
+| Completions and descriptors per 1,000 cycles | at least 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench run `workload` | met |
+| Idle-head latency | at most 20 cycles | 15 | 15 | bench run `latency` | met |
+| March test | at most 12,000 cycles | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | bench run `bist`; `make check-march-flat` | met |
+| Clock insertion | at most 595 ps | 523.0 slow, 288.1 fast | 520.5 slow, 288.9 fast | `make check-flat` | met |
+| Clock skew | at most 100 ps | 23.0 slow, 17.7 fast | 28.5 slow, 29.5 fast | `make check-flat` | met |
+| Clock-path slew | 80 ps (grade's constraints) | not limited | 66.7 ps worst (top, slow); every tree pin of every level, corner and mode read | `make check-clock-slew` | met |
+| Die ports against the neighbours' clock | no negative slack | hold +20.5, setup +41.9 | hold +20.4 (egress, fast), setup +72.5 (credit, slow), at 888 ps with the 355 and 444 ps budgets | `make check-neighbour` | met |
+| Die pins | release 1.1's | | all 545 signal pins on release 1.1's layer and place, within the 1 nm grid | `make check-die-pins` | met |
+| Static IR drop | 1% partition, 2% top, 3% summed | 0.45/0.43 slice, 0.84/0.78 release, 1.77/1.94 top; sums 2.61/2.72 | 0.47/0.46 slice, 0.88/0.82 release, 1.49/1.61 top; sums 2.37/2.43 (VDD/VSS, %) | whole runs | met |
+| Workload power | none | 33.5 slice, 23.2 release, 160.5 mW unit | 34.9 slice, 24.0 release, 167.0 mW unit (estimates) | whole runs | |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27/30 and 20/20, release 30/30 and 16/20, top 27/30 and 19/20 | slice 90% and 100%, release 100% and 80%, top 90% and 90% | whole runs | met |
+| Gate-level simulation | every run passes on the final netlists | 24 of 24 at each level (seeds 1 to 3 and all ones); 240 of 240 at each level from random starts 1 to 20, and 80 of 80 with the release bench | 24 of 24 at each level (seeds 1 to 3 and all ones) | whole runs; `make gatesim-seeds` (`runs/gatesim_seeds.rst`) | met for what was run |
+| Coverage | 90% lines and branches | passed at every level | passed at every level | whole runs | met |
+| SLVT share | at most 32% | 14.0% of 139,437 cells | 10.7% of 137,561 cells | `make check-slvt` | met |
+| Scan chains | at most 250 flops | 98 chains, at most 227 flops | 98 chains, at most 227 flops, all shift through | `make check-scan` | met |
+| Test logic on the register files | one mux level on inputs, none on read data | met | met | `make check-testlogic` | met |
+| Outline | 11,245 / 8,487 / 74,955 um2 | 11,244.6 / 8,486.1 / 74,954.2 | 11,244.6 / 8,486.1 / 74,954.2 | whole runs | met |
+| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 synthesized | 4 x 22,343 + 21,358 + 2,264 = 112,994 synthesized; 4 x 25,787 + 23,604 + 10,809 = 137,561 placed | whole runs | |
+| Global-route overflow before detailed routing | no worse than release 1.1's | 3 slice, 18 release, 8 top on the router's last pass (the runs table's earlier rows give 3, 1 and 38) | 2 slice, 2 release, 18 top on the same count | flow logs | met against the runs table |
+| Excess credits, ECO (release 1.1) | as specified | every case met | the same RTL and bench | bench run `credits` | met |
+| Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back, 1 for the lone starved word; `pending_room` proved by induction at 8 words with 6-bit counts (50 of 63); at 64 words the induction is undecided | release 1.1's RTL and patches, unchanged | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | met in every run; proved at 8 words only |
+| ECO changes (release 1.1) | no start cell moved | 12 cells added at the release partition and 16 at the top, none moved or removed, 28 and 45 nets rerouted (2 at the top that the edits do not join); frozen placement, pins, pin order, outline and clock tree hold | not an ECO: built whole from the patched RTL | `rob_release_eco`, `rob_top_eco` | met |
+| ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | whole runs; `make check-flat` | met |
+| ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
 
 `DOMAINS_PER_SLICE` is 15, the value whose slice came nearest the
 22,000-cell estimate (`runs/domains_per_slice.rst`), so domains 60 to 63 are
@@ -76,7 +74,8 @@ unowned and their completions are counted as late.
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table with a
-covering run for every finding (E1 to E11 for release 1.1), the Murphi models
+covering run for every finding (E1 to E11 for release 1.1, G1 to G5 and P1
+to P4 for the grade), the Murphi models
 (`make model`), the RTL (frozen at `d1d6a6a`, changed only by the ECO's patch
 in a copy), the self-checking bench with twelve runs and the release
 partition's own bench, the constraints of every level and mode, every level
@@ -85,7 +84,9 @@ partition and top with frozen tables and goals, flat timing across the
 levels, the die ports against the neighbours' clock, the supply mesh with the
 partitions' power, the march on the routed netlists, the test logic around
 the register files, the hand-off views, the test manual (`doc/test.rst`) and
-the integration notes (`doc/integration.rst`).
+the integration notes (`doc/integration.rst`). For the grade: the build from
+a patched copy, the pin budgets, the die pin plan, the clock-path slew limit
+and its check, the M8 strap plan, and the grade's own checks and views.
 
 Open:
 - `pending_room` is proved by induction at 8 words with 6-bit counts only. At
@@ -103,14 +104,21 @@ Open:
   survivor 29 (no idle write-back in counter pipeline 0) can be shown only by
   the release partition's own bench.
 - The scan window that catches slice mutant 6 passes gate-level simulation on
-  this layout only up to 3 cycles, since the top's shifted reset registers
-  meet the partitions' unshifted RTL. The design's assertions start 8 cycles
-  after power-up, since a netlist's random reset registers can arm a slice's
-  checkers before the first reset arrives. The sign-off's seeds 1 to 3 and
-  all ones pass at every level; other seeds were not rerun with that change.
-- The top's drop on VSS (1.94%) is 0.06 points under its limit.
-- Crosstalk is not modelled, and the SDC sets no clock-path slew limit, so
-  only sign-off's clock slew check at the typical corner judges it.
+  release 1.1's layout only up to 3 cycles, since the top's shifted reset
+  registers meet the partitions' unshifted RTL. The design's assertions start
+  8 cycles after power-up. Release 1.1's final netlists pass every bench run
+  from random starts 1 to 20 (`runs/gatesim_seeds.rst`); the simulator's
+  seeds are its own, not the sign-off's. The grade's netlists were run only
+  from the sign-off's starts.
+- Release 1.1's top drop on VSS (1.94%) is 0.06 points under its limit; the
+  grade's mesh gives 1.61%.
+- Crosstalk is not modelled. Release 1.1's constraints set no clock-path slew
+  limit; the grade's set 80 ps and its own check reads every tree pin.
+- The grade's partition budgets come from the first layout at 888 ps and were
+  not derived again from the final one; flat timing of the final layouts
+  passes in every mode at both corners.
+- A third M9 strap under every bump was not built by the grid generator, so
+  the grade's supply fix rests on M8 alone.
 
 ## Hand-off views
 
@@ -135,7 +143,12 @@ simulation and equivalence tools, described with the step each runs in
 |---|---|
 | `bash .ci/run` | the test command, 15.2 minutes at `c2754a5`: `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
-| `make signoff` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
+| `make signoff` | `make signoff-1.1`, then `make signoff-1125` |
+| `make signoff-1.1` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
+| `make signoff-1125` | release 1.2: `signoff lock` in the checkout, the grade's copy built to GDS, `signoff run` at `rob_slice_1125`, `rob_release_1125` and `rob_top_1125` from the copy, then the grade's own checks and hand-off views |
+| `make handoff-1125` | the grade's hand-off views, in `build/grade_1125/build/handoff` |
+| `make derive-budgets-1125` | the grade partitions' pin budgets from its routed levels, written into the constraints and limits |
+| `make gatesim-seeds` | every bench run on the final netlists of each level from random starts 1 to 20 (`GATESIM_BUILD` names the build), about 30 minutes |
 | `make signoff-1.0.1` | release 1.0.1 signed off as before, which fails `check-write-back` and `proof-pending` on F1 |
 | `make eco` | the ECO alone, on a built 1.0.1, about a minute |
 | `make eco-handoff` | release 1.1's hand-off views |
@@ -151,7 +164,8 @@ measure: the floorplan and scan targets, scan shift through every chain, a
 four-state check that no control output is unknown after reset, SLVT share,
 flat timing, insertion and skew across the levels, port timing against the
 neighbours' clock, the march on the routed netlists, the test logic around
-the register files and the hand-off views. Each has a self-test in CI that
+the register files, the hand-off views, and for the grade the clock-path slew
+at every tree pin and the die pin plan. Each has a self-test in CI that
 shows it failing on a bad input. The proofs under `formal/` use SBY with
 Yosys, abc, yices and z3; each mutant proof comes with a failing case that
 must end in a counterexample.
