@@ -40,3 +40,18 @@ eco_release_1_1_first,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone 
 eco_release_1_1_second,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of c49c492: SIGNOFF PASS at every level; the three floorplan checks had no rule under LAYOUT_KEPT
 eco_release_1_1,all,sign-off,9.1,0,6.3,0,0,,make signoff on a clean clone of c19b35c: release 1.1 SIGNOFF PASS at the slice and both ECO configurations and every own check; 12 and 16 cells added and none moved
 eco_release_1_1_runs,all,sign-off,9.1,0,6.3,0,0,,signoff run --release from the patched copy of c19b35c's build: SIGNOFF PASS rob_slice rob_release_eco rob_top_eco; release 1.1
+gatesim_seeds,rob_slice,gate-level simulation,,,,,,,12 bench runs on the final netlist of c19b35c from random starts 1 to 20: 240 of 240 passed
+gatesim_seeds,rob_release,gate-level simulation,,,,,,,12 bench runs and the partition bench's 4 on release 1.1's final netlist of c19b35c from random starts 1 to 20: 240 of 240 and 80 of 80 passed
+gatesim_seeds,rob_top,gate-level simulation,,,,,,,12 bench runs on release 1.1's final netlist of c19b35c from random starts 1 to 20: 240 of 240 passed
+grade_first_layout,rob_slice,final,14.0,0,31.0,2,,,888 ps with 660/0 ps budgets on every pin (54274cb); worst paths are input ports behind hold buffers
+grade_first_layout,rob_release,final,9.8,0,24.9,3,,,888 ps with 660/0 ps budgets on every pin (54274cb); worst paths are input ports behind hold buffers
+grade_first_layout,rob_top,final,40.9,0,36.7,24,,,888 ps (54274cb); die pins placed anew
+grade_pin_budgets,rob_slice,final,23.4,0,19.9,2,,3516,a budget for each pin from the first layout's flat arrivals (057475c onwards); worst paths inside the slot state
+grade_pin_budgets,rob_release,final,35.5,0,22.5,2,,3398,a budget for each pin from the first layout's flat arrivals; worst paths inside a counter pipeline
+grade_slice_signoff_budgets,rob_slice_1125,sign-off,,,,,,,slack failed in every mode: the pin budgets were not applied by the sign-off's timer (escaped bus names) and get_ports -quiet hid it
+grade_slice_signoff_shift,rob_slice_1125,sign-off,-11.5,,-44.5,,,,shift failed setup and hold on the scan ports with one budget from the shift period; each pin's budget now gains the longer period
+grade_top_third_m9,rob_top_1125,sign-off,,,,,,,ir stopped: feed points on a third M9 strap that the grid generator did not build; the strap was taken out
+grade_top_neighbour,rob_top,final,44.5,0,34.2,,,,check-neighbour failed the credit input by 21.9 ps at slow behind four hold buffers; the layout now times it from the traffic manager's 595 ps launch (+72.5)
+grade_signoff,rob_slice_1125,sign-off,29.0,0,11.2,2,0,3516,SIGNOFF PASS from the grade's copy at ce8fa9f's content
+grade_signoff,rob_release_1125,sign-off,46.2,0,8.3,2,0,3398,SIGNOFF PASS (--record)
+grade_signoff,rob_top_1125,sign-off,78.6,0,8.2,18,0,1163,SIGNOFF PASS (--record); drop 1.49/1.61% with every partition's power; flat +23.4 setup and +8.3 hold
