@@ -134,3 +134,46 @@ release partition   0.84% / 0.78%      0.88% / 0.82%
 top                 1.77% / 1.94%      1.49% / 1.61%
 worst sums          2.61% / 2.72%      2.37% / 2.43%
 ==================  =================  =================
+
+Clean run
+---------
+
+.. image:: ../doc/images/rob_top_1125.png
+   :alt: The grade's routed top: four slices in the west, the spine between their rows, the release partition in the east
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran on a fresh clone
+of commit ``ce8fa9f`` with an empty build. Release 1.1 was rebuilt to GDS,
+its ECO applied, and the sign-off command with the release bars passed at
+the slice (28 passed), ``rob_release_eco`` (29) and ``rob_top_eco`` (30), and
+every own check of release 1.1 passed, the proofs and the ECO's equivalence
+among them (10:36 to 11:29 UTC). ``signoff lock`` then passed in the
+checkout, and the grade was built in its copy.
+
+====================  =============================  ==============================
+Level                 ``signoff run --release``      ``signoff run``
+====================  =============================  ==============================
+``rob_slice_1125``    SIGNOFF PASS, 28 passed        (the release run)
+``rob_release_1125``  SIGNOFF FAIL: ``mutants``      SIGNOFF PASS, 28 passed
+``rob_top_1125``      not run                        SIGNOFF PASS, 29 passed,
+                                                     ``levels`` and ``record``
+                                                     among them
+====================  =============================  ==============================
+
+At the release bars the release partition's extra bench does not count, and
+the top's bench alone catches 25 of the 30 drawn mutants (83.3%, two more
+proved to change no output), against 85%. The five survivors lie in the
+counter pipelines (``rob_counter_pipe.sv`` lines 162, 164, 170 and 245, and
+``rob_counters.sv`` line 160), which the partition's own bench catches: with
+it the draw is 30 of 30 and the control draw 16 of 20. Release 1.1's
+``rob_release_eco``, with the same RTL and a draw of its own, passes the
+release bars with 26 of 30. The testbench is locked, so no better test can be
+added here, and a pending row fails the plain runs, where nothing fails
+under it. The make run was stopped once this was seen, during the top's
+release run. ``rob_release_1125`` and ``rob_top_1125`` were then run without
+the release bars on the same build, and every own check of the grade was run
+on the same layouts (``check-rob_slice`` to ``handoff``).
+
+Every own check of the grade passed on the clean build (12:22 to 12:27 UTC),
+and every figure equalled the earlier runs' to the last digit: setup +29.0,
++46.2 and +78.6 ps, hold +11.2, +8.3 and +8.2 ps, flat +23.4 ps setup and
++8.3 ps hold, drop 1.49% and 1.61% at the top.

@@ -55,3 +55,5 @@ grade_top_neighbour,rob_top,final,44.5,0,34.2,,,,check-neighbour failed the cred
 grade_signoff,rob_slice_1125,sign-off,29.0,0,11.2,2,0,3516,SIGNOFF PASS from the grade's copy at ce8fa9f's content
 grade_signoff,rob_release_1125,sign-off,46.2,0,8.3,2,0,3398,SIGNOFF PASS (--record)
 grade_signoff,rob_top_1125,sign-off,78.6,0,8.2,18,0,1163,SIGNOFF PASS (--record); drop 1.49/1.61% with every partition's power; flat +23.4 setup and +8.3 hold
+grade_clean,all,sign-off,29.0,0,8.2,,0,,make signoff --release bars on a clean clone of ce8fa9f: release 1.1 SIGNOFF PASS at its three levels with every own check; grade slice PASS at release bars; grade release FAIL mutants at release bars (83.3% by the top bench alone)
+grade_clean_plain,all,sign-off,29.0,0,8.2,,0,,signoff run on the same clean build: rob_release_1125 and rob_top_1125 SIGNOFF PASS; every own check of the grade passes; figures equal the earlier runs

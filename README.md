@@ -15,14 +15,23 @@ memory BIST and full scan.
 **Release 1.2** is the 1.125 GHz speed grade of release 1.1: the same
 function, outline, die pins, bump grid and macros, built whole from synthesis
 at a core period of 0.888 ns (`grade_1125/`, `tools/grade.mk`, specification
-section "Speed grade 1.125 GHz"). Its levels `rob_slice_1125`,
-`rob_release_1125` and `rob_top_1125` each gave SIGNOFF PASS from the grade's
-copy at commit `ce8fa9f` (slice and release partition) and `694f37f` (top,
-the same layouts), and every own check of the grade passed on those layouts
-(`runs/grade_1125.rst`). The grade closed by implementation alone, with no
-RTL change: a budget for every partition pin from the top's measured
-arrivals, release 1.1's die pins kept by a pin plan, an 80 ps clock-path slew
-limit, and a denser M8 supply mesh over the slices.
+section "Speed grade 1.125 GHz"). On a fresh clone of commit `ce8fa9f` with
+an empty build, `make signoff` (run with the release bars) rebuilt and signed
+off release 1.1 again at all three of its levels with every own check, passed
+`signoff lock`, and built the grade. The grade's levels `rob_slice_1125`,
+`rob_release_1125` and `rob_top_1125` each gave SIGNOFF PASS on that build,
+and every own check of the grade passed (`runs/grade_1125.rst`). The grade
+closed by implementation alone, with no RTL change: a budget for every
+partition pin from the top's measured arrivals, release 1.1's die pins kept
+by a pin plan, an 80 ps clock-path slew limit, and a denser M8 supply mesh.
+
+**Not yet released:** at the release bars (`signoff run --release`)
+`rob_release_1125` fails `mutants`. Its own bench does not count at a release,
+and the top's bench alone catches 25 of the 30 drawn mutants (83.3% against
+85%); the five survivors lie in the counter pipelines, which the partition's
+own bench catches. The testbench is locked, so the grade stays signed off
+but not released until a better test of the counter pipelines is allowed
+into the top bench. `rob_slice_1125` passes the release bars.
 
 **Release 1.1** adds the credit overrun of the egress link (`STATUS` bit 2)
 and mends review finding F1, as a functional ECO on the routed databases of
@@ -36,7 +45,8 @@ as before. Release 1.0 was signed off on commit `b380ac4`.
 
 Figures that pass through the register files rest on their single-corner
 (typical) timing and power models and are estimates. Release 1.1's figures
-come from the clean run of `c19b35c`, the grade's from its runs named above.
+come from the clean run of `c19b35c`, the grade's from the clean run of
+`ce8fa9f`.
 
 | Target | Limit (1.1 / grade) | Release 1.1, 1.0625 GHz | Release 1.2, 1.125 GHz | Source | State |
 |---|---|---|---|---|---|
@@ -52,7 +62,7 @@ come from the clean run of `c19b35c`, the grade's from its runs named above.
 | Die pins | release 1.1's | | all 545 signal pins on release 1.1's layer and place, within the 1 nm grid | `make check-die-pins` | met |
 | Static IR drop | 1% partition, 2% top, 3% summed | 0.45/0.43 slice, 0.84/0.78 release, 1.77/1.94 top; sums 2.61/2.72 | 0.47/0.46 slice, 0.88/0.82 release, 1.49/1.61 top; sums 2.37/2.43 (VDD/VSS, %) | whole runs | met |
 | Workload power | none | 33.5 slice, 23.2 release, 160.5 mW unit | 34.9 slice, 24.0 release, 167.0 mW unit (estimates) | whole runs | |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27/30 and 20/20, release 30/30 and 16/20, top 27/30 and 19/20 | slice 90% and 100%, release 100% and 80%, top 90% and 90% | whole runs | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27/30 and 20/20, release 30/30 and 16/20, top 27/30 and 19/20 | slice 90% and 100%, release 100% and 80% with its own bench (83.3% and 75% by the top bench alone, which binds at a release), top 90% and 90% | whole runs; `signoff run --release` | met; release bars missed at `rob_release_1125` |
 | Gate-level simulation | every run passes on the final netlists | 24 of 24 at each level (seeds 1 to 3 and all ones); 240 of 240 at each level from random starts 1 to 20, and 80 of 80 with the release bench | 24 of 24 at each level (seeds 1 to 3 and all ones) | whole runs; `make gatesim-seeds` (`runs/gatesim_seeds.rst`) | met for what was run |
 | Coverage | 90% lines and branches | passed at every level | passed at every level | whole runs | met |
 | SLVT share | at most 32% | 14.0% of 139,437 cells | 10.7% of 137,561 cells | `make check-slvt` | met |
@@ -119,6 +129,12 @@ Open:
   passes in every mode at both corners.
 - A third M9 strap under every bump was not built by the grid generator, so
   the grade's supply fix rests on M8 alone.
+- `signoff run --release` fails `mutants` at `rob_release_1125`: 25 of 30
+  (83.3%) by the locked top bench alone, against 85%; the top's release run
+  was not made. The grade is signed off but not released.
+- The grade's layout files overlay copies of release 1.1's scripts where a
+  number changes (`grade_1125/flow/`), so that release 1.1's own files stay
+  as they were built.
 
 ## Hand-off views
 
