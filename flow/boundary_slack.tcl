@@ -161,10 +161,11 @@ foreach mode $modes {
         $group $direction [llength $pins] {*}$shown [join $ends {, }]]
     }
 
-    # per pin, for deriving the partition budgets: the arrival at the cells
-    # behind each input and the required time at the driver of each output,
-    # both against the mean clock arrival at the partition's registers
-    if {[info exists ::env(PIN_TABLE)] && $mode in {func mbist}} {
+    # per pin, for deriving and checking the partition budgets: the latest
+    # and earliest arrival at the cells behind an input or at the driver of
+    # an output, with the worst setup and hold slack of the paths through
+    # them, against the mean clock arrival at the partition's registers
+    if {[info exists ::env(PIN_TABLE)]} {
       set middles {}
       foreach pin [all_registers -clock_pins -rise_clock clk] {
         if {[string match $instance/* [get_full_name $pin]]} {
@@ -196,25 +197,19 @@ foreach mode $modes {
             lappend late $high
           }
         }
-        if {![llength $late]} {
-          lappend pin_rows [format "pin %s %s %s %s %.1f untimed" $corner $mode $instance $port $register_mean]
-          continue
+        set setup {}
+        set hold {}
+        if {[llength $late]} {
+          set setup [worst_through $leaves max]
+          set hold [worst_through $leaves min]
         }
-        set latest [tcl::mathfunc::max {*}$late]
-        set earliest [tcl::mathfunc::min {*}$early]
-        if {$direction eq "input"} {
-          lappend pin_rows [format "pin %s %s %s %s %.1f input %.1f %.1f" $corner $mode $instance $port \
-            $register_mean $latest $earliest]
-          continue
-        }
-        set setup [worst_through $leaves max]
-        set hold [worst_through $leaves min]
         if {![llength $setup] || ![llength $hold]} {
           lappend pin_rows [format "pin %s %s %s %s %.1f untimed" $corner $mode $instance $port $register_mean]
           continue
         }
-        lappend pin_rows [format "pin %s %s %s %s %.1f output %.1f %.1f" $corner $mode $instance $port \
-          $register_mean [expr {$latest + [lindex $setup 0]}] [expr {$earliest - [lindex $hold 0]}]]
+        lappend pin_rows [format "pin %s %s %s %s %.1f %s %.1f %.1f %.1f %.1f" $corner $mode $instance $port \
+          $register_mean $direction [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] \
+          [lindex $setup 0] [lindex $hold 0]]
       }
     }
 

@@ -7,7 +7,8 @@ import sys
 from collections import defaultdict
 
 PARTITIONS = {"rob_slice": ["u_slice0", "u_slice1", "u_slice2", "u_slice3"], "rob_release": ["u_release"]}
-ROW = re.compile(r"^pin (slow|fast) (\w+) (u_\w+) (\S+) ([-0-9.]+) (input|output|untimed)(?: ([-0-9.]+) ([-0-9.]+))?$")
+ROW = re.compile(r"^pin (slow|fast) (\w+) (u_\w+) (\S+) ([-0-9.]+) (input|output|untimed)"
+                 r"(?: ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+))?$")
 
 
 def read_rows(paths):
@@ -21,10 +22,35 @@ def read_rows(paths):
                 match = ROW.match(line)
                 if not match:
                     sys.exit(f"FAIL {path}:{number}: cannot parse '{line}'")
-                corner, mode, instance, port, mean, kind, first, second = match.groups()
+                corner, mode, instance, port, mean, kind, *times = match.groups()
+                if (kind == "untimed") != (times[0] is None):
+                    sys.exit(f"FAIL {path}:{number}: cannot parse '{line}'")
                 rows.append((corner, mode, instance, port, float(mean), kind,
-                             None if first is None else float(first), None if second is None else float(second)))
+                             None if times[0] is None else tuple(float(value) for value in times)))
     return rows
+
+
+def outside_views(row, args):
+    """Latest and earliest outside figure of a timed row, each with the slack
+    of the paths behind it, in the budgets' terms: an input's arrival, or what
+    the outside needs of an output, from the mean register clock, with the
+    maximum brought to the core period."""
+    corner, mode, instance, port, mean, kind, (late, early, setup, hold) = row
+    period = args.shift_period if mode == "shift" else args.period
+    if kind == "input":
+        latest = late - mean
+        earliest = early - mean
+    else:
+        latest = period + mean - args.setup_uncertainty - (late + setup)
+        earliest = mean + args.hold_uncertainty - (early - hold)
+    return latest - (period - args.period), setup, earliest, hold
+
+
+def outside_share(slack, args):
+    """The part of a path's slack that the budget leaves outside the partition."""
+    if slack <= 0:
+        return 0.0
+    return max(args.outside_share * slack, min(slack, args.least_margin))
 
 
 def group_of(port, direction):
@@ -41,8 +67,9 @@ def main():
     parser.add_argument("--period", type=float, required=True)
     parser.add_argument("--setup-uncertainty", type=float, default=28.0)
     parser.add_argument("--hold-uncertainty", type=float, default=10.0)
-    parser.add_argument("--setup-margin", type=float, default=10.0)
-    parser.add_argument("--hold-margin", type=float, default=10.0)
+    parser.add_argument("--shift-period", type=float, default=10000.0)
+    parser.add_argument("--outside-share", type=float, default=2.0 / 3.0)
+    parser.add_argument("--least-margin", type=float, default=10.0)
     parser.add_argument("--default-inside", type=float, default=200.0)
     parser.add_argument("--level", required=True, choices=sorted(PARTITIONS))
     parser.add_argument("--tcl", required=True)
@@ -55,28 +82,28 @@ def main():
     corners = {row[0] for row in rows}
     if corners != {"slow", "fast"}:
         sys.exit(f"FAIL pin budgets: need the slow and fast tables, got {sorted(corners)}")
+    modes = {row[1] for row in rows}
+    if modes != {"func", "mbist", "shift"}:
+        sys.exit(f"FAIL pin budgets: need the func, mbist and shift tables, got {sorted(modes)}")
 
     late = defaultdict(list)
     early = defaultdict(list)
     directions = {}
     seen = defaultdict(set)
-    for corner, mode, instance, port, mean, kind, first, second in rows:
+    for row in rows:
+        corner, mode, instance, port, mean, kind, times = row
         if instance not in instances:
             continue
         seen[port].add(instance)
         if kind == "untimed":
             continue
         directions[port] = kind
-        if kind == "input":
-            # arrival at the cells behind the pin, from the mean register clock
-            if corner == "slow":
-                late[port].append(first - mean)
-            early[port].append(second - mean)
-        else:
-            # what the outside needs of the pin, from the same reference
-            if corner == "slow":
-                late[port].append(args.period + mean - args.setup_uncertainty - first)
-            early[port].append(mean + args.hold_uncertainty - second)
+        # shift's maximum follows from the core period's, and its minimum
+        # is held like the others
+        latest, setup, earliest, hold = outside_views(row, args)
+        if mode != "shift":
+            late[port].append(latest + outside_share(setup, args))
+        early[port].append(earliest - outside_share(hold, args))
     if not seen:
         sys.exit(f"FAIL pin budgets: no rows of {args.level}")
     for port, found in seen.items():
@@ -89,10 +116,8 @@ def main():
         if port not in directions:
             budgets[port] = ("untimed", default_max, 0.0)
             continue
-        if not late[port] or not early[port]:
-            sys.exit(f"FAIL pin budgets: {port} lacks a corner")
-        budgets[port] = (directions[port], math.ceil(max(late[port]) + args.setup_margin),
-                         math.floor(min(early[port]) - args.hold_margin))
+        high = math.ceil(max(late[port])) if late[port] else default_max
+        budgets[port] = (directions[port], high, math.floor(min(early[port])))
 
     with open(args.tcl, "w") as out:
         out.write(f"# generated by scripts/pin_budgets.py from the flat pin table of the grade's\n"

@@ -1,0 +1,4 @@
+set pin_budgets {
+  {arr_desc[0]} {input 100 20}
+  {evt_valid} output 200 -10
+}
