@@ -56,7 +56,8 @@ $(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(LATE_HOOKS) \
   $(if $(filter rob_top,$(1)),$(FLOW_ROOT)/flow/neighbour_hold.tcl)
 
 # synthesis
-$(1)_SYNTH_INPUTS := $(RTL_$(1)) $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/tools/synth.tcl \
+$(1)_CONSTRAINTS := $(FLOW_ROOT)/flow/constraints/$(1).sdc $(wildcard $(FLOW_ROOT)/flow/constraints/$(1)_*.tcl)
+$(1)_SYNTH_INPUTS := $(RTL_$(1)) $$($(1)_CONSTRAINTS) $(FLOW_ROOT)/tools/synth.tcl \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p)_slow.lib))
 
 .PHONY: synth-$(1)
@@ -69,7 +70,7 @@ synth-$(1): $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
 # (an assertion, a comment) leaves the layout standing.
 $(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth/$(1).v $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).stamp)) \
-  $(FLOW_ROOT)/flow/constraints/$(1).sdc $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
+  $$($(1)_CONSTRAINTS) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
   $(FLOW_ROOT)/flow/macro_tracks.tcl $(FLOW_ROOT)/flow/tie_ports.tcl \
   $(FLOW_ROOT)/flow/$(if $(filter rob_top,$(1)),pdn_top.tcl,pdn_partition.tcl)
 

@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUIL
 # the project's own checks on the grade's routed levels; the proofs and the
 # release partition's write-back run judge the RTL, which is release 1.1's
 GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop \
-  check-flat check-neighbour check-clock-slew check-die-pins check-march-flat check-testlogic handoff
+  check-flat check-neighbour check-clock-slew check-die-pins check-pin-budgets check-march-flat check-testlogic handoff
 
 .PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
 
@@ -102,7 +102,7 @@ grade_routed = $(GRADE_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 derive-budgets-1125:
 	@mkdir -p $(GRADE_BUDGETS)
 	@status=0; for corner in slow fast; do \
-	  CORNER_NAME=$$corner MODES="func mbist" PIN_TABLE=$(GRADE_BUDGETS)/pins_$$corner.txt \
+	  CORNER_NAME=$$corner MODES="func mbist shift" PIN_TABLE=$(GRADE_BUDGETS)/pins_$$corner.txt \
 	    SDC=$(FLOW_ROOT)/grade_1125/flow/constraints/rob_top.sdc TOP_RESULTS=$(call grade_routed,rob_top) \
 	    SLICE_RESULTS=$(call grade_routed,rob_slice) RELEASE_RESULTS=$(call grade_routed,rob_release) \
 	    laypnr -threads 4 -exit $(FLOW_ROOT)/flow/boundary_slack.tcl > $(GRADE_BUDGETS)/boundary_$$corner.txt 2>&1 & \
@@ -140,3 +140,40 @@ selftest-die-pins:
 	$(call expect_fail,die_pins_no_section,python3 $(FLOW_ROOT)/scripts/die_pin_plan.py check --def $(CASES)/die_pins_plan.tcl --plan $(CASES)/die_pins_plan.tcl,'has no UNITS or PINS section'); \
 	if [ $$failures -ne 0 ]; then echo "FAIL selftest-die-pins: $$failures cases passed"; exit 1; fi; \
 	echo "PASS selftest-die-pins: every bad case failed"
+
+# the published partition budgets against the flat pin table of the grade's
+# routed top, in every mode at both corners; run in the grade's copy, whose
+# constraints hold the budgets
+.PHONY: check-pin-budgets selftest-pin-budgets
+PIN_BUDGET_CHECK := $(CHECKS)/pin-budgets
+pin_table = CORNER_NAME=$(1) MODES="func mbist shift" PIN_TABLE=$(2)/pins_$(1).txt \
+  SDC=$(FLOW_ROOT)/flow/constraints/rob_top.sdc TOP_RESULTS=$(call routed,rob_top) \
+  SLICE_RESULTS=$(call routed,rob_slice) RELEASE_RESULTS=$(call routed,rob_release) \
+  laypnr -threads 4 -exit $(FLOW_ROOT)/flow/boundary_slack.tcl
+check_pin_budgets = python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
+  --budgets rob_slice=$(1)/rob_slice_budgets.tcl --budgets rob_release=$(1)/rob_release_budgets.tcl $(2)
+
+check-pin-budgets:
+	@rm -rf $(PIN_BUDGET_CHECK) && mkdir -p $(PIN_BUDGET_CHECK)
+	@status=0; for corner in slow fast; do \
+	  $(call pin_table,$$corner,$(PIN_BUDGET_CHECK)) > $(PIN_BUDGET_CHECK)/boundary_$$corner.txt 2>&1 & \
+	done; for corner in slow fast; do wait -n || status=1; done; \
+	grep -h '^FAIL' $(PIN_BUDGET_CHECK)/boundary_*.txt; [ $$status -eq 0 ]
+	@$(call check_pin_budgets,$(FLOW_ROOT)/flow/constraints,$(PIN_BUDGET_CHECK)/pins_slow.txt $(PIN_BUDGET_CHECK)/pins_fast.txt)
+
+SELFTESTS += selftest-pin-budgets
+selftest-pin-budgets: SELFTEST := $(CHECKS)/selftest-pin-budgets
+selftest-pin-budgets:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@failures=0; \
+	$(call expect_fail,pin_budgets_late,python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
+	  --budgets rob_slice=$(CASES)/pin_budgets.tcl $(CASES)/pin_budgets_late.txt,'130.0 ps against the max budget of 100 ps'); \
+	$(call expect_fail,pin_budgets_no_shift,python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
+	  --budgets rob_slice=$(CASES)/pin_budgets.tcl $(CASES)/pin_budgets_no_shift.txt,'not every corner and mode'); \
+	$(call expect_fail,pin_budgets_garbled,python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
+	  --budgets rob_slice=$(CASES)/pin_budgets_garbled.tcl $(CASES)/pin_budgets_good.txt,'cannot parse'); \
+	if [ $$failures -ne 0 ]; then echo "FAIL selftest-pin-budgets: $$failures cases passed"; exit 1; fi; \
+	python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
+	  --budgets rob_slice=$(CASES)/pin_budgets.tcl $(CASES)/pin_budgets_good.txt > $(SELFTEST)/good.log 2>&1 || \
+	  { echo "FAIL selftest-pin-budgets: the good case failed, see $(SELFTEST)/good.log"; exit 1; }; \
+	echo "PASS selftest-pin-budgets: every bad case failed and the good case passed"
