@@ -1,43 +1,16 @@
 #!/usr/bin/env python3
 """Partition pin budgets held to the flat pin table of a routed top."""
 import argparse
-import re
 import sys
 from collections import defaultdict
 
-from pin_budgets import PARTITIONS, outside_views, read_rows
+from pin_budgets import PARTITIONS, outside_views, read_budget_list, read_rows
 
-ENTRY = re.compile(r"^\s*\{(\S+)\} \{(input|output|untimed) ([-0-9.]+) ([-0-9.]+)\}$")
 MODES = {"func", "mbist", "shift"}
 
 
 def fail(message):
     sys.exit(f"FAIL pin budgets: {message}")
-
-
-def read_budgets(path):
-    budgets = {}
-    inside = False
-    with open(path) as source:
-        for number, line in enumerate(source, 1):
-            text = line.rstrip("\n")
-            if not inside:
-                if text.startswith("set pin_budgets {"):
-                    inside = True
-                elif text.strip() and not text.lstrip().startswith("#"):
-                    fail(f"{path}:{number}: cannot parse '{text}'")
-                continue
-            if text.strip() == "}":
-                inside = False
-                continue
-            match = ENTRY.match(text)
-            if not match:
-                fail(f"{path}:{number}: cannot parse '{text}'")
-            name, kind, latest, earliest = match.groups()
-            budgets[name] = (kind, float(latest), float(earliest))
-    if inside or not budgets:
-        fail(f"{path} holds no complete pin_budgets list")
-    return budgets
 
 
 def main():
@@ -56,7 +29,7 @@ def main():
         level, _, path = item.partition("=")
         if level not in PARTITIONS or not path:
             fail(f"--budgets {item}: expected LEVEL=FILE with LEVEL one of {sorted(PARTITIONS)}")
-        budgets[level] = read_budgets(path)
+        budgets[level] = read_budget_list(path)
     rows = read_rows(args.tables)
     if not rows:
         fail("the pin tables are empty")
