@@ -1,12 +1,14 @@
 # the 1.125 GHz speed grade: release 1.1's function, built whole from
 # synthesis at a 0.888 ns core period in a copy of its own. The copy takes
-# both release 1.1 patches, then the grade's own patches by name, and
-# grade_1125/flow over flow/, so every stage and check runs there unchanged.
+# both release 1.1 patches, then the grade's own RTL and test patches by
+# name, and grade_1125/flow over flow/, so every stage and check runs there
+# unchanged. A test patch may add lines only.
 GRADE_DIR := $(BUILD_DIR)/grade_1125
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_BUILD := $(GRADE_DIR)/build
 GRADE_PATCHES := eco/credit_overrun_rtl.patch eco/credit_overrun_tests.patch
 GRADE_OWN_PATCHES :=
+GRADE_TEST_PATCHES := counter_pipes.patch
 GRADE_LEVELS := rob_slice rob_release rob_top
 GRADE_SIGNOFF := $(addsuffix _1125,$(GRADE_LEVELS))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUILD)
@@ -25,7 +27,14 @@ grade-src:
 	@rm -rf $(GRADE_NEXT)
 	@mkdir -p $(GRADE_NEXT) $(GRADE_SRC) $(GRADE_BUILD)
 	@cd $(FLOW_ROOT) && git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(GRADE_NEXT)
-	@for patch in $(GRADE_PATCHES) $(addprefix grade_1125/patches/,$(GRADE_OWN_PATCHES)); do \
+	@for patch in $(addprefix grade_1125/tests/,$(GRADE_TEST_PATCHES)); do \
+	  [ -f $(FLOW_ROOT)/$$patch ] || { echo "FAIL grade: $$patch is missing"; exit 1; }; \
+	  if grep -n '^-' $(FLOW_ROOT)/$$patch | grep -v '^[0-9]*:--- '; then \
+	    echo "FAIL grade: $$patch removes the lines above, and a test patch may only add"; exit 1; \
+	  fi; \
+	done
+	@for patch in $(GRADE_PATCHES) $(addprefix grade_1125/patches/,$(GRADE_OWN_PATCHES)) \
+	  $(addprefix grade_1125/tests/,$(GRADE_TEST_PATCHES)); do \
 	  patch -d $(GRADE_NEXT) -p1 --no-backup-if-mismatch --quiet < $(FLOW_ROOT)/$$patch || { echo "FAIL grade: $$patch does not apply"; exit 1; }; \
 	done
 	@cp -r $(GRADE_NEXT)/grade_1125/flow/. $(GRADE_NEXT)/flow/
@@ -35,7 +44,7 @@ grade-src:
 	@rsync -rlc --delete --exclude /build $(GRADE_NEXT)/ $(GRADE_SRC)/
 	@rm -rf $(GRADE_NEXT)
 	@ln -sfn $(GRADE_BUILD) $(GRADE_SRC)/build
-	@echo "grade 1125: $(words $(GRADE_PATCHES) $(GRADE_OWN_PATCHES)) patches applied to a copy in $(GRADE_SRC)"
+	@echo "grade 1125: $(words $(GRADE_PATCHES) $(GRADE_OWN_PATCHES) $(GRADE_TEST_PATCHES)) patches applied to a copy in $(GRADE_SRC)"
 
 grade-synth: grade-src
 	@$(GRADE_MAKE) synth-rob_slice synth-rob_release
@@ -78,23 +87,27 @@ handoff-1125: grade-final
 	@$(GRADE_MAKE) LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125 handoff
 
 # CI: each grade level's constraints on its synthesized netlist; the top with
-# its partitions as empty boxes, so that no partition is routed
+# its partitions as empty boxes, so that no partition is routed. The grade's
+# bench, with its own test, runs beside them.
 early-1125: grade-src
 	@$(GRADE_MAKE) synth-rob_slice synth-rob_release synth-rob_top-boxes
 	@status=0; \
+	(cd $(GRADE_SRC) && signoff run signoff/rob_top_1125.toml -j 4 --only design,bench \
+	  --out build/signoff/bench-rob_top_1125 > $(GRADE_DIR)/bench-rob_top.out 2>&1) & \
 	for level in rob_slice rob_release; do \
 	  (cd $(GRADE_SRC) && signoff run signoff/$${level}_1125.toml -j 4 --early build/$$level/synth/$$level.v \
 	    --out build/signoff/early-$${level}_1125 > $(GRADE_DIR)/early-$$level.out 2>&1) & \
 	done; \
 	(cd $(GRADE_SRC) && signoff run signoff/rob_top_1125.toml -j 4 --early build/rob_top/synth_boxes/rob_top.v \
 	  --out build/signoff/early-rob_top_1125 > $(GRADE_DIR)/early-rob_top.out 2>&1) & \
-	for level in 1 2 3; do wait -n || status=1; done; \
-	cat $(GRADE_DIR)/early-rob_slice.out $(GRADE_DIR)/early-rob_release.out $(GRADE_DIR)/early-rob_top.out; \
+	for level in 1 2 3 4; do wait -n || status=1; done; \
+	cat $(GRADE_DIR)/early-rob_slice.out $(GRADE_DIR)/early-rob_release.out $(GRADE_DIR)/early-rob_top.out \
+	  $(GRADE_DIR)/bench-rob_top.out; \
 	exit $$status
 
 # the partitions' pin budgets from the grade's routed top, timed flat in
-# func and mbist at the slow and fast corners, written back into the
-# checkout's constraints and limits
+# every mode at the slow and fast corners, written back into the checkout's
+# constraints and limits
 GRADE_BUDGETS := $(GRADE_DIR)/budgets
 grade_routed = $(GRADE_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
@@ -107,7 +120,7 @@ derive-budgets-1125:
 	    SLICE_RESULTS=$(call grade_routed,rob_slice) RELEASE_RESULTS=$(call grade_routed,rob_release) \
 	    laypnr -threads 4 -exit $(FLOW_ROOT)/flow/boundary_slack.tcl > $(GRADE_BUDGETS)/boundary_$$corner.txt 2>&1 & \
 	done; for corner in slow fast; do wait -n || status=1; done; \
-	grep -h '^FAIL' $(GRADE_BUDGETS)/boundary_*.txt; [ $$status -eq 0 ]
+	grep -h '^FAIL' $(GRADE_BUDGETS)/boundary_*.txt || true; [ $$status -eq 0 ]
 	@for level in rob_slice rob_release; do \
 	  python3 $(FLOW_ROOT)/scripts/pin_budgets.py --period 888 --level $$level \
 	    --tcl $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_budgets.tcl --toml $(FLOW_ROOT)/signoff/$${level}_1125.budgets.toml \
@@ -157,8 +170,8 @@ check-pin-budgets:
 	@rm -rf $(PIN_BUDGET_CHECK) && mkdir -p $(PIN_BUDGET_CHECK)
 	@status=0; for corner in slow fast; do \
 	  $(call pin_table,$$corner,$(PIN_BUDGET_CHECK)) > $(PIN_BUDGET_CHECK)/boundary_$$corner.txt 2>&1 & \
-	done; for corner in slow fast; do wait -n || status=1; done; \
-	grep -h '^FAIL' $(PIN_BUDGET_CHECK)/boundary_*.txt; [ $$status -eq 0 ]
+	done; for corner in slow fast; do wait -n || { echo "FAIL pin table: the timer stopped with $$?"; status=1; }; done; \
+	grep -h '^FAIL' $(PIN_BUDGET_CHECK)/boundary_*.txt || true; [ $$status -eq 0 ]
 	@$(call check_pin_budgets,$(FLOW_ROOT)/flow/constraints,$(PIN_BUDGET_CHECK)/pins_slow.txt $(PIN_BUDGET_CHECK)/pins_fast.txt)
 
 SELFTESTS += selftest-pin-budgets
