@@ -71,7 +71,9 @@ set folder [file dirname [info script]]
 if {[info exists ::env(LEVEL_SDC)]} {
   set folder [file dirname $::env(LEVEL_SDC)]
 }
-source [file join $folder rob_release_budgets.tcl]
+# the layout is built against the budgets of the first 888 ps layout, and
+# every named mode is signed off against those of the final top
+source [file join $folder [expr {$mode eq "merged" ? "rob_release_layout_budgets.tcl" : "rob_release_budgets.tcl"}]]
 dict for {name budget} $pin_budgets {
   lassign $budget direction latest earliest
   set latest [expr {$latest + $stretch}]
