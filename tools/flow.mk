@@ -56,7 +56,7 @@ $(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(LATE_HOOKS) \
   $(if $(filter rob_top,$(1)),$(FLOW_ROOT)/flow/neighbour_hold.tcl)
 
 # synthesis
-$(1)_CONSTRAINTS := $(FLOW_ROOT)/flow/constraints/$(1).sdc $(wildcard $(FLOW_ROOT)/flow/constraints/$(1)_*.tcl)
+$(1)_CONSTRAINTS := $(FLOW_ROOT)/flow/constraints/$(1).sdc $(wildcard $(FLOW_ROOT)/flow/constraints/$(1)_layout_budgets.tcl)
 $(1)_SYNTH_INPUTS := $(RTL_$(1)) $$($(1)_CONSTRAINTS) $(FLOW_ROOT)/tools/synth.tcl \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p)_slow.lib))
 

@@ -190,3 +190,13 @@ selftest-pin-budgets:
 	  --budgets rob_slice=$(CASES)/pin_budgets.tcl $(CASES)/pin_budgets_good.txt > $(SELFTEST)/good.log 2>&1 || \
 	  { echo "FAIL selftest-pin-budgets: the good case failed, see $(SELFTEST)/good.log"; exit 1; }; \
 	echo "PASS selftest-pin-budgets: every bad case failed and the good case passed"
+
+# every bench run on each grade level's final netlist from random starts
+.PHONY: gatesim-seeds-1125
+gatesim-seeds-1125:
+	@$(MAKE) --no-print-directory gatesim-seeds GATESIM_BUILD=$(GRADE_BUILD) GATESIM_SRC=$(GRADE_SRC) \
+	  GATESIM_SEEDS=$(GRADE_DIR)/gatesim_seeds \
+	  GATESIM_DEF_rob_slice=$(GRADE_BUILD)/rob_slice/final.def GATESIM_DEF_rob_release=$(GRADE_BUILD)/rob_release/final.def \
+	  GATESIM_DEF_rob_top=$(GRADE_BUILD)/rob_top/final.def \
+	  GATESIM_PARTITION_LEFS="$(GRADE_BUILD)/views/rob_slice.lef $(GRADE_BUILD)/views/rob_release.lef" \
+	  GATESIM_EXTRA=$(GRADE_SRC)/signoff/rob_release_1125.toml
