@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--default-inside", type=float, default=200.0)
     parser.add_argument("--level", required=True, choices=sorted(PARTITIONS))
     parser.add_argument("--widen", help="budgets of an earlier round, which the new ones may only widen")
+    parser.add_argument("--widen-margin", type=float,
+                        help="widen a missed pin to the layout's figure and this margin, in place of the slack share")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--toml", required=True)
     parser.add_argument("tables", nargs="+")
@@ -156,10 +158,29 @@ def main():
         high = math.ceil(max(late[port])) if late[port] else default_max
         budgets[port] = (directions[port], high, math.floor(min(early[port])))
 
-    # a later round keeps the earlier budgets, and widens only a pin whose
-    # outside the new layout put beyond them, to the new share or the old
-    # range, whichever is wider
-    if args.widen:
+    # budgets that a built partition has already met are kept, and a pin
+    # whose outside the new layout puts beyond them is widened just past it,
+    # so the partitions keep the ranges they were laid out to
+    if args.widen and args.widen_margin is not None:
+        earlier = read_budget_list(args.widen)
+        if set(earlier) != set(budgets):
+            sys.exit(f"FAIL pin budgets: {args.widen} and the tables name different pins")
+        widened = []
+        for port, (kind, high, low) in earlier.items():
+            if kind == "untimed" or budgets[port][0] == "untimed":
+                continue
+            if kind != budgets[port][0]:
+                sys.exit(f"FAIL pin budgets: {port} is an {budgets[port][0]} now and an {kind} in {args.widen}")
+            late_view, early_view = views[port]["late"], views[port]["early"]
+            if late_view > high:
+                high = math.ceil(late_view + args.widen_margin)
+            if early_view < low:
+                low = math.floor(early_view - args.widen_margin)
+            if (high, low) != earlier[port][1:]:
+                widened.append(port)
+            budgets[port] = (kind, high, low)
+        print(f"pin budgets {args.level}: {len(widened)} pins widened")
+    elif args.widen:
         earlier = read_budget_list(args.widen)
         if set(earlier) != set(budgets):
             sys.exit(f"FAIL pin budgets: {args.widen} and the tables name different pins")
