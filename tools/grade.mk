@@ -105,9 +105,9 @@ early-1125: grade-src
 	  $(GRADE_DIR)/bench-rob_top.out; \
 	exit $$status
 
-# the partitions' pin budgets from the grade's routed top, timed flat in
-# every mode at the slow and fast corners, written back into the checkout's
-# constraints and limits
+# the partitions' published pin budgets from the grade's routed top, timed
+# flat in every mode at the slow and fast corners: the layout budgets, widened
+# where the top needs more, written into the checkout's constraints and limits
 GRADE_BUDGETS := $(GRADE_DIR)/budgets
 grade_routed = $(GRADE_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
@@ -123,6 +123,7 @@ derive-budgets-1125:
 	grep -h '^FAIL' $(GRADE_BUDGETS)/boundary_*.txt || true; [ $$status -eq 0 ]
 	@for level in rob_slice rob_release; do \
 	  python3 $(FLOW_ROOT)/scripts/pin_budgets.py --period 888 --level $$level \
+	    --widen $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_layout_budgets.tcl --widen-margin 5 \
 	    --tcl $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_budgets.tcl --toml $(FLOW_ROOT)/signoff/$${level}_1125.budgets.toml \
 	    $(GRADE_BUDGETS)/pins_slow.txt $(GRADE_BUDGETS)/pins_fast.txt || exit 1; \
 	done
