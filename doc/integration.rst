@@ -380,45 +380,53 @@ delay on the outputs is sized to those budgets.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The grade's partitions are built to a budget for each pin, derived from the
-top's measured arrivals at 888 ps (specification, Speed grade 1.125 GHz,
-Partition budgets). A replacement of a partition must meet the budget of
-every pin. The table gives the ranges over the pins of each group, in ps
-against the mean clock arrival at the partition's registers. Pins that no
-core-clock path crosses keep 660 ps and 0 ps.
+Each grade partition has a budget for every pin, in ps against the mean
+clock arrival at the partition's registers (specification, Speed grade
+1.125 GHz, Partition budgets). The partitions are laid out against the
+budgets of the first 888 ps layout and signed off against the published
+budgets below, which are those budgets widened to the final top's arrivals
+and 5 ps wherever the final top needs more. The final top lies within every
+published budget in every mode at both corners (``make check-pin-budgets``),
+and a replacement of one partition must meet the budget of every pin. Pins
+that no core-clock path crosses keep 660 ps and 0 ps.
+
+Each end of a path between the two partitions keeps the slack that its own
+side has in this top. The two budgets of such a path together can therefore
+take more than the path's slack, and a replacement of both partitions must be
+timed flat with the top.
 
 ===============  ======  ==================  ==========  ==========
 Partition        Dir     Group               Max delay   Min delay
 ===============  ======  ==================  ==========  ==========
-``rob_slice``    input   ``arr_*``           179 to 284  15 to 49
-``rob_slice``    input   ``bist_*``          480 to 625  36 to 90
-``rob_slice``    input   ``cfg_*``           467 to 559  39 to 68
+``rob_slice``    input   ``arr_*``           191 to 316  15 to 48
+``rob_slice``    input   ``bist_*``          527 to 625  36 to 90
+``rob_slice``    output  ``bist_fail``       518 to 628  81 to 110
+``rob_slice``    input   ``cfg_*``           491 to 559  16 to 51
 ``rob_slice``    input   ``evt_*``           589         84
-``rob_slice``    input   ``gnt_*``           530 to 593  68 to 88
+``rob_slice``    output  ``evt_*``           524 to 605  50 to 67
+``rob_slice``    input   ``gnt_*``           578 to 645  68 to 88
+``rob_slice``    output  ``ret_*``           533 to 621  39 to 119
 ``rob_slice``    input   ``rst_n``           181         16
-``rob_slice``    input   ``scan_*``          314 to 498  2 to 101
-``rob_slice``    output  ``bist_fail``       495 to 628  81 to 111
-``rob_slice``    output  ``evt_*``           524 to 605  70 to 108
-``rob_slice``    output  ``ret_*``           533 to 621  72 to 146
-``rob_slice``    output  ``run_*``           424 to 609  28 to 91
-``rob_slice``    output  ``scan_*``          270 to 484  24 to 111
-``rob_release``  input   ``bist_*``          419 to 572  128 to 193
-``rob_release``  input   ``cfg_*``           167 to 216  21 to 43
-``rob_release``  input   ``cnt_*``           166 to 231  22 to 47
-``rob_release``  input   ``egr_*``           138         7
-``rob_release``  input   ``evt_*``           251 to 615  62 to 225
-``rob_release``  input   ``ret_*``           260 to 622  63 to 239
-``rob_release``  input   ``rst_n``           171         24
-``rob_release``  input   ``run_*``           167 to 605  20 to 221
-``rob_release``  input   ``scan_*``          199 to 256  -7 to 17
-``rob_release``  output  ``bist_fail``       135 to 212  22 to 62
+``rob_slice``    output  ``run_*``           446 to 609  9 to 52
+``rob_slice``    input   ``scan_*``          314 to 545  2 to 101
+``rob_slice``    output  ``scan_*``          318 to 484  24 to 110
+``rob_release``  input   ``bist_*``          430 to 598  128 to 188
+``rob_release``  output  ``bist_fail``       135 to 212  9 to 24
+``rob_release``  input   ``cfg_*``           176 to 216  18 to 33
 ``rob_release``  output  ``cmp_hold``        588         70
-``rob_release``  output  ``cnt_*``           166 to 408  13 to 83
+``rob_release``  input   ``cnt_*``           188 to 243  22 to 38
+``rob_release``  output  ``cnt_*``           166 to 472  13 to 81
 ``rob_release``  output  ``credit_overrun``  187         32
-``rob_release``  output  ``egr_*``           106 to 591  9 to 221
-``rob_release``  output  ``evt_*``           313 to 609  101 to 234
-``rob_release``  output  ``gnt_*``           268 to 599  78 to 228
-``rob_release``  output  ``scan_*``          197 to 245  27 to 49
+``rob_release``  input   ``egr_*``           138         7
+``rob_release``  output  ``egr_*``           128 to 591  6 to 175
+``rob_release``  input   ``evt_*``           281 to 631  55 to 216
+``rob_release``  output  ``evt_*``           313 to 609  97 to 178
+``rob_release``  output  ``gnt_*``           268 to 599  50 to 207
+``rob_release``  input   ``ret_*``           311 to 671  63 to 233
+``rob_release``  input   ``rst_n``           217         24
+``rob_release``  input   ``run_*``           249 to 652  20 to 221
+``rob_release``  input   ``scan_*``          199 to 256  -12 to 17
+``rob_release``  output  ``scan_*``          223 to 279  27 to 49
 ===============  ======  ==================  ==========  ==========
 
 Clocks and power

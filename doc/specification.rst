@@ -936,23 +936,44 @@ paths behind two or three hold buffers.
 
 The grade gives every partition pin a budget of its own, derived from the
 top's measured arrivals at the grade's period. The routed levels are timed
-flat in ``func`` and ``mbist`` at the slow and fast corners
-(``make derive-budgets-1125``). For an input, the latest arrival at the
-cells behind the pin at the slow corner, less the mean clock arrival at that
-partition's registers, is the maximum delay, and the earliest arrival at
-either corner on the same reference is the minimum. For an output, the
-maximum delay is the period plus the mean arrival, less the setup uncertainty
-and the latest required time at the pin's driver, and the minimum is the mean
-arrival plus the hold uncertainty, less the earliest hold requirement. The
-worst of the four slices is taken, 10 ps is added to each maximum and taken
-from each minimum, and a pin that no core-clock path crosses keeps
-888 - 28 - 200 = 660 ps and 0 ps. In shift each maximum gains the
-difference between the shift and core periods, so the inside of each path
-keeps its share. The generated budgets stand in
-``grade_1125/flow/constraints/rob_slice_budgets.tcl`` and
-``rob_release_budgets.tcl``, and the limits' port entries of each level in
-``signoff/LEVEL_1125.budgets.toml``. The integration notes give the ranges
-by port group.
+flat in every mode at the slow and fast corners. For an input, the arrival at
+the cells behind the pin, less the mean clock arrival at that partition's
+registers, is the outside figure. For an output it is what the outside needs:
+the period plus the mean arrival, less the setup uncertainty and the latest
+required time at the pin's driver for the maximum, and the mean arrival plus
+the hold uncertainty, less the earliest hold requirement, for the minimum.
+In shift each maximum gains the difference between the shift and core
+periods, so the inside of each path keeps its share. A pin that no core-clock
+path crosses keeps 888 - 28 - 200 = 660 ps and 0 ps.
+
+The partitions are laid out against the layout budgets, taken from the first
+888 ps layout with 10 ps added to each maximum and taken from each minimum
+(``rob_slice_layout_budgets.tcl`` and ``rob_release_layout_budgets.tcl``
+beside the grade's constraints). The layout moves every arrival at the
+boundary, and the final top put 2,920 pin rows outside these budgets: up to
+241.7 ps beyond a maximum (``run_count`` into the release partition) and
+91.1 ps before a minimum (``ret_desc``). The published budgets are therefore
+the layout budgets, widened on every pin where the final top needs more to
+its figure and 5 ps (251 slice pins and 727 release pins, ``make
+derive-budgets-1125``). The constraints time every named mode against the
+published budgets, so that the sign-off holds each partition to them, and
+the layout's own merged mode against the layout budgets, so that the layout
+is rebuilt as signed off. ``make check-pin-budgets`` times the routed top
+flat and fails where a pin's outside figure lies beyond its published
+budget, in every mode at both corners. The published budgets stand in
+``rob_slice_budgets.tcl`` and ``rob_release_budgets.tcl``, and the limits'
+port entries of each level in ``signoff/LEVEL_1125.budgets.toml``. The
+integration notes give the ranges by port group.
+
+A budget that follows this top's arrivals leaves each end of a path between
+the partitions the slack that its own side has, so the two ends of such a
+path can together take more than its slack. Budgets that split each path's
+slack, two thirds outside and one third inside, avoid that, and were tried:
+laid out against them, the slice's setup fell to +2.2 ps and the routes
+between the partitions moved by up to 0.8 of their slack from one build to
+the next, so each of three rounds left one or two pins outside. The split
+also failed the partitions as laid out on hold at every corner, because one
+minimum serves all three corners.
 
 Clock tree and clock-path slew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

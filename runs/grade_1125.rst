@@ -118,6 +118,88 @@ Runs that failed
   traffic manager's launch at 595 ps; the credit's neighbour setup became
   +72.5 ps.
 
+Pin budgets against the final top
+---------------------------------
+
+``make check-pin-budgets`` times the routed levels flat in ``func``,
+``mbist`` and ``shift`` at the slow and fast corners, takes each partition
+pin's outside figure (the arrival at an input, or what the outside needs of
+an output, against the mean clock arrival at the partition's registers) and
+fails where it lies beyond the pin's budget. Run on the grade's final layout
+against the budgets it was laid out to, it failed on 2,920 rows::
+
+     rob_release  max  least margin  -241.7 ps at u_release/run_count[23] (slow, func)
+     rob_release  min  least margin   -91.1 ps at u_release/ret_desc[7] (fast, func)
+     rob_slice    max  least margin  -106.1 ps at u_slice0/bist_addr[6] (slow, func)
+     rob_slice    min  least margin   -70.6 ps at u_slice3/run_count[0] (fast, func)
+   FAIL pin budgets: 2920 pin rows lie outside their budgets
+
+==============  ===================  ===================
+Partition       Pins over a maximum  Pins under a minimum
+==============  ===================  ===================
+``rob_slice``   86                   185
+``rob_release`` 540                  217
+==============  ===================  ===================
+
+The budgets came from the first 888 ps layout with 10 ps margins, and the
+layout that followed moved the arrivals. Each end of a path between the
+partitions had also been given the whole slack of that path less 10 ps, so a
+slice output and the release input that it drives could both grow into it.
+Flat timing of the same top passed, at +23.4 ps setup and +8.3 ps hold.
+
+Three rounds then derived budgets that split each boundary path's slack, two
+thirds outside the partition and one third inside, from the slow corner's
+setup slack and the fast corner's hold slack. Each round rebuilt both
+partitions and the top against them.
+
+=====  ================================  ==========  ==========  ==========  ============
+Round  Budgets                           Slice       Release     Top         Pins outside
+=====  ================================  ==========  ==========  ==========  ============
+1      split of the final layout         +2.2/-4.6   +22.1/+9.7  +36.4/+8.0  2
+2      round 1, two pins widened         +2.3/+5.1   +27.1/+8.9  +28.3/+8.2  2
+3      round 2, two pins widened         -0.2/+8.0   +27.1/+8.9  +4.2/+8.4   1
+=====  ================================  ==========  ==========  ==========  ============
+
+The figures are the flow's own worst setup and hold slack at the final stage
+(slow and fast, ps). Rounds 2 and 3 also ran a second hold pass after the
+routed repair, which had stopped with the slice's ``cfg_timeout[4]`` input
+short of hold in round 1. The first try of round 1 took the hold share at both
+corners, and the slow corner's ample hold slack set release minimums that
+the fast corner could not meet (-34.1 ps hold at ``scan_out[11]``), so the
+hold share comes from the fast corner only. Between builds the routes from
+the slices to the release partition moved by up to 0.8 of their slack
+(``run_count[39]`` of slice 2 by 241 ps, ``cnt_ack`` of the release
+partition by 183 ps of its 226), so no share left outside held for every pin,
+and the partitions lost their margins. The split budgets also failed the
+partitions as first laid out on hold at every corner, since one minimum
+serves all three (``cfg_timeout[1]``, -14.6 ps at SS in the sign-off).
+
+The partitions are now laid out against the first layout's budgets as
+before, which rebuilds exactly the layout that was signed off (the pin table
+of the rebuild equals the earlier one byte for byte), and the published
+budgets are those budgets widened where the final top needs more, to its
+figure and 5 ps: 251 slice pins and 727 release pins. The sign-off times
+every named mode against the published budgets. On the final layout:
+
+::
+
+     rob_release  max  least margin     0.1 ps at u_release/ret_desc[26] (slow, func)
+     rob_release  min  least margin     0.0 ps at u_release/egr_data[66] (fast, func)
+     rob_slice    max  least margin     0.6 ps at u_slice1/rst_n (slow, func)
+     rob_slice    min  least margin     0.3 ps at u_slice0/arr_desc[3] (fast, func)
+   PASS pin budgets: every partition pin of the routed top lies within its budget
+
+``signoff run --only slack,electrical,constrained,sdc,exceptions`` on both
+partitions against the published budgets passed at every corner and mode.
+Setup stays at +29.0 ps (slice) and +46.2 ps (release), and hold falls from
++11.2 to +2.8 ps and from +8.3 to +3.4 ps, since widened minimums let inputs
+arrive earlier. The least margins are
+those of pins that the widening left alone, where the layout budgets cover
+the final top by a fraction of a picosecond. A budget that follows this top
+leaves both ends of a path between the partitions the slack of their own
+side, so a replacement of both partitions must be timed flat with the top
+(integration notes, Partition budgets).
+
 Supply grid
 -----------
 

@@ -57,3 +57,10 @@ grade_signoff,rob_release_1125,sign-off,46.2,0,8.3,2,0,3398,SIGNOFF PASS (--reco
 grade_signoff,rob_top_1125,sign-off,78.6,0,8.2,18,0,1163,SIGNOFF PASS (--record); drop 1.49/1.61% with every partition's power; flat +23.4 setup and +8.3 hold
 grade_clean,all,sign-off,29.0,0,8.2,,0,,make signoff --release bars on a clean clone of ce8fa9f: release 1.1 SIGNOFF PASS at its three levels with every own check; grade slice PASS at release bars; grade release FAIL mutants at release bars (83.3% by the top bench alone)
 grade_clean_plain,all,sign-off,29.0,0,8.2,,0,,signoff run on the same clean build: rob_release_1125 and rob_top_1125 SIGNOFF PASS; every own check of the grade passes; figures equal the earlier runs
+grade_budget_check,rob_top_1125,final,23.4,0,8.3,,,,check-pin-budgets on the final grade top against the budgets it was laid out to: 2920 pin rows outside (up to 241.7 ps over a maximum and 91.1 ps under a minimum) while flat timing passed
+grade_budget_split_try,rob_release_1125,final,-0.1,,-34.1,,,,budgets splitting each boundary path's slack with the hold share at both corners: release scan_out[11] held to a minimum that the fast corner could not meet
+grade_budget_split_1,rob_slice_1125,final,2.2,,-4.6,,,,split budgets (two thirds of the slack outside); release +22.1/+9.7; top +36.4/+8.0; 2 pins outside (run_count[39] 13.8 ps and cmp_hold 1.5 ps)
+grade_budget_split_2,rob_slice_1125,final,2.3,,5.1,,,,round 1 with two pins widened and a second routed hold pass; release +27.1/+8.9; top +28.3/+8.2; 2 pins outside (ret_desc[61] 9.2 ps and bist_fail[6] 1.8 ps)
+grade_budget_split_3,rob_slice_1125,final,-0.2,,8.0,,,,round 2 with two pins widened; top +4.2/+8.4; 1 pin outside (cnt_ack 11.4 ps); the split was given up
+grade_budget_widened,rob_top_1125,final,23.4,0,8.3,,,,layout rebuilt from the first budgets (pin table equal byte for byte); published budgets widened on 251 slice and 727 release pins to the final top's figure and 5 ps; check-pin-budgets passes
+grade_budget_signoff,rob_slice_1125,sign-off,29.0,0,2.8,,,,slack electrical constrained sdc exceptions against the published budgets: pass; release +46.2/+3.4 pass
