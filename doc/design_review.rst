@@ -10,7 +10,8 @@ E10 from a review of the ECO's plan by a reviewer who had only the
 requirements, the specification and the plan, and E11 from the ECO's
 testbench. G1 to G5 come from a review of the request for the 1.125 GHz
 grade, and P1 to P4 from a review of release 1.1's layouts and records that
-the grade acts on. Every fix below is part of the specification. A case is covered by a run
+the grade acts on. V1 to V3 come from a review of the grade's sign-off at the
+release bars and of its published budgets. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.
 
@@ -427,3 +428,40 @@ as in the run records.
      - Every bench run was run once on release 1.1's final netlists of each
        level from seeds 1 to 20, and the row states what was run.
      - Run record ``gatesim_seeds``.
+   * - V1
+     - At the release bars only the design's own bench counts. Of the 30
+       mutants drawn at ``rob_release_1125``, the top bench caught 25 (83.3%
+       against 85%). The five survivors lie in the counter pipelines: the
+       write-back search over pending words and its registered flags, the
+       pending-count take on a flush, and the loss-event priority among the
+       slices. The top bench never drives these cases from the unit's ports,
+       and the release partition's own bench catches all five.
+     - high
+     - The grade's test patch adds the counter pipelines' phases to the
+       ``polling`` run of the top bench. They catch mutants 12, 23 and 30 of
+       the draw. Mutants 15 and 28 still survive (run record
+       ``grade_1125``, Counter pipelines in the top bench, gives the cause).
+     - ``signoff run --release`` at ``rob_release_1125`` (run record
+       ``grade_1125``, Clean run).
+   * - V2
+     - The partition budgets were derived from the first 888 ps layout and
+       published for a replacement partition, but the final top was never
+       compared with them. Timed flat, the final top put 2,920 pin rows
+       outside them, up to 241.7 ps beyond a maximum (``run_count`` into the
+       release partition) and 91.1 ps before a minimum (``ret_desc``).
+     - medium
+     - ``make check-pin-budgets`` holds the routed top to the published
+       budgets in every mode at both corners, and ``make signoff-1125`` runs
+       it. The published budgets are the layout budgets widened to the final
+       top's figure and 5 ps on 251 slice and 727 release pins, and the
+       partitions are signed off against them.
+     - ``make check-pin-budgets``; its self-test in CI; run record
+       ``grade_1125``, Pin budgets against the final top.
+   * - V3
+     - Release 1.1's top bench has the same gap as V1. Its own draw at
+       ``rob_release_eco`` passes the release bars with 26 of 30, and the
+       grade's draw of the same RTL at ``rob_release_1125`` shows the gap.
+     - medium
+     - None for release 1.1, whose bench and record stay as released. The
+       grade's test patch is not applied to release 1.1.
+     - Open for release 1.1.

@@ -801,6 +801,24 @@ reset has reached every level, because a netlist's reset registers can pulse a
 slice's reset in the first cycles and arm its checkers while the release
 partition still grants from an arbitrary state.
 
+The 1.125 GHz grade's copy adds the counter pipelines' own cases to the top
+bench (``grade_1125/tests/counter_pipes.patch``). For the same reason they
+are phases that follow ``polling`` in its run (``+test=polling
++counter_pipes``), and ``+test=counter_pipes`` runs them alone. They drive the unit only at its
+ports. The bench first finds, from the register clock's edges, the core cycle
+in which a counter read takes the macro's slot, and then places completions
+so that reads meet chosen events. The phases make 128 skips of one domain
+meet a read each, so that its count turns urgent, hold seven words pending
+at once and let the round robin write them back, leave word 0 alone with a
+pending count while other words keep the write-back busy (finding F1), let
+the write-back of a word meet a second event to the same word, and let
+losses fall due in all four slices within a few cycles, beside release
+streams. Every counter of every domain is then read through the register
+port and compared with the model, and the register files' words are
+compared with the model once the unit is quiet. The loss token admits one
+slice's losses per cycle, so losses of several slices in one cycle cannot
+be driven at the top. The run takes 38,737 cycles (0.8 s on the RTL).
+
 The bound on the pending counts is also checked by a proof of
 ``pending_room`` in both counter pipelines, on the counter unit with its
 register files read as free data, under the partition's port rules only: one
@@ -918,7 +936,8 @@ for a 128 x 64 macro, 2.12 mW for a 64 x 64 macro).
 
 The grade is built in a copy of the checkout (``build/grade_1125/src``),
 which takes both release 1.1 patches from ``eco/``, then the grade's own
-patches by name from ``grade_1125/patches``, and the grade's settings and
+RTL patches by name from ``grade_1125/patches`` and test patches from
+``grade_1125/tests``, and the grade's settings and
 constraints from ``grade_1125/flow`` over ``flow/`` (``tools/grade.mk``). The
 grade needed no RTL change, so ``grade_1125/patches`` holds none, and
 release 1.1's copy still takes exactly its two patches. Its levels are

@@ -118,6 +118,78 @@ Runs that failed
   traffic manager's launch at 595 ps; the credit's neighbour setup became
   +72.5 ps.
 
+Counter pipelines in the top bench
+----------------------------------
+
+At the release bars only a design's own bench counts, and at
+``rob_release_1125`` the top bench caught 25 of the 30 drawn mutants. The
+grade's test patch (``grade_1125/tests/counter_pipes.patch``, 306 lines
+added, none removed) adds the counter pipelines' phases to the ``polling``
+run. The sign-off allows twelve runs and the bench has twelve, so the phases
+follow polling's own test when ``+counter_pipes`` is given, from the quiet
+unit that polling leaves. No core reset is applied between them, because
+``finish()`` would then leave out its check of the descriptor traffic.
+
+====================================  =======  ===================================
+Phase                                 Cycles   What it reaches
+====================================  =======  ===================================
+read-slot calibration, macro 1        240      four reads of domain 60's late
+                                               counter agree on the slot
+urgent skips                          6,860    132 reads meet skips of domain
+                                               47, whose count turns urgent and
+                                               is written back
+several words pending                 780      words 5, 20, 40, 44, 52, 9 and 33
+                                               pending at once, then the round
+                                               robin
+lone word 0                           620      skips of domain 0 displaced with
+                                               the slots otherwise idle, and a
+                                               second skip 1 to 6 cycles later
+release aim, macro 0                  360      a read meets the last release of
+                                               a 13-word run of domain 38
+losses                                320      timeout 64, holes in domains 8 to
+                                               11 and 24 to 27 in all four
+                                               slices, beside release streams
+every counter                         11,430   64 domains by 4 counters through
+                                               the register port
+====================================  =======  ===================================
+
+The cycles are those of the phases alone on the RTL (20,900 in all). The
+combined run takes 38,737 cycles and 0.79 s, and all twelve runs 4.4 s one
+after the other, against the sign-off's 40 s. The combined run passes on the
+synthesized and final netlists of all three grade levels from all ones and
+seeds 1 to 3.
+
+On the mutant benches of the clean build of ``ce8fa9f`` the combined run
+fails on 12, 23 and 30 of the release partition's draw and on the top draw's
+survivor 29::
+
+   12: BENCH FAIL at 23869.884 ns (cycle 26880): counter macro 0 word 38 holds 136 and 0, model 137 and 0
+   23: BENCH FAIL at 22926.828 ns (cycle 25818): counter macro 1 word 47 holds 6 and 3, model 134 and 3
+   30: BENCH FAIL at 22926.828 ns (cycle 25818): counter macro 1 word 5 holds 1 and 1, model 2 and 1
+
+The sign-off's own run of ``rob_release_1125`` on the new bench gives the
+same verdicts (``mutants.csv``)::
+
+   12,all,caught,test=polling,counter_pipes,"rtl/rob_counter_pipe.sv:162: bit 2 of a constant inverted in 'pending_low[w]', ..."
+   15,all,caught,rob_release_tb.test=urgent_releases,"rtl/rob_counters.sv:160: the value after 'if (loss_valid[s]) begin' stuck at 0, ..."
+   23,all,caught,test=polling,counter_pipes,"rtl/rob_counter_pipe.sv:245: bit 7 of 'take_low | pending_low[w]' stuck at 0, ..."
+   28,all,caught,rob_release_tb.test=urgent_releases,"rtl/rob_counter_pipe.sv:164: u_counters.u_pipe0.candidate[5] stuck at 1 ..."
+   30,all,caught,test=polling,counter_pipes,"rtl/rob_counter_pipe.sv:170: reset_n inverted as the condition of 'nonzero_q <= '0;', ..."
+     note: all: 93.3% by the design's own bench alone, which is what binds at a release
+     note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+Two survivors remain for the top bench. Mutant 15 stops losses from slices 2
+and 3 from claiming the first macro's slot, but their counts still wait in
+the pending count and are written back later, so every read sees the right
+value. It shows only in when the loss token is withheld after a release
+count turns urgent, which needs about 128 releases of one domain each met
+by such a loss with no idle slot between. Mutant 28 makes the search skip
+word 40 while the candidate is below 32, but the word is still taken when
+the search wraps, so it loses counts only if it stays pending through a long
+urgent period on the first macro. One test was written for each, and a second
+test of mutant 28 was designed in a cycle model of the search but not
+built into the bench before the clean run. Neither has had three attempts.
+
 Pin budgets against the final top
 ---------------------------------
 

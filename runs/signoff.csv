@@ -96,7 +96,7 @@ rob_slice_1125,core_area_um2,10779.3
 rob_slice_1125,die_area_um2,11244.6
 rob_slice_1125,excepted_endpoints,0
 rob_slice_1125,exceptions,5
-rob_slice_1125,hold_slack_ns,0.011206
+rob_slice_1125,hold_slack_ns,0.002777
 rob_slice_1125,period_ns,0.888
 rob_slice_1125,power_mw,34.8693
 rob_slice_1125,setup_slack_ns,0.028956
@@ -113,7 +113,7 @@ rob_release_1125,core_area_um2,8061.17
 rob_release_1125,die_area_um2,8486.08
 rob_release_1125,excepted_endpoints,0
 rob_release_1125,exceptions,5
-rob_release_1125,hold_slack_ns,0.008273
+rob_release_1125,hold_slack_ns,0.003388
 rob_release_1125,period_ns,0.888
 rob_release_1125,power_mw,23.9889
 rob_release_1125,setup_slack_ns,0.046166
