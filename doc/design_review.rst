@@ -438,9 +438,9 @@ as in the run records.
        and the release partition's own bench catches all five.
      - high
      - The grade's test patch adds the counter pipelines' phases to the
-       ``polling`` run of the top bench. They catch mutants 12, 23 and 30 of
-       the draw. Mutants 15 and 28 still survive (run record
-       ``grade_1125``, Counter pipelines in the top bench, gives the cause).
+       ``polling`` run of the top bench. They catch mutants 12, 23, 28 and
+       30 of the draw. Mutant 15 still survives (run record ``grade_1125``,
+       Counter pipelines in the top bench, gives the cause).
      - ``signoff run --release`` at ``rob_release_1125`` (run record
        ``grade_1125``, Clean run).
    * - V2

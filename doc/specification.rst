@@ -814,10 +814,14 @@ pending count while other words keep the write-back busy (finding F1), let
 the write-back of a word meet a second event to the same word, and let
 losses fall due in all four slices within a few cycles, beside release
 streams. Every counter of every domain is then read through the register
-port and compared with the model, and the register files' words are
-compared with the model once the unit is quiet. The loss token admits one
-slice's losses per cycle, so losses of several slices in one cycle cannot
-be driven at the top. The run takes 38,737 cycles (0.8 s on the RTL).
+port and compared with the model. A last phase fills every slot of the
+first macro with releases, parks three words with pending counts, makes a
+fourth urgent with 128 aimed reads and keeps the parked words busy, so that
+a search that loses sight of the urgent word lets its count wrap. The
+register files' words are compared with the model whenever the unit is
+quiet. The loss token admits one slice's losses per cycle, so losses of
+several slices in one cycle cannot be driven at the top. The run takes
+47,870 cycles (1.3 s on the RTL).
 
 The bound on the pending counts is also checked by a proof of
 ``pending_room`` in both counter pipelines, on the counter unit with its

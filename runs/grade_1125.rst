@@ -123,7 +123,7 @@ Counter pipelines in the top bench
 
 At the release bars only a design's own bench counts, and at
 ``rob_release_1125`` the top bench caught 25 of the 30 drawn mutants. The
-grade's test patch (``grade_1125/tests/counter_pipes.patch``, 306 lines
+grade's test patch (``grade_1125/tests/counter_pipes.patch``, 399 lines
 added, none removed) adds the counter pipelines' phases to the ``polling``
 run. The sign-off allows twelve runs and the bench has twelve, so the phases
 follow polling's own test when ``+counter_pipes`` is given, from the quiet
@@ -151,24 +151,49 @@ losses                                320      timeout 64, holes in domains 8 to
                                                slices, beside release streams
 every counter                         11,430   64 domains by 4 counters through
                                                the register port
+urgent word 40 behind parked words    9,130    releases of domains 48, 52 and 56
+                                               fill every slot of the first
+                                               macro, reads park words 44, 45
+                                               and 8, 128 reads meet releases of
+                                               word 40, then 700 cycles of
+                                               releases keep the parked words
+                                               busy
 ====================================  =======  ===================================
 
-The cycles are those of the phases alone on the RTL (20,900 in all). The
-combined run takes 38,737 cycles and 0.79 s, and all twelve runs 4.4 s one
-after the other, against the sign-off's 40 s. The combined run passes on the
-synthesized and final netlists of all three grade levels from all ones and
-seeds 1 to 3.
+The cycles are those of the phases alone on the RTL, the last one from the
+difference of the combined run's length. The combined run takes 47,870
+cycles and 1.26 s, and all twelve runs 5.1 s one after the other, against
+the sign-off's 40 s. The combined run passes on the synthesized and final
+netlists of all three grade levels from all ones and seeds 1 to 3, in at
+most 9.8 s a run (the slice's final netlist).
 
-On the mutant benches of the clean build of ``ce8fa9f`` the combined run
-fails on 12, 23 and 30 of the release partition's draw and on the top draw's
-survivor 29::
+The first version of the patch, without the last phase, failed on the mutant
+benches of the clean build of ``ce8fa9f`` on 12, 23 and 30 of the release
+partition's draw and on the top draw's survivor 29::
 
    12: BENCH FAIL at 23869.884 ns (cycle 26880): counter macro 0 word 38 holds 136 and 0, model 137 and 0
    23: BENCH FAIL at 22926.828 ns (cycle 25818): counter macro 1 word 47 holds 6 and 3, model 134 and 3
    30: BENCH FAIL at 22926.828 ns (cycle 25818): counter macro 1 word 5 holds 1 and 1, model 2 and 1
 
-The sign-off's own run of ``rob_release_1125`` on the new bench gives the
-same verdicts (``mutants.csv``)::
+Mutant 28 sticks bit 5 of the candidate in the comparator of word 40 alone,
+so word 40 is hidden from the search only while the candidate is word 8 to
+31. Reasoned from the RTL, a first test found that the word is still taken
+when the search wraps. A second test, designed in a cycle model of the
+search, kept two decoy words pending, and the model showed that two decoys
+cannot hold the search while the first macro takes one release a cycle. The
+last phase keeps three words parked and catches the mutant, which loses 256
+counts of word 40::
+
+   28: BENCH FAIL at 32367.156 ns (cycle 36449): counter macro 0 word 40 holds 176 and 0, model 432 and 0
+
+The phase depends on exact cycle alignment. The bench checks that every
+planned completion took its cycle, but not where the search stands, so a
+change of the release latency or of the arbiter's order could leave the
+mutant unseen without failing the run. The mutant draw at each sign-off
+shows whether it still catches 28.
+
+The sign-off's run of ``rob_release_1125`` on the first version of the bench
+gave these verdicts (``mutants.csv``)::
 
    12,all,caught,test=polling,counter_pipes,"rtl/rob_counter_pipe.sv:162: bit 2 of a constant inverted in 'pending_low[w]', ..."
    15,all,caught,rob_release_tb.test=urgent_releases,"rtl/rob_counters.sv:160: the value after 'if (loss_valid[s]) begin' stuck at 0, ..."
@@ -178,17 +203,17 @@ same verdicts (``mutants.csv``)::
      note: all: 93.3% by the design's own bench alone, which is what binds at a release
      note: control: 80.0% by the design's own bench alone, which is what binds at a release
 
-Two survivors remain for the top bench. Mutant 15 stops losses from slices 2
+With the first version two survivors remained for the top bench. Mutant 15
+stops losses from slices 2
 and 3 from claiming the first macro's slot, but their counts still wait in
 the pending count and are written back later, so every read sees the right
 value. It shows only in when the loss token is withheld after a release
 count turns urgent, which needs about 128 releases of one domain each met
-by such a loss with no idle slot between. Mutant 28 makes the search skip
-word 40 while the candidate is below 32, but the word is still taken when
-the search wraps, so it loses counts only if it stays pending through a long
-urgent period on the first macro. One test was written for each, and a second
-test of mutant 28 was designed in a cycle model of the search but not
-built into the bench before the clean run. Neither has had three attempts.
+by such a loss with no idle slot between, or about 128 losses of one domain
+of slice 2 or 3 at the 64-cycle minimum timeout (about 8,400 cycles) with
+the egress at full rate. One test has been written for it, and it has not
+had three attempts. Mutant 28 is caught by the last phase, at the third
+attempt.
 
 Pin budgets against the final top
 ---------------------------------
