@@ -118,6 +118,32 @@ reached the partitions, for which the design's assertions are checked only
 from the 8th cycle (specification, Verification). The trial copies are not
 kept.
 
+Grade netlists
+--------------
+
+``make gatesim-seeds-1125`` points the same target at the grade's copy: the
+final DEF files of ``build/grade_1125/build``, the copy's sources with the
+grade's test patch, ``+period_ns=0.888``, and the release partition's bench
+from ``signoff/rob_release_1125.toml``. The layouts were those of the
+development build at commit ``301b2c9``, which the clean run rebuilt to the
+same pin tables (Speed grade 1.125 GHz, Pin budgets against the final top),
+and the ``polling`` run carried the counter pipelines' phases
+(``+test=polling +counter_pipes``). The 800 runs ran five at a time beside
+the clean run's sign-off.
+
+.. code-block:: text
+
+   gatesim seeds: 800 runs, seeds 1 to 20, 5 at a time
+   rob_release rob_release_tb: 80 of 80 passed
+   rob_release rob_tb: 240 of 240 passed
+   rob_slice rob_tb: 240 of 240 passed
+   rob_top rob_tb: 240 of 240 passed
+   PASS gatesim seeds: 800 runs, see .../grade_1125/gatesim_seeds/results.txt
+
+Every run passed from every seed at every level, so there is no miss to
+list. On the slice's netlist the combined ``polling`` run from seed 1 took
+47,853 cycles and checked 933 register reads.
+
 Self-test
 ---------
 
