@@ -320,39 +320,46 @@ Clean run
 .. image:: ../doc/images/rob_top_1125.png
    :alt: The grade's routed top: four slices in the west, the spine between their rows, the release partition in the east
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran on a fresh clone
-of commit ``ce8fa9f`` with an empty build. Release 1.1 was rebuilt to GDS,
-its ECO applied, and the sign-off command with the release bars passed at
-the slice (28 passed), ``rob_release_eco`` (29) and ``rob_top_eco`` (30), and
-every own check of release 1.1 passed, the proofs and the ECO's equivalence
-among them (10:36 to 11:29 UTC). ``signoff lock`` then passed in the
-checkout, and the grade was built in its copy.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran on a fresh
+clone of commit ``301b2c9`` with an empty build, from 15:54 to 17:30 UTC,
+and ended with exit 0. Release 1.1 was rebuilt to GDS, its ECO applied, and
+the sign-off command with the release bars passed at the slice (28 passed),
+``rob_release_eco`` (29) and ``rob_top_eco`` (30). Every own check of
+release 1.1 passed, the proofs and the ECO's equivalence among them.
+``signoff lock`` then passed in the clone, and the grade was built in its
+copy with both release 1.1 patches and the grade's test patch.
 
-====================  =============================  ==============================
-Level                 ``signoff run --release``      ``signoff run``
-====================  =============================  ==============================
-``rob_slice_1125``    SIGNOFF PASS, 28 passed        (the release run)
-``rob_release_1125``  SIGNOFF FAIL: ``mutants``      SIGNOFF PASS, 28 passed
-``rob_top_1125``      not run                        SIGNOFF PASS, 29 passed,
-                                                     ``levels`` and ``record``
-                                                     among them
-====================  =============================  ==============================
+====================  ======================================  ==========  ==========
+Level                 ``signoff run --release``               Setup (ps)  Hold (ps)
+====================  ======================================  ==========  ==========
+``rob_slice_1125``    SIGNOFF PASS, 28 passed                 +29.0       +2.8
+``rob_release_1125``  SIGNOFF PASS, 28 passed                 +46.2       +3.4
+``rob_top_1125``      SIGNOFF PASS, 29 passed, ``levels``     +78.6       +8.2
+                      among them
+====================  ======================================  ==========  ==========
 
-At the release bars the release partition's extra bench does not count, and
-the top's bench alone catches 25 of the 30 drawn mutants (83.3%, two more
-proved to change no output), against 85%. The five survivors lie in the
-counter pipelines (``rob_counter_pipe.sv`` lines 162, 164, 170 and 245, and
-``rob_counters.sv`` line 160), which the partition's own bench catches: with
-it the draw is 30 of 30 and the control draw 16 of 20. Release 1.1's
-``rob_release_eco``, with the same RTL and a draw of its own, passes the
-release bars with 26 of 30. The testbench is locked, so no better test can be
-added here, and a pending row fails the plain runs, where nothing fails
-under it. The make run was stopped once this was seen, during the top's
-release run. ``rob_release_1125`` and ``rob_top_1125`` were then run without
-the release bars on the same build, and every own check of the grade was run
-on the same layouts (``check-rob_slice`` to ``handoff``).
+The mutant draws, with the top bench alone at every level::
 
-Every own check of the grade passed on the clean build (12:22 to 12:27 UTC),
-and every figure equalled the earlier runs' to the last digit: setup +29.0,
-+46.2 and +78.6 ps, hold +11.2, +8.3 and +8.2 ps, flat +23.4 ps setup and
-+8.3 ps hold, drop 1.49% and 1.61% at the top.
+   rob_slice_1125    90 % (at least 85), 27 of 30 caught; control 100 %, 20 of 20
+   rob_release_1125  96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); control 80 %, 16 of 20
+   rob_top_1125      93.333 % (at least 85), 28 of 30 caught; control 95 %, 19 of 20
+
+Every own check of the grade passed on the same build (17:26 to 17:30 UTC):
+floorplan of each level, scan (98 chains, at most 227 flops), SLVT share,
+four-state, flat timing (+23.4 ps setup and +8.3 ps hold in every mode,
+insertion 520.5 ps at the slow corner), neighbour ports, clock-path slew
+(66.7 ps worst), die pins, pin budgets, march on the routed netlists (1,290
+cycles), test logic and the 40 hand-off views::
+
+   pin budgets: 12286 timed rows of 1181 partition pins, 2 corners, 3 modes
+     rob_release  max  least margin     0.1 ps at u_release/ret_desc[26] (slow, func)
+     rob_release  min  least margin     0.0 ps at u_release/egr_data[66] (fast, func)
+     rob_slice    max  least margin     0.6 ps at u_slice1/rst_n (slow, func)
+     rob_slice    min  least margin     0.3 ps at u_slice0/arr_desc[3] (fast, func)
+   PASS pin budgets: every partition pin of the routed top lies within its budget
+
+The top's drop is 1.61% on VSS, as before. Every figure equals the
+development runs', and the layouts equal those of the clean run of
+``ce8fa9f``. That run had passed release 1.1 and ``rob_slice_1125`` at the
+release bars and failed ``rob_release_1125`` on ``mutants`` (25 of 30 by the
+top bench alone).

@@ -64,3 +64,6 @@ grade_budget_split_2,rob_slice_1125,final,2.3,,5.1,,,,round 1 with two pins wide
 grade_budget_split_3,rob_slice_1125,final,-0.2,,8.0,,,,round 2 with two pins widened; top +4.2/+8.4; 1 pin outside (cnt_ack 11.4 ps); the split was given up
 grade_budget_widened,rob_top_1125,final,23.4,0,8.3,,,,layout rebuilt from the first budgets (pin table equal byte for byte); published budgets widened on 251 slice and 727 release pins to the final top's figure and 5 ps; check-pin-budgets passes
 grade_budget_signoff,rob_slice_1125,sign-off,29.0,0,2.8,,,,slack electrical constrained sdc exceptions against the published budgets: pass; release +46.2/+3.4 pass
+grade_test_patch,rob_release_1125,sign-off,46.2,0,3.4,,,,signoff run with the grade's test patch (first version): mutants 93.3% by the top bench alone (12 23 30 caught); records written for the partitions' hold against the published budgets
+grade_clean_1_2,all,sign-off,29.0,0,2.8,,0,,make signoff --release on a clean clone of 301b2c9: release 1.1 SIGNOFF PASS at its three levels; grade SIGNOFF PASS at rob_slice_1125 (28) rob_release_1125 (28; mutants 29/30 by the top bench) rob_top_1125 (29); every own check of both passes; exit 0 in 96 minutes
+grade_gatesim_seeds,all,gate-level,,,,,,,make gatesim-seeds-1125: 800 of 800 runs pass on the grade's final netlists from random starts 1 to 20
