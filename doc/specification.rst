@@ -1056,8 +1056,10 @@ Item                                Limit              Grade
 ==================================  =================  =====================
 setup at SS, sign-off               0 ps               +29.0 slice, +46.2
                                                        release, +78.6 top
-hold at FF, sign-off                0 ps               +11.2 slice, +8.3
-                                                       release, +8.2 top
+hold at FF, sign-off                0 ps               +2.8 slice, +3.4
+                                                       release (against the
+                                                       published pin
+                                                       budgets), +8.2 top
 flat setup (slow) and hold (fast)   0 ps               +23.4 and +8.3 in
                                                        every mode
 latest clock arrival, flat          595 ps             520.5 slow, 288.9 fast
@@ -1069,4 +1071,9 @@ die ports against the neighbours    0 ps               +72.5 setup (credit,
                                                        slow), +20.4 hold
                                                        (egress, fast)
 SLVT share                          32%                10.7% of 137,561 cells
+partition pins against the          0 ps               0.1 (maximum) and 0.0
+published budgets, own check                           (minimum) least margin
+mutants by the top bench alone      85% and 70%        slice 90% and 100%,
+                                                       release 96.7% and 80%,
+                                                       top 93.3% and 95%
 ==================================  =================  =====================
