@@ -84,7 +84,8 @@ if {[info exists ::env(SPEF)]} {
 # neighbours' clock
 # it is made before the constraints are read, so that their uncertainty
 # covers it too
-create_clock -name neighbour -period 941
+# (flow/settings.mk gives its period and the ports' budgets)
+create_clock -name neighbour -period $::env(NEIGHBOUR_PERIOD)
 
 # the level's constraints in functional mode, read with the tree not yet
 # marked as built so that their port delays carry no reference pin and can be
@@ -178,13 +179,13 @@ set completion [get_ports {cmp_valid cmp_data[*]}]
 set credit [get_ports egr_credit]
 set ready [get_ports cmp_ready]
 set egress [get_ports {egr_valid egr_data[*]}]
-set_input_delay -clock neighbour -max 376 $completion
+set_input_delay -clock neighbour -max $::env(NEIGHBOUR_COMPLETION_BUDGET) $completion
 set_input_delay -clock neighbour -min 0 $completion
-set_output_delay -clock neighbour -max 376 $ready
+set_output_delay -clock neighbour -max $::env(NEIGHBOUR_COMPLETION_BUDGET) $ready
 set_output_delay -clock neighbour -min 0 $ready
-set_output_delay -clock neighbour -max 470 $egress
+set_output_delay -clock neighbour -max $::env(NEIGHBOUR_EGRESS_BUDGET) $egress
 set_output_delay -clock neighbour -min 0 $egress
-set_input_delay -clock neighbour -max 470 $credit
+set_input_delay -clock neighbour -max $::env(NEIGHBOUR_EGRESS_BUDGET) $credit
 set_input_delay -clock neighbour -min 0 $credit
 report_clock_latency -digits 1
 

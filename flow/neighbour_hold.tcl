@@ -15,9 +15,12 @@ set setup_uncertainty 28.0
 set hold_uncertainty 10.0
 set margin [expr {[info exists ::env(NEIGHBOUR_HOLD_MARGIN)] ? $::env(NEIGHBOUR_HOLD_MARGIN) : 20.0}]
 set delay_cell [expr {[info exists ::env(NEIGHBOUR_HOLD_CELL)] ? $::env(NEIGHBOUR_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
-set budgets [dict create cmp_ready 376.0 egr_valid 470.0]
+# the die ports' budgets against the neighbours' clock (flow/settings.mk)
+set completion_budget [expr {double($::env(NEIGHBOUR_COMPLETION_BUDGET))}]
+set egress_budget [expr {double($::env(NEIGHBOUR_EGRESS_BUDGET))}]
+set budgets [dict create cmp_ready $completion_budget egr_valid $egress_budget]
 for {set bit 0} {$bit < 128} {incr bit} {
-  dict set budgets "egr_data\[$bit\]" 470.0
+  dict set budgets "egr_data\[$bit\]" $egress_budget
 }
 
 proc estimate_unless_routed {} {

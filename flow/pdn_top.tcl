@@ -7,16 +7,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell rails and straps
 # the top's own cells use the partitions' M5 and M6 straps. M7 joins them and
 # the partitions' M6 pins to the M8 and M9 mesh, whose M9 straps carry the
-# bumps at 40 um per rail. The partitions draw about 160 mW through this
-# mesh, so M7 runs at 5.4 um, M8 at 10 um per rail, and each rail has two
-# 2 um M9 straps under every bump column; M8 and M9 allow no wider strap.
+# bumps at 40 um per rail. M7 runs at 5.4 um and each rail has two 2 um M9
+# straps under every bump column; M8 and M9 allow no wider strap. M8's 2 um
+# straps stand at the pitch and spacing that the build's settings give
+# (flow/settings.mk), from the current that the partitions draw.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing $::env(TOP_M8_SPACING) -pitch $::env(TOP_M8_PITCH) -offset 1.0
 foreach offset {26.8 32.8} {
   add_pdn_stripe -grid core -layer M9 -nets VDD -width 2.0 -pitch 40.0 -offset $offset
 }

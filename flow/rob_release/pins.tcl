@@ -32,6 +32,7 @@ set_io_pin_constraint -pin_names [ports_named {egr_*}] \
   -region right:[expr {$middle - 30.0}]-[expr {$middle + 30.0}]
 
 # configuration, counter reads, BIST, reset and scan come from the top's
-# south-east region, on the part of the south edge that the counters leave free
-set_io_pin_constraint -pin_names [ports_named {cfg_* cmp_hold cnt_* bist_* rst_n scan_*}] \
+# south-east region, on the part of the south edge that the counters leave free;
+# so does the credit overrun flag of release 1.1 and later, where it exists
+set_io_pin_constraint -pin_names [ports_named {cfg_* cmp_hold cnt_* bist_* rst_n scan_* credit_overrun}] \
   -region bottom:[expr {$west + 2.0}]-[expr {$east - 36.0}]

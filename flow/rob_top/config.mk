@@ -37,7 +37,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rob_top/post_floorplan.tcl
 
 # placement
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rob_top/pins.tcl
+# the die pins' script is the build's (flow/settings.mk): the pin placer's
+# regions, or a plan that fixes each pin on its layer and place
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rob_top/$(TOP_PIN_SCRIPT)
 # registers beside their pins are held before global placement, and the
 # chains are stitched once everything has its place
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rob_top/registers.tcl
