@@ -12,6 +12,9 @@ all: signoff
 OWN_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop check-flat check-neighbour
 SELFTESTS := selftest-checks
 
+# what differs between the builds that share the flow's scripts
+include flow/settings.mk
+
 -include tools/flow.mk
 -include tools/checks.mk
 -include $(filter-out tools/flow.mk tools/checks.mk,$(sort $(wildcard tools/*.mk)))
