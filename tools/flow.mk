@@ -52,7 +52,7 @@ report = for corner in slow fast; do \
 LATE_HOOKS := $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/clock_latency.tcl $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/set_rc.tcl $(FLOW_ROOT)/flow/report_timing.tcl
 
 define level_rules
-$(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(LATE_HOOKS) \
+$(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/flow/settings.mk $(LATE_HOOKS) \
   $(if $(filter rob_top,$(1)),$(FLOW_ROOT)/flow/neighbour_hold.tcl)
 
 # synthesis
@@ -68,7 +68,7 @@ synth-$(1): $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
 # floorplan: macros, pins, taps, grid and the scan flop swap. It is keyed on
 # the netlist's content, so an RTL edit that leaves the netlist as it was
 # (an assertion, a comment) leaves the layout standing.
-$(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth/$(1).v $(wildcard $(FLOW_ROOT)/flow/$(1)/*) \
+$(1)_FLOORPLAN_INPUTS := $(BUILD_DIR)/$(1)/synth/$(1).v $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(FLOW_ROOT)/flow/settings.mk \
   $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).stamp)) \
   $$($(1)_CONSTRAINTS) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/dont_use.tcl \
   $(FLOW_ROOT)/flow/macro_tracks.tcl $(FLOW_ROOT)/flow/tie_ports.tcl \
