@@ -19,3 +19,6 @@ export TOP_M8_PITCH := 10.0
 # the top's die pins: placed by the pin placer within the regions of
 # flow/rob_top/pins.tcl
 export TOP_PIN_SCRIPT := pins.tcl
+
+# no spare cells: release 1.0 and 1.1 carry none
+export SPARES := 0

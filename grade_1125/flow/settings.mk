@@ -19,3 +19,12 @@ export TOP_M8_PITCH := 6.0
 # are fixed after the first placement without pins, as the pin placer stood
 # (flow/rob_top/die_pins.tcl)
 export TOP_PIN_SCRIPT := die_pins.tcl
+
+# spare groups in the base layers (release 1.3; release 1.2 is built with
+# SPARES=0): every standard-cell site within 30 um of one group and 50 um of
+# a second, planned on a checkerboard of 22 um with 2 um kept in hand
+export SPARES := 1
+SPARE_FIRST_REACH := 30
+SPARE_SECOND_REACH := 50
+SPARE_PITCH := 22
+SPARE_MARGIN := 2
