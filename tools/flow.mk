@@ -51,6 +51,24 @@ report = for corner in slow fast; do \
 # settings and hooks of the stages after placement
 LATE_HOOKS := $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/clock_latency.tcl $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/set_rc.tcl $(FLOW_ROOT)/flow/report_timing.tcl
 
+# spare groups, planned on the globally placed level and placed fixed, so
+# that no later stage moves or sizes them
+SPARE_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+define spare_rules
+.PHONY: spares-$(1)
+spares-$(1): global-place-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/spares.stamp $(BUILD_DIR)/$(1)/global_place.stamp $(FLOW_ROOT)/flow/spares.tcl $(FLOW_ROOT)/scripts/spare_plan.py -- \
+	  sh -c 'python3 $(FLOW_ROOT)/scripts/spare_plan.py --def $(BUILD_DIR)/$(1)/global_place.def \
+	      $(addprefix --lef ,$(SPARE_LEFS) $(if $(filter rob_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).lef))) \
+	      --first-reach $(SPARE_FIRST_REACH) --second-reach $(SPARE_SECOND_REACH) --pitch $(SPARE_PITCH) --margin $(SPARE_MARGIN) \
+	      --plan $(BUILD_DIR)/$(1)/spares.plan > $(BUILD_DIR)/$(1)/spares.log 2>&1 && \
+	    ODB_IN=$(BUILD_DIR)/$(1)/global_place.odb ODB_OUT=$(call results,$(1))/3_3_place_gp.odb SPARE_PLAN=$(BUILD_DIR)/$(1)/spares.plan \
+	      $(LAYPNR) -exit $(FLOW_ROOT)/flow/spares.tcl >> $(BUILD_DIR)/$(1)/spares.log 2>&1 && \
+	    $(call def,$(call results,$(1))/3_3_place_gp.odb,$(BUILD_DIR)/$(1)/spares.def) || \
+	    { tail -20 $(BUILD_DIR)/$(1)/spares.log; exit 1; }; grep "^spares:" $(BUILD_DIR)/$(1)/spares.log'
+endef
+
 define level_rules
 $(1)_LATE_INPUTS := $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/flow/settings.mk $(LATE_HOOKS) \
   $(if $(filter rob_top,$(1)),$(FLOW_ROOT)/flow/neighbour_hold.tcl)
@@ -86,18 +104,23 @@ floorplan-$(1): synth-$(1)
 	      { tail -30 $(BUILD_DIR)/$(1)/floorplan.log; exit 1; }; } && \
 	    $(call def,$(call results,$(1))/2_floorplan.odb,$(BUILD_DIR)/$(1)/floorplan.def)'
 
-# first placement: stitch, pins and timing-driven global placement
+# first placement: stitch, pins and timing-driven global placement. With
+# spares, the placed database is kept apart, since the spare stage writes
+# its own in the flow's place.
 .PHONY: global-place-$(1)
 global-place-$(1): floorplan-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/global_place.stamp $(BUILD_DIR)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/scan_stitch.tcl -- \
 	  sh -c '{ $(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(BUILD_DIR)/$(1)/global_place.log 2>&1 || \
 	      { tail -30 $(BUILD_DIR)/$(1)/global_place.log; exit 1; }; } && \
-	    $(call def,$(call results,$(1))/3_3_place_gp.odb,$(BUILD_DIR)/$(1)/global_place.def)'
+	    $(call def,$(call results,$(1))/3_3_place_gp.odb,$(BUILD_DIR)/$(1)/global_place.def)$(if $(filter 1,$(SPARES)), && \
+	    cp $(call results,$(1))/3_3_place_gp.odb $(BUILD_DIR)/$(1)/global_place.odb)'
+
+$(if $(filter 1,$(SPARES)),$(call spare_rules,$(1)))
 
 # repair, detailed placement and timing repair
 .PHONY: place-$(1)
-place-$(1): global-place-$(1)
-	@$(STAGE) $(BUILD_DIR)/$(1)/place.stamp $(BUILD_DIR)/$(1)/global_place.stamp -- \
+place-$(1): $(if $(filter 1,$(SPARES)),spares-$(1),global-place-$(1))
+	@$(STAGE) $(BUILD_DIR)/$(1)/place.stamp $(BUILD_DIR)/$(1)/$(if $(filter 1,$(SPARES)),spares,global_place).stamp -- \
 	  sh -c '{ $(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing > $(BUILD_DIR)/$(1)/place.log 2>&1 || \
 	      { tail -30 $(BUILD_DIR)/$(1)/place.log; exit 1; }; } && \
 	    $(call def,$(call results,$(1))/3_6_place_repair_timing.odb,$(BUILD_DIR)/$(1)/place.def)'
