@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--widen", help="budgets of an earlier round, which the new ones may only widen")
     parser.add_argument("--widen-margin", type=float,
                         help="widen a missed pin to the layout's figure and this margin, in place of the slack share")
+    parser.add_argument("--widen-min-margin", type=float,
+                        help="the margin of a widened minimum, where it differs from that of a maximum")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--toml", required=True)
     parser.add_argument("tables", nargs="+")
@@ -166,6 +168,7 @@ def main():
         if set(earlier) != set(budgets):
             sys.exit(f"FAIL pin budgets: {args.widen} and the tables name different pins")
         widened = []
+        min_margin = args.widen_margin if args.widen_min_margin is None else args.widen_min_margin
         for port, (kind, high, low) in earlier.items():
             if kind == "untimed" or budgets[port][0] == "untimed":
                 continue
@@ -175,7 +178,7 @@ def main():
             if late_view > high:
                 high = math.ceil(late_view + args.widen_margin)
             if early_view < low:
-                low = math.floor(early_view - args.widen_margin)
+                low = math.floor(early_view - min_margin)
             if (high, low) != earlier[port][1:]:
                 widened.append(port)
             budgets[port] = (kind, high, low)
