@@ -16,7 +16,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUIL
 # the project's own checks on the grade's routed levels; the proofs and the
 # release partition's write-back run judge the RTL, which is release 1.1's
 GRADE_CHECKS := check-rob_slice check-rob_release check-rob_top check-scan check-slvt check-xprop \
-  check-flat check-neighbour check-clock-slew check-die-pins check-pin-budgets check-march-flat check-testlogic handoff
+  check-flat check-neighbour check-clock-slew check-die-pins check-pin-budgets check-march-flat check-testlogic \
+  $(if $(filter 1.2,$(GRADE_RELEASE)),,check-spares) handoff
 
 .PHONY: grade-src grade-synth grade-place grade-final signoff-1125 handoff-1125 early-1125
 
@@ -38,6 +39,7 @@ grade-src:
 	  patch -d $(GRADE_NEXT) -p1 --no-backup-if-mismatch --quiet < $(FLOW_ROOT)/$$patch || { echo "FAIL grade: $$patch does not apply"; exit 1; }; \
 	done
 	@cp -r $(GRADE_NEXT)/grade_1125/flow/. $(GRADE_NEXT)/flow/
+	@$(if $(GRADE_RELEASE),cp -r $(GRADE_NEXT)/grade_1125/release_$(GRADE_RELEASE)/. $(GRADE_NEXT)/)
 	@cp $(GRADE_NEXT)/designs/rob_top_1125.json $(GRADE_NEXT)/design.json
 	@cp $(GRADE_NEXT)/designs/rob_slice_1125.json $(GRADE_NEXT)/designs/rob_slice.json
 	@cp $(GRADE_NEXT)/designs/rob_release_1125.json $(GRADE_NEXT)/designs/rob_release.json
@@ -123,7 +125,7 @@ derive-budgets-1125:
 	grep -h '^FAIL' $(GRADE_BUDGETS)/boundary_*.txt || true; [ $$status -eq 0 ]
 	@for level in rob_slice rob_release; do \
 	  python3 $(FLOW_ROOT)/scripts/pin_budgets.py --period 888 --level $$level \
-	    --widen $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_layout_budgets.tcl --widen-margin 5 \
+	    --widen $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_layout_budgets.tcl --widen-margin 5 --widen-min-margin 3 \
 	    --tcl $(FLOW_ROOT)/grade_1125/flow/constraints/$${level}_budgets.tcl --toml $(FLOW_ROOT)/signoff/$${level}_1125.budgets.toml \
 	    $(GRADE_BUDGETS)/pins_slow.txt $(GRADE_BUDGETS)/pins_fast.txt || exit 1; \
 	done
@@ -201,3 +203,48 @@ gatesim-seeds-1125:
 	  GATESIM_DEF_rob_top=$(GRADE_BUILD)/rob_top/final.def \
 	  GATESIM_PARTITION_LEFS="$(GRADE_BUILD)/views/rob_slice.lef $(GRADE_BUILD)/views/rob_release.lef" \
 	  GATESIM_EXTRA=$(GRADE_SRC)/signoff/rob_release_1125.toml
+
+# CI: the grade's slice with its spares through detailed placement, and the
+# spare check on it
+.PHONY: spares-1125
+spares-1125: grade-src
+	@$(GRADE_MAKE) place-rob_slice
+	@$(GRADE_MAKE) check-spares-placed
+
+# release 1.2, the grade without spares, in a build of its own, with its
+# published budgets and records (grade_1125/release_1.2)
+RELEASE_1_2 := GRADE_DIR=$(BUILD_DIR)/release_1.2 GRADE_RELEASE=1.2 SPARES=0
+.PHONY: release-1.2 signoff-1.2
+release-1.2:
+	@$(MAKE) --no-print-directory grade-final $(RELEASE_1_2)
+
+signoff-1.2:
+	@$(MAKE) --no-print-directory signoff-1125 $(RELEASE_1_2)
+
+# the declared base layers of release 1.3: every grade level's final DEF and
+# GDS, written from the clean run and checked before a metal-only change
+BASE_1_3 := $(FLOW_ROOT)/runs/release_1_3_base.sha256
+base_levels = $(foreach level,$(GRADE_LEVELS),--level $(level)_1125=$(1)/$(level))
+
+.PHONY: base-manifest-1.3 check-base-1.3 selftest-base-manifest
+base-manifest-1.3:
+	@python3 $(FLOW_ROOT)/scripts/base_manifest.py write --manifest $(BASE_1_3) $(call base_levels,$(GRADE_BUILD)) \
+	  --release "release 1.3" --source "$$(git -C $(FLOW_ROOT) rev-parse --short HEAD)"
+
+check-base-1.3:
+	@python3 $(FLOW_ROOT)/scripts/base_manifest.py check --manifest $(BASE_1_3) $(call base_levels,$(GRADE_BUILD))
+
+SELFTESTS += selftest-base-manifest
+selftest-base-manifest: SELFTEST := $(CHECKS)/selftest-base-manifest
+selftest-base-manifest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/good $(SELFTEST)/changed
+	@printf 'DESIGN a ;\n' > $(SELFTEST)/good/final.def && printf 'gds' > $(SELFTEST)/good/final.gds
+	@printf 'DESIGN b ;\n' > $(SELFTEST)/changed/final.def && printf 'gds' > $(SELFTEST)/changed/final.gds
+	@python3 $(FLOW_ROOT)/scripts/base_manifest.py write --manifest $(SELFTEST)/base.sha256 --level a=$(SELFTEST)/good > /dev/null
+	@failures=0; \
+	$(call expect_fail,base_changed_def,python3 $(FLOW_ROOT)/scripts/base_manifest.py check --manifest $(SELFTEST)/base.sha256 --level a=$(SELFTEST)/changed,'a final.def differs from the declared base'); \
+	$(call expect_fail,base_missing_level,python3 $(FLOW_ROOT)/scripts/base_manifest.py check --manifest $(SELFTEST)/base.sha256 --level b=$(SELFTEST)/good,'b final.def is not in the manifest'); \
+	if [ $$failures -ne 0 ]; then echo "FAIL selftest-base-manifest: $$failures cases passed"; exit 1; fi; \
+	python3 $(FLOW_ROOT)/scripts/base_manifest.py check --manifest $(SELFTEST)/base.sha256 --level a=$(SELFTEST)/good > $(SELFTEST)/good.log 2>&1 || \
+	  { echo "FAIL selftest-base-manifest: the good case failed, see $(SELFTEST)/good.log"; exit 1; }; \
+	echo "PASS selftest-base-manifest: every bad case failed and the good case passed"
