@@ -346,12 +346,22 @@ if {$loose} {
 } else {
   pass "$flop_count scan flops on $chain_count chains"
 }
+# spare flops have every input tied low and sit on no chain, so they are
+# left out by instance name
+set spares 0
+set plain {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-    fail scan_chains "[$inst getName] is no scan flop"
-    break
+  if {![regexp {^DFF} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [lindex [split [$inst getName] /] end]]} {
+    incr spares
+  } else {
+    lappend plain [$inst getName]
   }
 }
+if {[llength $plain]} {
+  fail scan_chains "[lindex $plain 0] is no scan flop, [llength $plain] plain flops in all"
+}
+puts "note left out $spares spare flops by name (spare_*)"
 
 if {$failures} {
   puts "floorplan check: $failures failures"

@@ -46,18 +46,47 @@ if {$mode ne ""} {
   if {$mode ne "merged"} {
     set ::env(SIGNOFF_MODE) $mode
   }
-  read_sdc $root/flow/constraints/$level.sdc
+  set constraints $root/flow/constraints/$level.sdc
+  if {[info exists ::env(SDC)]} {
+    set constraints $::env(SDC)
+  }
+  read_sdc $constraints
   foreach query $::unmatched {
     fail "mode $mode: $query matches nothing"
   }
 
-  # unconstrained endpoints and other setup faults
+  # unconstrained endpoints and other setup faults. Spare flops have their
+  # clock tied low, so they are left out of the unclocked pins by instance name.
   with_output_to_variable report { check_setup -verbose }
+  set listing ""
+  set declared 0
+  set unclocked {}
+  set spares 0
   foreach line [split $report \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> declared]} {
+      set listing unclocked
+      continue
+    }
+    if {$listing eq "unclocked" && [regexp {^\s+(\S+)/[^/\s]+$} $line -> instance]} {
+      if {[string match spare_* [lindex [split $instance /] end]]} {
+        incr spares
+      } else {
+        lappend unclocked [string trim $line]
+      }
+      continue
+    }
+    set listing ""
     if {[string match -nocase *warning* $line] || [string match -nocase *unconstrained* $line]} {
       fail "mode $mode: $line"
     }
   }
+  if {$spares + [llength $unclocked] != $declared} {
+    fail "mode $mode: check_setup declares $declared unclocked register/latch pins and lists [expr {$spares + [llength $unclocked]}]"
+  }
+  if {[llength $unclocked]} {
+    fail "mode $mode: [llength $unclocked] unclocked register/latch pins, such as [lindex $unclocked 0]"
+  }
+  puts "$level $mode: left out $spares spare flops by name (spare_*)"
 }
 
 # macros

@@ -137,13 +137,21 @@ proc worst_path {side} {
   return [list $endpoint $masters]
 }
 
-# clock sinks: every flop clock pin, and both clock pins of every register file
+# clock sinks: every flop clock pin, and both clock pins of every register file.
+# Spare flops have their clock tied low, so they are left out by instance name.
 proc clock_sinks {} {
   set flops {}
+  set spares 0
   foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {![string match fakeregfile_* [get_property [$pin instance] ref_name]]} {
-      lappend flops $pin
+    set cell [$pin instance]
+    if {[string match fakeregfile_* [get_property $cell ref_name]]} {
+      continue
     }
+    if {[string match spare_* [get_property $cell name]]} {
+      incr spares
+      continue
+    }
+    lappend flops $pin
   }
   set macros {}
   set pins {}
@@ -162,7 +170,7 @@ proc clock_sinks {} {
       lappend pins {*}$found
     }
   }
-  return [list $flops $macros $pins]
+  return [list $flops $macros $pins $spares]
 }
 
 proc level_of {pin is_macro} {
@@ -265,8 +273,9 @@ foreach mode {func mbist shift} {
   report_checks -path_delay min_max -fields {slew cap fanout} -digits 1
 
   # clock insertion and skew
-  lassign [clock_sinks] flops macros macro_pins
+  lassign [clock_sinks] flops macros macro_pins spare_flops
   puts "sinks: [llength $flops] flop clock pins, [llength $macros] register files with [llength $macro_pins] clock pins"
+  puts "left out $spare_flops spare flops by name (spare_*)"
   if {![llength $macros]} {
     fail "$mode: no register file found"
   }
@@ -355,6 +364,9 @@ puts [join $timing_rows \n]
 puts "\nclock insertion: early minimum, mid-point minimum, mean and maximum, late maximum"
 puts [format "%-6s %-7s %-9s %5s  %6s %6s %6s %6s %6s  %6s  %-6s %s" mode clock level pins early min mean max late limit result note]
 puts [join $clock_rows \n]
+if {[info exists spare_flops]} {
+  puts "left out $spare_flops spare flops by name (spare_*)"
+}
 puts "\nclock skew: largest difference of mid-point arrivals"
 puts [format "%-6s %-7s %5s  %6s  %6s  %-6s %-8s  %s" mode clock pins skew limit result note "earliest and latest sink"]
 puts [join $skew_rows \n]

@@ -11,10 +11,15 @@ STORAGE = re.compile(r"^(DFF|DHL|DLL|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
     pass
+
+
+def is_spare(path):
+    return path.rsplit("/", 1)[-1].startswith(SPARE_PREFIX)
 
 
 def read_directions(lefs):
@@ -416,8 +421,13 @@ def main():
         inverted = "inverted" if inversions % 2 else "true"
         print(f"{status} chain {index}: {len(flops)} flops, {inverted}, {detail}")
 
-    # full scan: every flop and latch of the level is a scan flop on a chain
-    flops = [path for path, (cell, _) in design.cells.items() if STORAGE.match(cell)]
+    # full scan: every flop and latch of the level is a scan flop on a chain.
+    # Spare flops have every input tied low and sit on no chain, so they are
+    # left out by their instance name.
+    storage = [path for path, (cell, _) in design.cells.items() if STORAGE.match(cell)]
+    spares = [path for path in storage if is_spare(path)]
+    flops = [path for path in storage if not is_spare(path)]
+    print(f"left out {len(spares)} spare flops by name ({SPARE_PREFIX}*)")
     plain = [path for path in flops if not SCAN_FLOP.match(design.cells[path][0])]
     left_out = [path for path in flops if path not in on_chain and path not in plain]
     if plain:

@@ -8,14 +8,17 @@ from collections import Counter
 # shares the scan check's netlist reader and leaves no byte code in the checkout
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from scan_chains import NetlistError, Parser  # noqa: E402
+from scan_chains import SPARE_PREFIX, NetlistError, Parser, is_spare  # noqa: E402
 
 STANDARD_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
+# spare cells serve later metal edits, not the function, so they are left
+# out by instance name and counted apart
 def def_masters(path):
     masters = Counter()
+    spares = 0
     declared = None
     inside = False
     pending = ""
@@ -37,12 +40,15 @@ def def_masters(path):
         pending = ""
         if len(fields) < 3 or fields[0] != "-":
             raise NetlistError(f"{path}:{number}: unparsed component {line.strip()[:60]!r}")
-        masters[fields[2]] += 1
+        if is_spare(fields[1]):
+            spares += 1
+        else:
+            masters[fields[2]] += 1
     else:
         raise NetlistError(f"{path}: no complete COMPONENTS section")
-    if sum(masters.values()) != declared:
-        raise NetlistError(f"{path}: {sum(masters.values())} components read, {declared} declared")
-    return masters
+    if sum(masters.values()) + spares != declared:
+        raise NetlistError(f"{path}: {sum(masters.values()) + spares} components read, {declared} declared")
+    return masters, spares
 
 
 def netlist_masters(path, top):
@@ -52,12 +58,17 @@ def netlist_masters(path, top):
 
     def count(name):
         masters = Counter()
-        for cell, _, _ in modules[name].instances:
+        spares = 0
+        for cell, instance, _ in modules[name].instances:
             if cell in modules:
-                masters.update(count(cell))
+                below, spares_below = count(cell)
+                masters.update(below)
+                spares += spares_below
+            elif is_spare(instance.lstrip("\\")):
+                spares += 1
             else:
                 masters[cell] += 1
-        return masters
+        return masters, spares
 
     return count(top)
 
@@ -85,6 +96,7 @@ def main():
 
     levels = {}
     masters = {}
+    spares = {}
     try:
         for item in args.levels:
             level, _, path = item.partition("=")
@@ -92,18 +104,19 @@ def main():
                 raise NetlistError(f"{item}: give LEVEL=FILE")
             levels[level] = path
             if path.endswith(".def"):
-                masters[level] = def_masters(path)
+                masters[level], spares[level] = def_masters(path)
             else:
-                masters[level] = netlist_masters(path, level)
+                masters[level], spares[level] = netlist_masters(path, level)
     except (NetlistError, OSError, ValueError) as error:
         print(f"FAIL SLVT share: {error}")
         return 1
 
     failures = 0
     counts = {}
-    print(f"{'level':<12} {'cells':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SLVT %':>7}  physical cells left out")
+    print(f"{'level':<12} {'cells':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SLVT %':>7}  physical and spare cells left out")
     for level, found in masters.items():
         counts[level] = share(found)
+        counts[level]["spare"] = spares[level]
         if counts[level]["cells"] == 0:
             print(f"FAIL {level}: no standard cell in {levels[level]}")
             failures += 1
@@ -131,6 +144,8 @@ def main():
             print(f"FAIL whole design: no file for {', '.join(sorted(placed))}")
             failures += 1
         failures += report("design", total, args.limit)
+    left_out = total["spare"] if args.top else sum(spares.values())
+    print(f"left out {left_out} spare cells by name ({SPARE_PREFIX}*)")
 
     if failures:
         print(f"FAIL SLVT share: {failures} over {args.limit:g}% or unread")
@@ -143,7 +158,7 @@ def report(name, counts, limit):
     percent = 100.0 * counts["SL"] / counts["cells"]
     status = "FAIL" if percent > limit else "ok  "
     print(f"{name:<12} {counts['cells']:>8} {counts['R']:>8} {counts['L']:>8} {counts['SL']:>8} "
-          f"{percent:>6.1f}%  {counts['physical']}  {status.strip()}")
+          f"{percent:>6.1f}%  {counts['physical']} {counts['spare']}  {status.strip()}")
     return percent > limit
 
 
