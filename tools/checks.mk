@@ -164,10 +164,43 @@ expect_fail = if ( $(2) ) > $(SELFTEST)/$(1).log 2>&1; then \
     echo "FAIL selftest $(1): failed without $(3), see $(SELFTEST)/$(1).log"; failures=$$((failures + 1)); \
   fi
 
+# a spare case that must pass and leave out its spares: $(call expect_spares,NAME,COMMAND,COUNT)
+expect_spares = if ! ( $(2) ) > $(SELFTEST)/$(1).log 2>&1; then \
+    echo "FAIL selftest $(1): the check failed its good case, see $(SELFTEST)/$(1).log"; failures=$$((failures + 1)); \
+  elif grep -q -- 'left out $(3) spare' $(SELFTEST)/$(1).log; then \
+    echo "passed $(1): $$(grep -m1 -- 'left out $(3) spare' $(SELFTEST)/$(1).log)"; \
+  else \
+    echo "FAIL selftest $(1): passed without 'left out $(3) spare', see $(SELFTEST)/$(1).log"; failures=$$((failures + 1)); \
+  fi
+
+# a bad case must still report the spares beside the fault: $(call left_out,NAME,COUNT)
+left_out = if grep -q -- 'left out $(2) spare' $(SELFTEST)/$(1).log; then \
+    echo "  $(1): $$(grep -m1 -- 'left out $(2) spare' $(SELFTEST)/$(1).log)"; \
+  else \
+    echo "FAIL selftest $(1): no line 'left out $(2) spare', see $(SELFTEST)/$(1).log"; failures=$$((failures + 1)); \
+  fi
+
+# flat timing of the small spare case: $(call flat_spare,TOP RESULTS)
+flat_spare = CORNER_NAME=slow TOP_RESULTS=$(1) SLICE_RESULTS=$(SELFTEST)/flat_spare/slice \
+  RELEASE_RESULTS=$(SELFTEST)/flat_spare/release SDC=$(CASES)/flat_spare.sdc \
+  laypnr -threads 4 -exit $(CHECKS_ROOT)/flow/flat_timing.tcl
+
+# constraint check of the small spare case: $(call ci_spare,DEF)
+ci_spare = LEVEL=rob_case MODE=func SDC=$(CASES)/ci_spare.sdc DEF=$(1) openroad -exit $(CHECKS_ROOT)/flow/ci_checks.tcl
+
 selftest-checks: $(CELL_MODELS)
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@cp -r $(CHECKS_ROOT)/rtl $(SELFTEST)/rtl
 	@patch -s -d $(SELFTEST) -p1 < $(CASES)/xprop_unreset_fail_flag.patch
+	@mkdir -p $(SELFTEST)/scan_spare $(foreach part,top plain_top slice release,$(SELFTEST)/flat_spare/$(part))
+	@for part in top slice release; do \
+	  cp $(CASES)/flat_spare_$$part.v $(SELFTEST)/flat_spare/$$part/6_final.v; \
+	  cp $(CASES)/flat_spare_$$part.spef $(SELFTEST)/flat_spare/$$part/6_final_slow.spef; \
+	done
+	@sed 's/spare_g000_/hold_/g' $(CASES)/flat_spare_top.v > $(SELFTEST)/flat_spare/plain_top/6_final.v
+	@sed 's/spare_g000_/hold_/g' $(CASES)/flat_spare_top.spef > $(SELFTEST)/flat_spare/plain_top/6_final_slow.spef
+	@sed 's/spare_g001_dff/hold_dff/' $(CASES)/scan_spare.v > $(SELFTEST)/scan_plain.v
+	@sed 's/spare_g001_/hold_/g' $(CASES)/ci_spare.def > $(SELFTEST)/ci_plain.def
 	@failures=0; unrun=; \
 	$(call expect_fail,xprop_unreset_fail_flag,$(POPPY_CHECK) $(SELFTEST)/xprop.log xprop rob_xprop_tb \
 	  $(call top_files,$(SELFTEST)) $(CHECKS_ROOT)/model/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
@@ -182,8 +215,23 @@ selftest-checks: $(CELL_MODELS)
 	$(call expect_fail,scan_no_table,$(POPPY_CHECK) $(SELFTEST)/no_table.log "scan shift" rob_slice_scan_tb \
 	  $(CHECKS_ROOT)/rtl/rob_pkg.sv $(CELL_MODELS) $(CASES)/scan_enable_tied_low.v $(SCAN_BENCH) \
 	  $(CHECKS_ROOT)/tests/scan/rob_slice_scan_tb.sv +chains=$(SELFTEST)/missing.chains,'cannot open'); \
+	$(call expect_fail,scan_spare_plain,python3 $(CHECKS_ROOT)/scripts/scan_chains.py --top rob_slice \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(SELFTEST)/scan_plain.v,'1 flops or latches have no scan input. such as hold_dff'); \
+	$(call left_out,scan_spare_plain,1); \
+	$(call expect_spares,scan_spare,$(call scan_check,rob_slice,$(SELFTEST)/scan_spare,$(CASES)/scan_spare.v),2); \
 	$(call expect_fail,slvt_over_limit,python3 $(CHECKS_ROOT)/scripts/slvt_share.py \
 	  rob_slice=$(CASES)/slvt_over_limit.def,'42.9%'); \
+	$(call expect_fail,slvt_spare,python3 $(CHECKS_ROOT)/scripts/slvt_share.py rob_slice=$(CASES)/slvt_spare.def,'42.9%'); \
+	$(call left_out,slvt_spare,12); \
+	$(call expect_fail,flat_spare_plain,$(call flat_spare,$(SELFTEST)/flat_spare/plain_top),'no clock arrival at hold_dff/CLK'); \
+	$(call left_out,flat_spare_plain,4); \
+	$(call expect_spares,flat_spare,$(call flat_spare,$(SELFTEST)/flat_spare/top),5); \
+	$(call expect_fail,ci_spare_plain,$(call ci_spare,$(SELFTEST)/ci_plain.def),'1 unclocked register/latch pins. such as hold_dff/CLK'); \
+	$(call left_out,ci_spare_plain,1); \
+	$(call expect_spares,ci_spare,$(call ci_spare,$(CASES)/ci_spare.def),2); \
+	$(call expect_fail,floorplan_spare_plain,LEVEL=rob_slice LEGAL=0 DEF=$(SELFTEST)/ci_plain.def \
+	  openroad -exit $(CHECKS_ROOT)/flow/check_floorplan.tcl,'is no scan flop. 2 plain flops in all'); \
+	$(call left_out,floorplan_spare_plain,1); \
 	$(call expect_fail,slvt_truncated,head -12 $(CASES)/slvt_over_limit.def > $(SELFTEST)/truncated.def && \
 	  python3 $(CHECKS_ROOT)/scripts/slvt_share.py rob_slice=$(SELFTEST)/truncated.def,'no complete COMPONENTS'); \
 	$(call expect_fail,eqcheck_wrong_gate,$(CHECKS_ROOT)/tools/eqcheck.sh $(SELFTEST)/eqcheck rob_case \
