@@ -80,7 +80,7 @@ ci-mutants:
 $(CI_MUTANTS): ci-mutants-%:
 	signoff run signoff/$*.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/ci-mutants-$*
 
-CI_STEPS = bench eco-bench coverage ci-mutants ci-flow equivalence-rob_slice early early-1125 check-xprop-rtl $(SELFTESTS)
+CI_STEPS = bench eco-bench coverage ci-mutants ci-flow equivalence-rob_slice early early-1125 spares-1125 check-xprop-rtl $(SELFTESTS)
 
 ci:
 	@passed=0; failed=0; \
