@@ -91,50 +91,50 @@ rob_slice_1125,bench_cycles,10870
 rob_slice_1125,bench_descriptors_per_kcycle,1000
 rob_slice_1125,bench_head_latency_cycles,15
 rob_slice_1125,bench_march_cycles,1290
-rob_slice_1125,cell_area_um2,3515.92
+rob_slice_1125,cell_area_um2,3532.53
 rob_slice_1125,core_area_um2,10779.3
 rob_slice_1125,die_area_um2,11244.6
 rob_slice_1125,excepted_endpoints,0
 rob_slice_1125,exceptions,5
-rob_slice_1125,hold_slack_ns,0.002777
+rob_slice_1125,hold_slack_ns,0.001173
 rob_slice_1125,period_ns,0.888
-rob_slice_1125,power_mw,34.8693
-rob_slice_1125,setup_slack_ns,0.028956
+rob_slice_1125,power_mw,34.8963
+rob_slice_1125,setup_slack_ns,0.034663
 rob_slice_1125,synth_cells,22343
 rob_slice_1125,timed_endpoints,25592
-rob_slice_1125,wire_length_um,173223
+rob_slice_1125,wire_length_um,172214
 rob_release_1125,bench_completions_per_kcycle,1000
 rob_release_1125,bench_cycles,10870
 rob_release_1125,bench_descriptors_per_kcycle,1000
 rob_release_1125,bench_head_latency_cycles,15
 rob_release_1125,bench_march_cycles,1290
-rob_release_1125,cell_area_um2,3398.41
+rob_release_1125,cell_area_um2,3418.92
 rob_release_1125,core_area_um2,8061.17
 rob_release_1125,die_area_um2,8486.08
 rob_release_1125,excepted_endpoints,0
 rob_release_1125,exceptions,5
-rob_release_1125,hold_slack_ns,0.003388
+rob_release_1125,hold_slack_ns,0.008345
 rob_release_1125,period_ns,0.888
-rob_release_1125,power_mw,23.9889
-rob_release_1125,setup_slack_ns,0.046166
+rob_release_1125,power_mw,23.7713
+rob_release_1125,setup_slack_ns,0.039782
 rob_release_1125,synth_cells,21358
 rob_release_1125,timed_endpoints,28757
-rob_release_1125,wire_length_um,116212
+rob_release_1125,wire_length_um,115965
 rob_top_1125,bench_completions_per_kcycle,1000
 rob_top_1125,bench_cycles,10870
 rob_top_1125,bench_descriptors_per_kcycle,1000
 rob_top_1125,bench_head_latency_cycles,15
 rob_top_1125,bench_march_cycles,1290
-rob_top_1125,cell_area_um2,1163.35
+rob_top_1125,cell_area_um2,1237.36
 rob_top_1125,core_area_um2,72463.9
 rob_top_1125,die_area_um2,74954.2
 rob_top_1125,excepted_endpoints,414
 rob_top_1125,exceptions,14
-rob_top_1125,hold_slack_ns,0.008229
+rob_top_1125,hold_slack_ns,0.008735
 rob_top_1125,max_delays_ns,0.888
 rob_top_1125,period_ns,0.888
-rob_top_1125,power_mw,166.95
-rob_top_1125,setup_slack_ns,0.078638
-rob_top_1125,synth_cells,2264
+rob_top_1125,power_mw,166.843
+rob_top_1125,setup_slack_ns,0.069076
+rob_top_1125,synth_cells,2261
 rob_top_1125,timed_endpoints,9139
-rob_top_1125,wire_length_um,209912
+rob_top_1125,wire_length_um,210253
