@@ -86,12 +86,18 @@ set_output_delay {*}$core -max 444 [get_ports {egr_valid egr_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {egr_valid egr_data[*]}]
 set_input_delay {*}$core -max 444 [get_ports egr_credit]
 set_input_delay {*}$core -min 0 [get_ports egr_credit]
-# the traffic manager launches credits at its own insertion of 595 ps, about
-# 130 ps after the mean at the top's flops, and its hold margin is wide. The
-# layout alone times the credit from that launch, so that hold repair leaves
-# the path its setup time; the sign-off modes keep the die budget.
+# the traffic manager launches credits at its own insertion of 595 ps, and
+# its hold margin is wide. The layout alone times the credit from about that
+# launch, 70 ps after the latest arrival at the reference flop at the slow
+# corner, so that hold repair leaves the path its setup time; the sign-off
+# modes keep the die budget.
+# the layout's mean clock arrival counts the top's own flops, and at the fast
+# corner it lies 15 ps after the mean over every flop of the unit, which the
+# die budgets and flat timing take. The layout therefore repairs hold on the
+# core-clock data inputs from 15 ps before the budget's launch.
 if {$mode eq "merged"} {
-  set_input_delay {*}$core -max [expr {444 + 130}] [get_ports egr_credit]
+  set_input_delay {*}$core -max [expr {444 + 70}] [get_ports egr_credit]
+  set_input_delay {*}$core -min -15 [get_ports {cmp_valid cmp_data[*] egr_credit}]
 }
 
 # register port on the south edge
