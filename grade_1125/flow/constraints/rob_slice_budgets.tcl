@@ -2,316 +2,316 @@
 # routed levels; do not edit. Each entry: direction, max and min delay in ps
 # from the mean register clock arrival. Untimed pins keep the default.
 set pin_budgets {
-  {arr_desc[0]} {input 255 30}
-  {arr_desc[10]} {input 250 33}
-  {arr_desc[11]} {input 237 30}
-  {arr_desc[12]} {input 252 44}
-  {arr_desc[13]} {input 248 29}
-  {arr_desc[14]} {input 266 41}
+  {arr_desc[0]} {input 256 30}
+  {arr_desc[10]} {input 247 33}
+  {arr_desc[11]} {input 237 29}
+  {arr_desc[12]} {input 254 44}
+  {arr_desc[13]} {input 248 28}
+  {arr_desc[14]} {input 275 41}
   {arr_desc[15]} {input 257 43}
-  {arr_desc[16]} {input 285 42}
-  {arr_desc[17]} {input 250 44}
-  {arr_desc[18]} {input 276 43}
-  {arr_desc[19]} {input 263 45}
-  {arr_desc[1]} {input 247 19}
-  {arr_desc[20]} {input 275 42}
+  {arr_desc[16]} {input 277 38}
+  {arr_desc[17]} {input 239 44}
+  {arr_desc[18]} {input 278 43}
+  {arr_desc[19]} {input 315 45}
+  {arr_desc[1]} {input 240 19}
+  {arr_desc[20]} {input 267 42}
   {arr_desc[21]} {input 250 40}
   {arr_desc[22]} {input 268 49}
-  {arr_desc[23]} {input 248 36}
-  {arr_desc[24]} {input 281 42}
-  {arr_desc[25]} {input 306 42}
-  {arr_desc[26]} {input 257 34}
+  {arr_desc[23]} {input 251 36}
+  {arr_desc[24]} {input 315 42}
+  {arr_desc[25]} {input 320 42}
+  {arr_desc[26]} {input 251 34}
   {arr_desc[27]} {input 262 44}
-  {arr_desc[28]} {input 283 42}
-  {arr_desc[29]} {input 283 42}
-  {arr_desc[2]} {input 262 45}
+  {arr_desc[28]} {input 323 42}
+  {arr_desc[29]} {input 266 42}
+  {arr_desc[2]} {input 251 45}
   {arr_desc[30]} {input 267 42}
-  {arr_desc[31]} {input 267 39}
-  {arr_desc[32]} {input 287 44}
-  {arr_desc[33]} {input 280 44}
-  {arr_desc[34]} {input 290 30}
-  {arr_desc[35]} {input 262 42}
-  {arr_desc[36]} {input 252 38}
-  {arr_desc[37]} {input 276 37}
-  {arr_desc[38]} {input 258 42}
-  {arr_desc[39]} {input 258 45}
+  {arr_desc[31]} {input 280 39}
+  {arr_desc[32]} {input 271 44}
+  {arr_desc[33]} {input 267 44}
+  {arr_desc[34]} {input 263 30}
+  {arr_desc[35]} {input 264 42}
+  {arr_desc[36]} {input 242 38}
+  {arr_desc[37]} {input 277 37}
+  {arr_desc[38]} {input 245 42}
+  {arr_desc[39]} {input 278 45}
   {arr_desc[3]} {input 260 41}
   {arr_desc[40]} {input 271 43}
-  {arr_desc[41]} {input 248 41}
-  {arr_desc[42]} {input 289 41}
-  {arr_desc[43]} {input 322 43}
+  {arr_desc[41]} {input 249 41}
+  {arr_desc[42]} {input 261 41}
+  {arr_desc[43]} {input 313 43}
   {arr_desc[44]} {input 264 35}
-  {arr_desc[45]} {input 336 43}
-  {arr_desc[46]} {input 251 41}
-  {arr_desc[47]} {input 263 40}
-  {arr_desc[48]} {input 254 44}
-  {arr_desc[49]} {input 257 43}
-  {arr_desc[4]} {input 286 44}
-  {arr_desc[50]} {input 250 40}
+  {arr_desc[45]} {input 280 43}
+  {arr_desc[46]} {input 262 41}
+  {arr_desc[47]} {input 270 40}
+  {arr_desc[48]} {input 253 44}
+  {arr_desc[49]} {input 253 43}
+  {arr_desc[4]} {input 271 44}
+  {arr_desc[50]} {input 273 40}
   {arr_desc[51]} {input 250 42}
-  {arr_desc[52]} {input 274 48}
+  {arr_desc[52]} {input 271 48}
   {arr_desc[53]} {input 269 46}
   {arr_desc[54]} {input 260 40}
-  {arr_desc[55]} {input 284 48}
-  {arr_desc[56]} {input 324 42}
-  {arr_desc[57]} {input 293 35}
-  {arr_desc[58]} {input 245 38}
-  {arr_desc[59]} {input 252 46}
-  {arr_desc[5]} {input 276 44}
+  {arr_desc[55]} {input 284 42}
+  {arr_desc[56]} {input 303 42}
+  {arr_desc[57]} {input 251 35}
+  {arr_desc[58]} {input 269 38}
+  {arr_desc[59]} {input 273 46}
+  {arr_desc[5]} {input 268 44}
   {arr_desc[60]} {input 253 35}
-  {arr_desc[61]} {input 244 35}
-  {arr_desc[62]} {input 262 43}
-  {arr_desc[63]} {input 288 39}
+  {arr_desc[61]} {input 244 31}
+  {arr_desc[62]} {input 261 43}
+  {arr_desc[63]} {input 315 39}
   {arr_desc[6]} {input 239 29}
-  {arr_desc[7]} {input 257 43}
-  {arr_desc[8]} {input 250 31}
-  {arr_desc[9]} {input 317 41}
-  {arr_domain[0]} {input 229 27}
+  {arr_desc[7]} {input 279 43}
+  {arr_desc[8]} {input 243 31}
+  {arr_desc[9]} {input 275 41}
+  {arr_domain[0]} {input 213 27}
   {arr_domain[1]} {input 204 16}
-  {arr_domain[2]} {input 233 18}
-  {arr_domain[3]} {input 208 19}
+  {arr_domain[2]} {input 220 18}
+  {arr_domain[3]} {input 218 19}
   {arr_drop} {input 219 22}
   {arr_paused} {input 215 16}
-  {arr_seq[0]} {input 202 18}
-  {arr_seq[10]} {input 211 20}
-  {arr_seq[11]} {input 220 18}
-  {arr_seq[12]} {input 214 18}
-  {arr_seq[13]} {input 223 17}
+  {arr_seq[0]} {input 205 18}
+  {arr_seq[10]} {input 205 20}
+  {arr_seq[11]} {input 200 18}
+  {arr_seq[12]} {input 204 18}
+  {arr_seq[13]} {input 216 17}
   {arr_seq[14]} {input 225 28}
-  {arr_seq[15]} {input 211 26}
-  {arr_seq[1]} {input 272 18}
-  {arr_seq[2]} {input 206 21}
-  {arr_seq[3]} {input 250 21}
-  {arr_seq[4]} {input 220 19}
-  {arr_seq[5]} {input 216 20}
-  {arr_seq[6]} {input 211 20}
-  {arr_seq[7]} {input 214 20}
-  {arr_seq[8]} {input 206 18}
-  {arr_seq[9]} {input 208 19}
-  {arr_valid} {input 218 15}
+  {arr_seq[15]} {input 205 26}
+  {arr_seq[1]} {input 265 18}
+  {arr_seq[2]} {input 201 21}
+  {arr_seq[3]} {input 252 21}
+  {arr_seq[4]} {input 222 19}
+  {arr_seq[5]} {input 240 20}
+  {arr_seq[6]} {input 192 20}
+  {arr_seq[7]} {input 199 20}
+  {arr_seq[8]} {input 198 18}
+  {arr_seq[9]} {input 224 19}
+  {arr_valid} {input 225 15}
   {bist_addr[0]} {input 613 67}
-  {bist_addr[1]} {input 558 75}
-  {bist_addr[2]} {input 480 62}
-  {bist_addr[3]} {input 606 86}
+  {bist_addr[1]} {input 580 75}
+  {bist_addr[2]} {input 543 62}
+  {bist_addr[3]} {input 606 84}
   {bist_addr[4]} {input 612 75}
   {bist_addr[5]} {input 591 64}
-  {bist_addr[6]} {input 575 78}
+  {bist_addr[6]} {input 565 78}
   {bist_clear} {input 568 53}
-  {bist_cmp} {input 520 60}
-  {bist_expect} {input 576 62}
+  {bist_cmp} {input 576 60}
+  {bist_expect} {input 547 62}
   {bist_fail[0]} {output 537 99}
-  {bist_fail[1]} {output 620 89}
-  {bist_fail[2]} {output 581 76}
-  {bist_fail[3]} {output 495 83}
+  {bist_fail[1]} {output 620 92}
+  {bist_fail[2]} {output 581 103}
+  {bist_fail[3]} {output 533 83}
   {bist_fail[4]} {output 628 111}
-  {bist_fail[5]} {output 616 92}
+  {bist_fail[5]} {output 616 84}
   {bist_fail[6]} {output 519 81}
   {bist_fail[7]} {output 566 105}
-  {bist_ren} {input 562 58}
+  {bist_ren} {input 532 58}
   {bist_sel} {input 527 36}
-  {bist_wdata} {input 570 75}
+  {bist_wdata} {input 570 76}
   {bist_wen} {input 625 58}
-  {cfg_timeout[0]} {input 508 42}
-  {cfg_timeout[10]} {input 473 42}
-  {cfg_timeout[11]} {input 606 42}
+  {cfg_timeout[0]} {input 508 37}
+  {cfg_timeout[10]} {input 467 51}
+  {cfg_timeout[11]} {input 572 57}
   {cfg_timeout[12]} {input 551 45}
   {cfg_timeout[13]} {input 514 40}
-  {cfg_timeout[14]} {input 544 45}
-  {cfg_timeout[15]} {input 518 42}
-  {cfg_timeout[1]} {input 551 68}
-  {cfg_timeout[2]} {input 541 57}
-  {cfg_timeout[3]} {input 559 42}
+  {cfg_timeout[14]} {input 523 45}
+  {cfg_timeout[15]} {input 518 56}
+  {cfg_timeout[1]} {input 486 58}
+  {cfg_timeout[2]} {input 530 46}
+  {cfg_timeout[3]} {input 559 57}
   {cfg_timeout[4]} {input 541 54}
   {cfg_timeout[5]} {input 538 39}
   {cfg_timeout[6]} {input 558 40}
-  {cfg_timeout[7]} {input 541 46}
-  {cfg_timeout[8]} {input 519 51}
+  {cfg_timeout[7]} {input 580 48}
+  {cfg_timeout[8]} {input 542 51}
   {cfg_timeout[9]} {input 549 42}
-  {evt_domain[0]} {output 576 60}
+  {evt_domain[0]} {output 576 57}
   {evt_domain[1]} {output 605 73}
-  {evt_domain[2]} {output 536 66}
-  {evt_domain[3]} {output 524 62}
-  {evt_loss_domain[0]} {output 583 58}
-  {evt_loss_domain[1]} {output 584 73}
-  {evt_loss_domain[2]} {output 598 69}
-  {evt_loss_domain[3]} {output 576 71}
+  {evt_domain[2]} {output 536 55}
+  {evt_domain[3]} {output 524 64}
+  {evt_loss_domain[0]} {output 583 56}
+  {evt_loss_domain[1]} {output 584 69}
+  {evt_loss_domain[2]} {output 598 57}
+  {evt_loss_domain[3]} {output 576 61}
   {evt_loss_ready} {input 589 84}
-  {evt_loss_valid} {output 525 69}
-  {evt_skip} {output 580 46}
-  {evt_valid} {output 554 66}
-  {gnt_domain[0]} {input 605 69}
-  {gnt_domain[1]} {input 587 88}
+  {evt_loss_valid} {output 525 85}
+  {evt_skip} {output 580 40}
+  {evt_valid} {output 554 79}
+  {gnt_domain[0]} {input 657 69}
+  {gnt_domain[1]} {input 570 88}
   {gnt_domain[2]} {input 593 80}
-  {gnt_domain[3]} {input 555 76}
-  {gnt_valid} {input 569 68}
-  {ret_desc[0]} {output 584 106}
-  {ret_desc[10]} {output 572 66}
-  {ret_desc[11]} {output 614 115}
-  {ret_desc[12]} {output 586 101}
-  {ret_desc[13]} {output 583 77}
-  {ret_desc[14]} {output 593 88}
-  {ret_desc[15]} {output 611 91}
-  {ret_desc[16]} {output 589 93}
-  {ret_desc[17]} {output 607 93}
-  {ret_desc[18]} {output 602 101}
-  {ret_desc[19]} {output 577 80}
-  {ret_desc[1]} {output 620 95}
-  {ret_desc[20]} {output 604 97}
-  {ret_desc[21]} {output 571 91}
-  {ret_desc[22]} {output 590 107}
-  {ret_desc[23]} {output 599 97}
-  {ret_desc[24]} {output 597 94}
-  {ret_desc[25]} {output 613 109}
-  {ret_desc[26]} {output 609 56}
-  {ret_desc[27]} {output 590 92}
-  {ret_desc[28]} {output 587 93}
-  {ret_desc[29]} {output 598 81}
-  {ret_desc[2]} {output 599 74}
-  {ret_desc[30]} {output 600 94}
-  {ret_desc[31]} {output 609 77}
-  {ret_desc[32]} {output 604 93}
-  {ret_desc[33]} {output 616 99}
-  {ret_desc[34]} {output 597 102}
-  {ret_desc[35]} {output 597 104}
-  {ret_desc[36]} {output 555 66}
-  {ret_desc[37]} {output 561 56}
-  {ret_desc[38]} {output 593 81}
-  {ret_desc[39]} {output 600 108}
-  {ret_desc[3]} {output 590 71}
-  {ret_desc[40]} {output 588 87}
-  {ret_desc[41]} {output 617 104}
-  {ret_desc[42]} {output 583 73}
-  {ret_desc[43]} {output 555 98}
-  {ret_desc[44]} {output 556 108}
-  {ret_desc[45]} {output 564 86}
-  {ret_desc[46]} {output 621 100}
+  {gnt_domain[3]} {input 568 76}
+  {gnt_valid} {input 602 68}
+  {ret_desc[0]} {output 584 96}
+  {ret_desc[10]} {output 572 61}
+  {ret_desc[11]} {output 614 100}
+  {ret_desc[12]} {output 586 100}
+  {ret_desc[13]} {output 583 101}
+  {ret_desc[14]} {output 593 98}
+  {ret_desc[15]} {output 611 86}
+  {ret_desc[16]} {output 589 96}
+  {ret_desc[17]} {output 607 95}
+  {ret_desc[18]} {output 602 97}
+  {ret_desc[19]} {output 577 81}
+  {ret_desc[1]} {output 620 100}
+  {ret_desc[20]} {output 604 86}
+  {ret_desc[21]} {output 571 92}
+  {ret_desc[22]} {output 590 98}
+  {ret_desc[23]} {output 599 92}
+  {ret_desc[24]} {output 597 81}
+  {ret_desc[25]} {output 613 115}
+  {ret_desc[26]} {output 609 67}
+  {ret_desc[27]} {output 590 99}
+  {ret_desc[28]} {output 587 98}
+  {ret_desc[29]} {output 598 91}
+  {ret_desc[2]} {output 599 92}
+  {ret_desc[30]} {output 600 96}
+  {ret_desc[31]} {output 609 88}
+  {ret_desc[32]} {output 604 77}
+  {ret_desc[33]} {output 616 115}
+  {ret_desc[34]} {output 597 112}
+  {ret_desc[35]} {output 597 105}
+  {ret_desc[36]} {output 555 85}
+  {ret_desc[37]} {output 561 59}
+  {ret_desc[38]} {output 593 97}
+  {ret_desc[39]} {output 600 97}
+  {ret_desc[3]} {output 590 97}
+  {ret_desc[40]} {output 588 93}
+  {ret_desc[41]} {output 617 95}
+  {ret_desc[42]} {output 583 79}
+  {ret_desc[43]} {output 555 90}
+  {ret_desc[44]} {output 556 95}
+  {ret_desc[45]} {output 564 89}
+  {ret_desc[46]} {output 621 88}
   {ret_desc[47]} {output 587 86}
-  {ret_desc[48]} {output 587 82}
-  {ret_desc[49]} {output 587 81}
-  {ret_desc[4]} {output 602 83}
-  {ret_desc[50]} {output 566 92}
-  {ret_desc[51]} {output 597 92}
-  {ret_desc[52]} {output 569 92}
-  {ret_desc[53]} {output 533 59}
-  {ret_desc[54]} {output 598 88}
+  {ret_desc[48]} {output 587 91}
+  {ret_desc[49]} {output 587 76}
+  {ret_desc[4]} {output 602 74}
+  {ret_desc[50]} {output 566 93}
+  {ret_desc[51]} {output 597 96}
+  {ret_desc[52]} {output 569 96}
+  {ret_desc[53]} {output 533 63}
+  {ret_desc[54]} {output 598 96}
   {ret_desc[55]} {output 604 97}
-  {ret_desc[56]} {output 584 117}
-  {ret_desc[57]} {output 582 91}
-  {ret_desc[58]} {output 586 88}
-  {ret_desc[59]} {output 572 97}
-  {ret_desc[5]} {output 602 58}
+  {ret_desc[56]} {output 584 113}
+  {ret_desc[57]} {output 582 95}
+  {ret_desc[58]} {output 586 89}
+  {ret_desc[59]} {output 572 92}
+  {ret_desc[5]} {output 602 59}
   {ret_desc[60]} {output 572 97}
-  {ret_desc[61]} {output 585 94}
-  {ret_desc[62]} {output 611 86}
-  {ret_desc[63]} {output 593 100}
-  {ret_desc[6]} {output 601 93}
-  {ret_desc[7]} {output 599 86}
-  {ret_desc[8]} {output 576 109}
-  {ret_desc[9]} {output 569 93}
+  {ret_desc[61]} {output 585 99}
+  {ret_desc[62]} {output 611 87}
+  {ret_desc[63]} {output 593 96}
+  {ret_desc[6]} {output 601 117}
+  {ret_desc[7]} {output 599 94}
+  {ret_desc[8]} {output 576 93}
+  {ret_desc[9]} {output 569 89}
   {ret_domain[0]} {output 594 75}
-  {ret_domain[1]} {output 602 87}
-  {ret_domain[2]} {output 576 94}
+  {ret_domain[1]} {output 602 85}
+  {ret_domain[2]} {output 576 86}
   {ret_domain[3]} {output 543 55}
   {ret_seq[0]} {output 584 58}
-  {ret_seq[10]} {output 597 62}
-  {ret_seq[11]} {output 591 54}
-  {ret_seq[12]} {output 585 64}
-  {ret_seq[13]} {output 598 58}
-  {ret_seq[14]} {output 580 60}
-  {ret_seq[15]} {output 568 76}
-  {ret_seq[1]} {output 581 36}
-  {ret_seq[2]} {output 590 51}
-  {ret_seq[3]} {output 596 59}
-  {ret_seq[4]} {output 565 59}
-  {ret_seq[5]} {output 603 60}
-  {ret_seq[6]} {output 551 51}
-  {ret_seq[7]} {output 533 56}
-  {ret_seq[8]} {output 591 72}
-  {ret_seq[9]} {output 586 55}
-  {ret_valid} {output 537 40}
-  {rst_n} {input 214 16}
-  {run_count[0]} {output 570 11}
-  {run_count[10]} {output 595 50}
-  {run_count[11]} {output 570 47}
-  {run_count[12]} {output 536 13}
-  {run_count[13]} {output 513 24}
-  {run_count[14]} {output 522 26}
-  {run_count[15]} {output 497 46}
+  {ret_seq[10]} {output 597 65}
+  {ret_seq[11]} {output 591 61}
+  {ret_seq[12]} {output 585 60}
+  {ret_seq[13]} {output 598 61}
+  {ret_seq[14]} {output 580 57}
+  {ret_seq[15]} {output 568 72}
+  {ret_seq[1]} {output 581 59}
+  {ret_seq[2]} {output 590 58}
+  {ret_seq[3]} {output 596 53}
+  {ret_seq[4]} {output 565 72}
+  {ret_seq[5]} {output 603 56}
+  {ret_seq[6]} {output 551 87}
+  {ret_seq[7]} {output 533 67}
+  {ret_seq[8]} {output 591 56}
+  {ret_seq[9]} {output 586 54}
+  {ret_valid} {output 537 38}
+  {rst_n} {input 207 16}
+  {run_count[0]} {output 570 13}
+  {run_count[10]} {output 595 38}
+  {run_count[11]} {output 570 32}
+  {run_count[12]} {output 536 16}
+  {run_count[13]} {output 513 30}
+  {run_count[14]} {output 522 30}
+  {run_count[15]} {output 503 50}
   {run_count[16]} {output 505 52}
-  {run_count[17]} {output 498 43}
+  {run_count[17]} {output 498 42}
   {run_count[18]} {output 479 29}
   {run_count[19]} {output 482 28}
-  {run_count[1]} {output 519 33}
+  {run_count[1]} {output 519 11}
   {run_count[20]} {output 424 33}
   {run_count[21]} {output 464 45}
   {run_count[22]} {output 526 45}
-  {run_count[23]} {output 480 31}
-  {run_count[24]} {output 563 38}
-  {run_count[25]} {output 595 32}
-  {run_count[26]} {output 567 38}
-  {run_count[27]} {output 557 54}
-  {run_count[28]} {output 560 24}
-  {run_count[29]} {output 601 41}
-  {run_count[2]} {output 585 12}
-  {run_count[30]} {output 543 36}
-  {run_count[31]} {output 579 34}
-  {run_count[32]} {output 572 35}
-  {run_count[33]} {output 609 38}
-  {run_count[34]} {output 585 31}
-  {run_count[35]} {output 601 35}
-  {run_count[36]} {output 548 32}
-  {run_count[37]} {output 507 50}
+  {run_count[23]} {output 499 45}
+  {run_count[24]} {output 563 33}
+  {run_count[25]} {output 595 37}
+  {run_count[26]} {output 567 42}
+  {run_count[27]} {output 557 62}
+  {run_count[28]} {output 560 38}
+  {run_count[29]} {output 601 45}
+  {run_count[2]} {output 585 33}
+  {run_count[30]} {output 543 35}
+  {run_count[31]} {output 579 40}
+  {run_count[32]} {output 572 39}
+  {run_count[33]} {output 609 35}
+  {run_count[34]} {output 585 52}
+  {run_count[35]} {output 601 41}
+  {run_count[36]} {output 548 56}
+  {run_count[37]} {output 507 39}
   {run_count[38]} {output 480 37}
-  {run_count[39]} {output 544 40}
-  {run_count[3]} {output 495 11}
+  {run_count[39]} {output 544 37}
+  {run_count[3]} {output 503 12}
   {run_count[40]} {output 486 39}
-  {run_count[41]} {output 541 37}
-  {run_count[42]} {output 559 40}
-  {run_count[43]} {output 510 36}
-  {run_count[44]} {output 601 48}
+  {run_count[41]} {output 541 45}
+  {run_count[42]} {output 559 54}
+  {run_count[43]} {output 510 40}
+  {run_count[44]} {output 601 51}
   {run_count[45]} {untimed 660 0}
   {run_count[46]} {untimed 660 0}
   {run_count[47]} {untimed 660 0}
   {run_count[4]} {output 604 16}
   {run_count[5]} {output 594 19}
   {run_count[6]} {output 544 37}
-  {run_count[7]} {output 577 48}
-  {run_count[8]} {output 549 50}
-  {run_count[9]} {output 510 21}
-  {scan_in[0]} {input 326 13}
-  {scan_in[10]} {input 519 92}
-  {scan_in[11]} {input 496 87}
-  {scan_in[12]} {input 503 77}
-  {scan_in[13]} {input 472 76}
-  {scan_in[14]} {input 459 62}
-  {scan_in[15]} {input 482 45}
-  {scan_in[16]} {input 434 43}
-  {scan_in[17]} {input 348 38}
-  {scan_in[1]} {input 365 39}
-  {scan_in[2]} {input 380 35}
+  {run_count[7]} {output 577 56}
+  {run_count[8]} {output 549 45}
+  {run_count[9]} {output 510 47}
+  {scan_in[0]} {input 340 30}
+  {scan_in[10]} {input 531 92}
+  {scan_in[11]} {input 499 87}
+  {scan_in[12]} {input 480 77}
+  {scan_in[13]} {input 472 81}
+  {scan_in[14]} {input 432 55}
+  {scan_in[15]} {input 469 45}
+  {scan_in[16]} {input 434 39}
+  {scan_in[17]} {input 314 30}
+  {scan_in[1]} {input 347 31}
+  {scan_in[2]} {input 391 35}
   {scan_in[3]} {input 435 2}
-  {scan_in[4]} {input 429 48}
-  {scan_in[5]} {input 464 85}
+  {scan_in[4]} {input 441 48}
+  {scan_in[5]} {input 464 75}
   {scan_in[6]} {input 446 76}
   {scan_in[7]} {input 480 86}
-  {scan_in[8]} {input 507 89}
-  {scan_in[9]} {input 520 83}
-  {scan_out[0]} {output 389 46}
-  {scan_out[10]} {output 470 24}
+  {scan_in[8]} {input 520 96}
+  {scan_in[9]} {input 525 101}
+  {scan_out[0]} {output 356 46}
+  {scan_out[10]} {output 441 24}
   {scan_out[11]} {output 484 107}
-  {scan_out[12]} {output 449 89}
-  {scan_out[13]} {output 399 88}
-  {scan_out[14]} {output 457 60}
-  {scan_out[15]} {output 416 63}
-  {scan_out[16]} {output 389 53}
-  {scan_out[17]} {output 384 43}
-  {scan_out[1]} {output 369 71}
-  {scan_out[2]} {output 419 62}
-  {scan_out[3]} {output 406 78}
+  {scan_out[12]} {output 435 96}
+  {scan_out[13]} {output 401 88}
+  {scan_out[14]} {output 384 60}
+  {scan_out[15]} {output 380 63}
+  {scan_out[16]} {output 349 53}
+  {scan_out[17]} {output 310 43}
+  {scan_out[1]} {output 342 71}
+  {scan_out[2]} {output 404 62}
+  {scan_out[3]} {output 439 95}
   {scan_out[4]} {output 422 75}
-  {scan_out[5]} {output 485 85}
-  {scan_out[6]} {output 469 106}
-  {scan_out[7]} {output 480 106}
-  {scan_out[8]} {output 475 41}
-  {scan_out[9]} {output 487 43}
+  {scan_out[5]} {output 415 85}
+  {scan_out[6]} {output 469 111}
+  {scan_out[7]} {output 460 110}
+  {scan_out[8]} {output 465 41}
+  {scan_out[9]} {output 453 43}
 }
