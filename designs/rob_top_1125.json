@@ -67,7 +67,7 @@
       "+test=losses",
       "+test=late",
       "+test=credits",
-      "+test=polling +counter_pipes",
+      "+test=polling +counter_pipes +loss_priority",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_slice1-g_bank1-u_bank +stuck_bit=17 +stuck_value=1 +expect_fail=9",
       "+test=bist_fault +stuck_macro=ucountersupipe1 +stuck_bit=40 +stuck_value=0 +expect_fail=35",
