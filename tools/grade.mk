@@ -8,7 +8,7 @@ GRADE_SRC := $(GRADE_DIR)/src
 GRADE_BUILD := $(GRADE_DIR)/build
 GRADE_PATCHES := eco/credit_overrun_rtl.patch eco/credit_overrun_tests.patch
 GRADE_OWN_PATCHES :=
-GRADE_TEST_PATCHES := counter_pipes.patch
+GRADE_TEST_PATCHES := counter_pipes.patch loss_priority.patch
 GRADE_LEVELS := rob_slice rob_release rob_top
 GRADE_SIGNOFF := $(addsuffix _1125,$(GRADE_LEVELS))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD_DIR=$(GRADE_BUILD)
