@@ -96,7 +96,7 @@ rob_slice_1125,core_area_um2,10779.3
 rob_slice_1125,die_area_um2,11244.6
 rob_slice_1125,excepted_endpoints,0
 rob_slice_1125,exceptions,5
-rob_slice_1125,hold_slack_ns,0.001173
+rob_slice_1125,hold_slack_ns,0.010925
 rob_slice_1125,period_ns,0.888
 rob_slice_1125,power_mw,34.8963
 rob_slice_1125,setup_slack_ns,0.034663
@@ -125,16 +125,16 @@ rob_top_1125,bench_cycles,10870
 rob_top_1125,bench_descriptors_per_kcycle,1000
 rob_top_1125,bench_head_latency_cycles,15
 rob_top_1125,bench_march_cycles,1290
-rob_top_1125,cell_area_um2,1237.36
+rob_top_1125,cell_area_um2,1265.73
 rob_top_1125,core_area_um2,72463.9
 rob_top_1125,die_area_um2,74954.2
 rob_top_1125,excepted_endpoints,414
 rob_top_1125,exceptions,14
-rob_top_1125,hold_slack_ns,0.008735
+rob_top_1125,hold_slack_ns,0.008205
 rob_top_1125,max_delays_ns,0.888
 rob_top_1125,period_ns,0.888
-rob_top_1125,power_mw,166.843
-rob_top_1125,setup_slack_ns,0.069076
+rob_top_1125,power_mw,166.917
+rob_top_1125,setup_slack_ns,0.107666
 rob_top_1125,synth_cells,2261
 rob_top_1125,timed_endpoints,9139
-rob_top_1125,wire_length_um,210253
+rob_top_1125,wire_length_um,209626
