@@ -248,3 +248,15 @@ selftest-base-manifest:
 	python3 $(FLOW_ROOT)/scripts/base_manifest.py check --manifest $(SELFTEST)/base.sha256 --level a=$(SELFTEST)/good > $(SELFTEST)/good.log 2>&1 || \
 	  { echo "FAIL selftest-base-manifest: the good case failed, see $(SELFTEST)/good.log"; exit 1; }; \
 	echo "PASS selftest-base-manifest: every bad case failed and the good case passed"
+
+# pictures of each grade level's spare groups and their first reach, from
+# the placed DEF files, into doc/images
+SPARE_MAP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+.PHONY: spare-maps-1125
+spare-maps-1125:
+	@for level in $(GRADE_LEVELS); do \
+	  python3 $(FLOW_ROOT)/scripts/spare_map.py --def $(GRADE_BUILD)/$$level/place.def \
+	    $(addprefix --lef ,$(SPARE_MAP_LEFS)) $$([ $$level = rob_top ] && echo --lef $(GRADE_BUILD)/views/rob_slice.lef --lef $(GRADE_BUILD)/views/rob_release.lef) \
+	    --width $$([ $$level = rob_top ] && echo 800 || echo 400) --image $(FLOW_ROOT)/doc/images/$${level}_spares.png || exit 1; \
+	done
