@@ -11,7 +11,8 @@ requirements, the specification and the plan, and E11 from the ECO's
 testbench. G1 to G5 come from a review of the request for the 1.125 GHz
 grade, and P1 to P4 from a review of release 1.1's layouts and records that
 the grade acts on. V1 to V3 come from a review of the grade's sign-off at the
-release bars and of its published budgets. Every fix below is part of the specification. A case is covered by a run
+release bars and of its published budgets, and C1 and C2 from the review of
+the request for release 1.3's spare cells. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.
 
@@ -465,3 +466,30 @@ as in the run records.
      - None for release 1.1, whose bench and record stay as released. The
        grade's test patch is not applied to release 1.1.
      - Open for release 1.1.
+   * - C1
+     - Spare flops against the project's own checks. The scan check requires
+       every flop on a chain, and the flat check reads a clock arrival at
+       every register clock pin, so an unscanned, unclocked spare flop would
+       fail both, and the CI constraint check would report it as an
+       unclocked register.
+     - high
+     - The scan, flat timing, constraint, floorplan and SLVT checks leave
+       out instances whose own name begins with ``spare_`` and state how
+       many they left out. Each check's self-test shows it still failing on
+       a functional flop beside the spares that is unscanned or unclocked.
+       ``make check-spares`` holds the spares themselves to their rules.
+     - ``selftest-checks`` and ``selftest-spares`` in CI; the clean run of
+       release 1.3 (run record ``release_1_3``, Clean run).
+   * - C2
+     - The declared base. A later metal-only change must start from exactly
+       the base layers declared with release 1.3, and a sign-off that
+       compares a change with the start database of its own run would pass
+       a rebuild that moved one filler.
+     - high
+     - ``runs/release_1_3_base.sha256`` holds the SHA-256 of every grade
+       level's final DEF and GDS from the clean run, written by ``make
+       base-manifest-1.3`` (``scripts/base_manifest.py``), and ``make
+       check-base-1.3`` compares a rebuild with it and fails on any
+       difference.
+     - ``selftest-base-manifest`` in CI; the manifest of the clean run (run
+       record ``release_1_3``, Base manifest).

@@ -458,6 +458,21 @@ Adding the worst partition's drop to the top's gives 2.37% on VDD and 2.43%
 on VSS, under the 3% per rail. These are estimates, because the SRAM power
 and models are.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 each grade level carries spare cells for metal-only fixes
+(specification, Floorplan, Spare cells). They are groups of twelve RVT cells
+named ``spare_gNNN_ROLE``, fixed and dont-touch, with every input on the
+group's tie-low net ``spare_gNNN_lo`` and every output open. The spare flops
+are plain flops, on no scan chain and in no clock tree, so a scan test and
+the chain order file do not see them, and they hold no defined state. The
+spares draw only leakage and do not change the unit's ports, pins, timing
+views or function. The places of every group are in the level's DEF and in
+``build/LEVEL/spares.plan``. The release partition's and the slices' spares
+lie inside their blocks, so a fix there is made in the partition and
+delivered as a new partition layout on the same base layers.
+
 Views
 ~~~~~
 

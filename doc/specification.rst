@@ -576,6 +576,71 @@ take 33.6 of the 82.35 um of core depth, and the rest holds the slot state and
 the ports along the spine edge. Macros are R0 or MY only, because their pins
 are on M4 on one side.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 every grade level carries groups of spare cells in its base
+layers, so that a fix of a few gates can be made in metal only. A group is
+twelve RVT cells abutting in one row, named ``spare_gNNN_ROLE``:
+
+======  ========================  =====================================
+Role    Cell                      Use
+======  ========================  =====================================
+nand2   ``NAND2x1_ASAP7_75t_R``   inverting gate of two inputs
+nor2    ``NOR2x1_ASAP7_75t_R``    inverting gate of two inputs
+and2    ``AND2x2_ASAP7_75t_R``    non-inverting gate of two inputs
+or2     ``OR2x2_ASAP7_75t_R``     non-inverting gate of two inputs
+aoi21   ``AOI21x1_ASAP7_75t_R``   and-or-invert
+oai21   ``OAI21x1_ASAP7_75t_R``   or-and-invert
+xor2    ``XOR2x1_ASAP7_75t_R``    exclusive-or
+inv     ``INVx1_ASAP7_75t_R``     inverter
+buf     ``BUFx2_ASAP7_75t_R``     buffer, or a hold delay
+dff     ``DFFHQNx1_ASAP7_75t_R``  flop without scan
+tiehi   ``TIEHIx1_ASAP7_75t_R``   constant one for a fix
+tielo   ``TIELOx1_ASAP7_75t_R``   the group's tie
+======  ========================  =====================================
+
+Every input of the group, the flop's clock and data included, is on the net
+``spare_gNNN_lo`` from the group's TIELO. The TIEHI's output and every other
+output are left open. The spare flop is a plain flop, so it is on no scan
+chain, and with its clock tied low it is in no clock tree. A fix that uses it
+moves its clock pin to a leaf net of the tree and its data pin to the new
+logic. No spare is SLVT.
+
+A fix that takes a cell from a group at 30 um adds up to 60 um of wire, out
+and back. With the flow's signal-wire figures (0.173 fF and 32 ohm per um)
+that is 10.4 fF and 1.9 kohm. At the slow corner a ``BUFx2`` with a 20 ps
+input slew takes 29.9 ps into 1.44 fF and 63.5 ps into 11.52 fF, and the
+wire's own delay is about 10 ps, so the detour costs about 40 ps, 4.5% of
+the 888 ps cycle. A second group at 50 um costs about 80 ps. The reach is
+therefore 30 um to one complete group and 50 um to a second, from every
+standard-cell site of every level, the slice's pin channels and the top's
+strips, spine and south-east region included.
+
+On a checkerboard of pitch a (groups at every other point of a square grid
+of side a), no point lies farther than a from the nearest group, measured
+Manhattan, nor farther than 2a from the second, so the two reaches allow
+a = 25 um. The flow plans the groups on a checkerboard of 22 um, which
+leaves room to move each group to the nearest free row segment, and then adds
+a group at the free place nearest to each site that still lies beyond 28 um
+of one group or 48 um of a second. The count follows from that: one group
+for every 968 um2 of open rows, and more along the edges and in the narrow
+strips, which is why the top's share of spares is largest. A group's place is
+the centre of its cells, and a site's is its centre.
+
+Spares are placed by a stage of their own (``spares-LEVEL``) after global
+placement, fixed (``FIXED`` in the DEF) and marked dont-touch, with their tie
+nets, so that repair, buffering, the tree builder and legalization leave
+them. ``make check-spares`` reads the spare stage's own DEF and the placed and
+final DEF of each level, and fails where a group is incomplete or missing, a
+site lies beyond either reach, a spare input is off its group's tie net, a
+spare output is connected, a spare is on a scan chain or a functional net, or
+a spare differs from the spare stage's place or cell. The project's checks
+that count flops (scan chains, the flat clock arrivals, the constraints'
+unclocked registers) leave out the spares by their name and state how many.
+Spares are not function and are never counted toward the mission's cell
+estimate.
+
 Spine
 ~~~~~
 
@@ -1042,6 +1107,41 @@ the grade's clock reads 0.47% on VDD and 0.46% on VSS in a slice, 0.88% and
 the unit. The worst partition's drop added to the top's gives 2.37% and
 2.43%, under the 3% per rail. These are estimates, since they include the
 SRAM power.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the grade with spare cells in the base layers of every level
+(Floorplan, Spare cells). Its function, RTL, outlines, pins, macros and
+limits are release 1.2's. The spares move the partitions' and the top's
+cells, so the published budgets were derived again from release 1.3's
+routed top, with a cushion of 5 ps on widened maxima and 3 ps on widened
+minima (5 ps left the slice 0.8 ps short of hold at ``scan_in[0]``).
+
+The die budgets launch from the mean clock arrival over every flop of the
+unit, which at the fast corner lies 15 ps before the mean over the top's own
+flops that the top's layout takes. Timed flat, the first release 1.3 top
+missed hold by 2.4 ps on ``egr_credit``. The layout's merged mode therefore
+repairs hold on ``cmp_valid``, ``cmp_data`` and ``egr_credit`` from 15 ps
+before the budget's launch, and it times the credit's setup from about the
+traffic manager's own launch, 70 ps after the reference flop's latest
+arrival at the slow corner, instead of 130 ps. Release 1.2 keeps its own top
+constraints and published budgets (``grade_1125/release_1.2``) and rebuilds
+as released (``make release-1.2``).
+
+=============  ======  =====  =====================  =====================
+Level          Groups  Spare  Cells without spares   Cells with spares
+                       cells
+=============  ======  =====  =====================  =====================
+slice, each    18      216    25,895                 26,111
+release        14      168    23,726                 23,894
+top            59      708    11,111                 11,819
+unit           145     1,740  138,417                140,157
+=============  ======  =====  =====================  =====================
+
+The counts are placed logic cells without physical cells. The spares are
+0.8% of a slice's cells, 0.7% of the release partition's and 6.0% of the
+top's, whose standard-cell area is narrow strips.
 
 Results
 ~~~~~~~

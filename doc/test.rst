@@ -160,7 +160,10 @@ top        97             top pins                     1       74      74       
 =========  =============  ===========================  ======  ======  ==========  ===============
 
 A partition's chain ``i`` ends at its own ``scan_out[i]``. Of the 20,770
-flops, every one is on a chain. The longest chain holds 227 flops. The figures
+flops, every one is on a chain. From release 1.3 each level also carries
+spare flops (``spare_gNNN_dff``, specification, Floorplan, Spare cells),
+which are plain flops with their clock and data tied low. They are on no
+chain, and the scan check leaves them out by their name and counts them. The longest chain holds 227 flops. The figures
 are those of release 1.1, whose ECO added one flop to release chain 6 (die
 chain 78, now 227 flops), the partition's ``u_credit.overrun``, and one to die
 chain 96 (now 151 flops), the top's ``u_csr.overrun_flag``. In release 1.0.1
