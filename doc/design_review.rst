@@ -440,10 +440,11 @@ as in the run records.
      - high
      - The grade's test patch adds the counter pipelines' phases to the
        ``polling`` run of the top bench. They catch mutants 12, 23, 28 and
-       30 of the draw. Mutant 15 still survives (run record ``grade_1125``,
-       Counter pipelines in the top bench, gives the cause).
-     - ``signoff run --release`` at ``rob_release_1125`` (run record
-       ``grade_1125``, Clean run).
+       30 of the draw. Release 1.3's second test patch adds the loss
+       priority phase, which catches mutant 15 (run record ``release_1_3``,
+       Mutant 15 and the loss priority).
+     - ``signoff run --release`` at ``rob_release_1125`` (run records
+       ``grade_1125`` and ``release_1_3``, Clean run).
    * - V2
      - The partition budgets were derived from the first 888 ps layout and
        published for a replacement partition, but the final top was never

@@ -385,7 +385,10 @@ clock arrival at the partition's registers (specification, Speed grade
 1.125 GHz, Partition budgets). The partitions are laid out against the
 budgets of the first 888 ps layout and signed off against the published
 budgets below, which are those budgets widened to the final top's arrivals
-and 5 ps wherever the final top needs more. The final top lies within every
+and a cushion wherever the final top needs more, 5 ps on a maximum and, from
+release 1.3, 3 ps on a minimum. The table gives release 1.3's published
+budgets, derived from its routed top with the spare cells; release 1.2's
+stand in ``grade_1125/release_1.2``. The final top lies within every
 published budget in every mode at both corners (``make check-pin-budgets``),
 and a replacement of one partition must meet the budget of every pin. Pins
 that no core-clock path crosses keep 660 ps and 0 ps.
@@ -398,35 +401,35 @@ timed flat with the top.
 ===============  ======  ==================  ==========  ==========
 Partition        Dir     Group               Max delay   Min delay
 ===============  ======  ==================  ==========  ==========
-``rob_slice``    input   ``arr_*``           191 to 316  15 to 48
-``rob_slice``    input   ``bist_*``          527 to 625  36 to 90
-``rob_slice``    output  ``bist_fail``       518 to 628  81 to 110
-``rob_slice``    input   ``cfg_*``           491 to 559  16 to 51
+``rob_slice``    input   ``arr_*``           192 to 323  15 to 49
+``rob_slice``    input   ``bist_*``          527 to 625  36 to 84
+``rob_slice``    output  ``bist_fail``       519 to 628  81 to 111
+``rob_slice``    input   ``cfg_*``           467 to 580  37 to 58
 ``rob_slice``    input   ``evt_*``           589         84
-``rob_slice``    output  ``evt_*``           524 to 605  50 to 67
-``rob_slice``    input   ``gnt_*``           578 to 645  68 to 88
-``rob_slice``    output  ``ret_*``           533 to 621  39 to 119
-``rob_slice``    input   ``rst_n``           181         16
-``rob_slice``    output  ``run_*``           446 to 609  9 to 52
-``rob_slice``    input   ``scan_*``          314 to 545  2 to 101
-``rob_slice``    output  ``scan_*``          318 to 484  24 to 110
-``rob_release``  input   ``bist_*``          430 to 598  128 to 188
-``rob_release``  output  ``bist_fail``       135 to 212  9 to 24
-``rob_release``  input   ``cfg_*``           176 to 216  18 to 33
+``rob_slice``    output  ``evt_*``           524 to 605  40 to 85
+``rob_slice``    input   ``gnt_*``           568 to 657  68 to 88
+``rob_slice``    output  ``ret_*``           533 to 621  38 to 117
+``rob_slice``    input   ``rst_n``           207         16
+``rob_slice``    output  ``run_*``           424 to 609  11 to 62
+``rob_slice``    input   ``scan_*``          314 to 531  2 to 101
+``rob_slice``    output  ``scan_*``          310 to 484  24 to 111
+``rob_release``  input   ``bist_*``          430 to 572  128 to 188
+``rob_release``  output  ``bist_fail``       150 to 212  22 to 27
+``rob_release``  input   ``cfg_*``           192 to 216  21 to 33
 ``rob_release``  output  ``cmp_hold``        588         70
-``rob_release``  input   ``cnt_*``           188 to 243  22 to 38
-``rob_release``  output  ``cnt_*``           166 to 472  13 to 81
+``rob_release``  input   ``cnt_*``           196 to 246  22 to 34
+``rob_release``  output  ``cnt_*``           186 to 498  13 to 70
 ``rob_release``  output  ``credit_overrun``  187         32
-``rob_release``  input   ``egr_*``           138         7
-``rob_release``  output  ``egr_*``           128 to 591  6 to 175
-``rob_release``  input   ``evt_*``           281 to 631  55 to 216
-``rob_release``  output  ``evt_*``           313 to 609  97 to 178
-``rob_release``  output  ``gnt_*``           268 to 599  50 to 207
-``rob_release``  input   ``ret_*``           311 to 671  63 to 233
-``rob_release``  input   ``rst_n``           217         24
-``rob_release``  input   ``run_*``           249 to 652  20 to 221
-``rob_release``  input   ``scan_*``          199 to 256  -12 to 17
-``rob_release``  output  ``scan_*``          223 to 279  27 to 49
+``rob_release``  input   ``egr_*``           159         7
+``rob_release``  output  ``egr_*``           126 to 591  -12 to 152
+``rob_release``  input   ``evt_*``           311 to 637  62 to 214
+``rob_release``  output  ``evt_*``           322 to 609  68 to 192
+``rob_release``  output  ``gnt_*``           268 to 599  51 to 209
+``rob_release``  input   ``ret_*``           312 to 656  63 to 234
+``rob_release``  input   ``rst_n``           198         24
+``rob_release``  input   ``run_*``           248 to 645  20 to 214
+``rob_release``  input   ``scan_*``          199 to 260  -7 to 17
+``rob_release``  output  ``scan_*``          225 to 284  27 to 49
 ===============  ======  ==================  ==========  ==========
 
 Clocks and power
@@ -457,6 +460,14 @@ partition's power
 Adding the worst partition's drop to the top's gives 2.37% on VDD and 2.43%
 on VSS, under the 3% per rail. These are estimates, because the SRAM power
 and models are.
+
+Release 1.3's figures, with the spare cells, are close to these. Timed flat,
+the latest clock arrival is 536.0 ps at the slow corner and 293.1 ps at the
+fast one, and the skew over every ``clk`` sink is 32.4 ps and 26.3 ps. The
+workload power is 34.9 mW a slice, 23.8 mW for the release partition and
+166.9 mW for the unit, and the drop is 0.50% and 0.46% in a slice, 0.88% and
+0.82% in the release partition and 1.49% and 1.62% at the top (VDD and VSS),
+2.37% and 2.44% summed.
 
 Spare cells
 ~~~~~~~~~~~

@@ -888,6 +888,19 @@ quiet. The loss token admits one slice's losses per cycle, so losses of
 several slices in one cycle cannot be driven at the top. The run takes
 47,870 cycles (1.3 s on the RTL).
 
+From release 1.3 a second test patch of the grade
+(``grade_1125/tests/loss_priority.patch``) adds the phase ``loss_priority``
+after those phases (``+test=polling +counter_pipes +loss_priority``, or
+``+test=loss_priority`` alone). A release stream takes every free slot of
+the first counter macro, one head is lost in each other domain of slices 2
+and 3, and 128 heads of one domain of slice 3 are lost in a row. Five more
+losses then fall due, and each must be declared within the token's bound of
+4 cycles, so their heads, which arrive 12 cycles after the timeout, must be
+counted late. A design in which slices 2 and 3 lose the macro slot to the
+release stream keeps their timeouts pending, turns the first macro urgent
+and withholds the token long enough to store those heads. The combined run
+then takes 58,597 cycles (1.4 to 1.8 s on the RTL).
+
 The bound on the pending counts is also checked by a proof of
 ``pending_room`` in both counter pipelines, on the counter unit with its
 register files read as free data, under the partition's port rules only: one

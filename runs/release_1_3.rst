@@ -239,3 +239,108 @@ the mutant unseen without failing the run. The design is judged only against
 the specification's bound on the loss token, so such a change cannot fail
 the run on a correct design. The mutant draw at each sign-off shows whether
 the phase still catches 15.
+
+Release 1.3 beside release 1.2
+------------------------------
+
+Release 1.2's figures are those of the clean run of ``301b2c9``, release
+1.3's those of the clean run below. Sign-off slack is the worst over the
+three modes and three corners.
+
+======================================  ======================  ======================
+Figure                                  Release 1.2             Release 1.3
+======================================  ======================  ======================
+setup, sign-off (slice, release, top)   +29.0, +46.2, +78.6 ps  +34.7, +39.8, +107.7 ps
+hold, sign-off                          +2.8, +3.4, +8.2 ps     +10.9, +8.3, +8.2 ps
+flat setup (slow) and hold (fast)       +23.4 and +8.3 ps       +23.6 and +8.1 ps
+latest clock arrival, flat              520.5 slow, 288.9 fast  536.0 slow, 293.1 fast
+clock skew, flat                        28.5 slow, 29.5 fast    32.4 slow, 26.3 fast
+clock-path slew (slice, release, top)   63.0, 59.0, 66.7 ps     68.2, 63.3, 63.1 ps
+die ports against the neighbours        +72.5 setup (credit),   +38.5 setup (credit),
+                                        +20.4 hold (egress)     +20.0 hold (egress)
+partition pins, least margin            0.1 and 0.0 ps          0.1 and 0.0 ps
+static drop, slice (VDD, VSS)           0.47%, 0.46%            0.50%, 0.46%
+static drop, release                    0.88%, 0.82%            0.88%, 0.82%
+static drop, top                        1.49%, 1.61%            1.49%, 1.62%
+workload power, unit                    167.0 mW                166.9 mW
+SLVT share, unit (slice)                10.7% (12.7%)           13.4% (16.3%)
+longest scan chain                      227 flops               227 flops
+march                                   1,290 cycles            1,290 cycles
+placed cells without spares             137,561                 138,417
+spare cells                             none                    1,740
+mutants, release draw (top bench)       29 of 30                30 of 30
+======================================  ======================  ======================
+
+The figures that became worse:
+
+- Release setup fell by 6.4 ps. The worst path moved from the arbiter's
+  in-flight counts to the write-back search of counter pipeline 1
+  (``u_counters.u_pipe1.candidate[2]`` to ``candidate[5]``), on the placement
+  that the 14 spare groups changed.
+- Flat hold fell by 0.2 ps, and its worst endpoint is now the register
+  port's ``held_addr[11]``.
+- The latest flat clock arrival rose by 15.5 ps at the slow corner, to
+  536.0 ps at a top flop, against 595 ps. The top's tree was built again
+  around its 59 spare groups and the new hold buffers on its die inputs; the
+  mean arrival at the top's flops stayed within 2 ps.
+- The slow skew rose by 3.9 ps to 32.4 ps, against 100 ps, with the same
+  later top flops.
+- The slice's clock-path slew rose by 5.2 ps to 68.2 ps, at the input of a
+  leaf buffer (``clkbuf_leaf_38_clk/A``), and the release partition's by
+  4.3 ps. Both are within the 80 ps limit.
+- The credit's setup against the neighbours fell from +72.5 to +38.5 ps,
+  because the top's layout now repairs the credit's hold from 15 ps before
+  the die budget's launch and times its setup from 70 ps after the
+  reference flop (Budgets and constraints after the spares).
+- The slice's VDD drop rose by 0.03 points, now at a clock buffer.
+- The SLVT share rose, mostly in the slice, where the repairs on the
+  spares' placement took 941 more cells to SLVT (4,212 of 25,895).
+- The global route's last incremental pass left overflows of 7 (slice),
+  3 (release) and 18 (top). Release 1.2's clean run left 24, none and 30 on
+  the same count, so this figure did not become worse. Every level routed
+  with no DRC fault.
+
+Clean run
+---------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran on a fresh
+clone of ``b8d74f4`` with an empty build from 21:39 to 23:00 UTC, and make
+exited 0 after 81 minutes.
+
+- Release 1.1 gave SIGNOFF PASS with the release bars at ``rob_slice`` (28
+  passed), ``rob_release_eco`` (29) and ``rob_top_eco`` (30), and every own
+  check of release 1.1 passed, the ECO's equivalence proofs among them. Its
+  own checks leave out no spare (``left out 0``).
+- ``signoff lock`` passed in the checkout.
+- The grade with spares gave SIGNOFF PASS with the release bars at
+  ``rob_slice_1125`` (28 passed), ``rob_release_1125`` (28) and
+  ``rob_top_1125`` (29, ``levels`` among them), each against the records of
+  ``runs/signoff.csv``.
+- Every own check of the grade passed: the floorplan checks of the three
+  levels, scan, SLVT, four-state, flat timing, the neighbours' ports, clock
+  slew, die pins, the pin budgets, the march on the routed netlists, the
+  test logic, the spare check and the hand-off views (40).
+
+::
+
+   SIGNOFF PASS rob_slice_1125: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_release_1125: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top_1125: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   scan chains rob_top: 98 of 98 traced, 20770 of 20770 flops, longest 227
+   PASS pin budgets: every partition pin of the routed top lies within its budget
+   PASS spares rob_top: 3 DEFs with 59 groups each, worst reach 27.14 um to the nearest group and 45.93 um to the second
+
+The mutant draws at the release bars, by each level's own bench: slice 27 of
+30 and 20 of 20, release 30 of 30 and 16 of 20, top 28 of 30 and 19 of 20.
+The final DEF, GDS and placed DEF of every grade level are equal byte for
+byte to those of the development build whose figures stand above.
+
+Base manifest
+-------------
+
+``make base-manifest-1.3`` in the clean run's checkout wrote
+``runs/release_1_3_base.sha256``: the SHA-256 and size of the final DEF and
+GDS of ``rob_slice_1125``, ``rob_release_1125`` and ``rob_top_1125``.
+``make check-base-1.3`` compares a rebuild with it and fails on any file
+that differs or is missing, and its self-test shows that. Run at once on the
+clean run's build, it passed on all six files.

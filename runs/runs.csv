@@ -67,3 +67,10 @@ grade_budget_signoff,rob_slice_1125,sign-off,29.0,0,2.8,,,,slack electrical cons
 grade_test_patch,rob_release_1125,sign-off,46.2,0,3.4,,,,signoff run with the grade's test patch (first version): mutants 93.3% by the top bench alone (12 23 30 caught); records written for the partitions' hold against the published budgets
 grade_clean_1_2,all,sign-off,29.0,0,2.8,,0,,make signoff --release on a clean clone of 301b2c9: release 1.1 SIGNOFF PASS at its three levels; grade SIGNOFF PASS at rob_slice_1125 (28) rob_release_1125 (28; mutants 29/30 by the top bench) rob_top_1125 (29); every own check of both passes; exit 0 in 96 minutes
 grade_gatesim_seeds,all,gate-level,,,,,,,make gatesim-seeds-1125: 800 of 800 runs pass on the grade's final netlists from random starts 1 to 20
+settings_refactor,all,final,,,,,,,make eco-rob_top and make grade-final on a fresh clone of a31200d: all 14 final DEF and GDS files of releases 1.0.1 1.1 and 1.2 equal byte for byte to the clean run of 301b2c9
+spares_first_layout,rob_slice_1125,sign-off,34.7,0,-0.8,,,,spare groups in every grade level; published minima with a 5 ps cushion: slice hold misses at scan_in[0]; with 3 ps it passes at +1.2
+spares_flat_hold,rob_top_1125,flat,,,-2.4,,,,first top with spares: flat hold -2.4 ps at egr_credit (top's own sign-off +9.3)
+spares_top_constraints,rob_top_1125,final,23.6,0,8.1,18,,,layout repairs core-clock input hold from 15 ps before the budget and times the credit from 444+70: flat +23.6/+8.1; budgets derived again (238 slice and 716 release pins widened)
+loss_priority,rob_release_1125,sign-off,,,,,,,grade test patch loss_priority: mutant 15 caught; release draw 30 of 30 by the top bench alone
+release_1_2_rebuild,all,final,,,,,,,make release-1.2 at 896f66e: final DEF and GDS of the three grade levels equal byte for byte to the clean run of 301b2c9
+release_1_3_clean,all,sign-off,34.7,0,10.9,7,0,,make signoff --release on a clean clone of b8d74f4: release 1.1 SIGNOFF PASS at its three levels; grade with spares SIGNOFF PASS at rob_slice_1125 (28) rob_release_1125 (28; mutants 30/30 by the top bench) rob_top_1125 (29); every own check of both passes with the spare check; exit 0 in 81 minutes

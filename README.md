@@ -10,7 +10,26 @@ a hardened reorder slice (`rob_slice`), a hardened release partition
 (`rob_release`) and the top logic (`rob_top`), with 36 register-file macros,
 memory BIST and full scan.
 
-![Routed top level: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top.png)
+![Routed top level of release 1.3: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top_1125.png)
+
+**Release 1.3** is release 1.2 with groups of spare cells in the base layers
+of every level, so that a later fix of a few gates can be made in metal only
+(specification, Floorplan, Spare cells; `runs/release_1_3.rst`). Each group
+holds two inverting and two non-inverting gates of two inputs, an
+and-or-invert, an or-and-invert, an exclusive-or, an inverter, a buffer, a
+flop and its tie cells, with every input tied low and every output open. 145
+groups (1,740 cells) leave every standard-cell site within 30 um of one
+group and 50 um of a second. The spares are placed by a stage of their own
+after global placement and kept fixed by every later stage, and `make
+check-spares` holds every level to those rules. Release 1.3 is declared at
+commit `b8d74f4`. On a fresh clone of that commit with an empty build, `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars at
+release 1.1's three levels and at the three grade levels built with spares,
+with every own check of both passing (`runs/release_1_3.rst`, Clean run).
+The checksums of its final DEF and GDS files are in
+`runs/release_1_3_base.sha256`. Release 1.2 stays buildable without spares
+by `make release-1.2`, which rebuilt its final DEF and GDS files byte for
+byte.
 
 **Release 1.2** is the 1.125 GHz speed grade of release 1.1: the same
 function, outline, die pins, bump grid and macros, built whole from synthesis
@@ -26,8 +45,7 @@ implementation alone, with no RTL change: a budget for every partition pin,
 release 1.1's die pins kept by a pin plan, an 80 ps clock-path slew limit and
 a denser M8 supply mesh. Its copy of the bench adds a test patch of its own
 (`grade_1125/tests/counter_pipes.patch`), which takes the counter pipelines
-through the cases that the top bench had never driven. Later commits change
-only documents.
+through the cases that the top bench had never driven.
 
 **Release 1.1** adds the credit overrun of the egress link (`STATUS` bit 2)
 and mends review finding F1, as a functional ECO on the routed databases of
@@ -41,38 +59,40 @@ as before. Release 1.0 was signed off on commit `b380ac4`.
 
 Figures that pass through the register files rest on their single-corner
 (typical) timing and power models and are estimates. Release 1.1's figures
-come from the clean run of `c19b35c`, the grade's from the clean run of
-`301b2c9`.
+come from the clean run of `c19b35c`, release 1.2's from the clean run of
+`301b2c9` and release 1.3's from the clean run of `b8d74f4`. The runs record
+of release 1.3 explains each figure that became worse.
 
-| Target | Limit (1.1 / grade) | Release 1.1, 1.0625 GHz | Release 1.2, 1.125 GHz | Source | State |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 941 / 888 ps | +11.8 slice, +9.1 release, +103.4 top; +27.2 flat | +29.0 slice, +46.2 release, +78.6 top; +23.4 flat in every mode | whole runs; `make check-flat` | met |
-| Hold at FF | 0 ps | +6.3, +6.7, +7.5; +7.3 flat | +2.8, +3.4, +8.2 against the published pin budgets; +8.3 flat | as above | met |
-| Completions and descriptors per 1,000 cycles | at least 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench run `workload` | met |
-| Idle-head latency | at most 20 cycles | 15 | 15 | bench run `latency` | met |
-| March test | at most 12,000 cycles | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | bench run `bist`; `make check-march-flat` | met |
-| Clock insertion | at most 595 ps | 523.0 slow, 288.1 fast | 520.5 slow, 288.9 fast | `make check-flat` | met |
-| Clock skew | at most 100 ps | 23.0 slow, 17.7 fast | 28.5 slow, 29.5 fast | `make check-flat` | met |
-| Clock-path slew | 80 ps (grade's constraints) | not limited | 66.7 ps worst (top, slow); every tree pin of every level, corner and mode read | `make check-clock-slew` | met |
-| Die ports against the neighbours' clock | no negative slack | hold +20.5, setup +41.9 | hold +20.4 (egress, fast), setup +72.5 (credit, slow), at 888 ps with the 355 and 444 ps budgets | `make check-neighbour` | met |
-| Die pins | release 1.1's | | all 545 signal pins on release 1.1's layer and place, within the 1 nm grid | `make check-die-pins` | met |
-| Partition pin budgets | the routed top within every published budget | not checked | all 1,181 partition pins in every mode at both corners; least margins 0.1 ps (maximum) and 0.0 ps (minimum) | `make check-pin-budgets` | met |
-| Static IR drop | 1% partition, 2% top, 3% summed | 0.45/0.43 slice, 0.84/0.78 release, 1.77/1.94 top; sums 2.61/2.72 | 0.47/0.46 slice, 0.88/0.82 release, 1.49/1.61 top; sums 2.37/2.43 (VDD/VSS, %) | whole runs | met |
-| Workload power | none | 33.5 slice, 23.2 release, 160.5 mW unit | 34.9 slice, 24.0 release, 167.0 mW unit (estimates) | whole runs | |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27/30 and 20/20, release 30/30 and 16/20, top 27/30 and 19/20 (the grade's draw of the same release RTL shows a gap in this bench, review V3) | slice 90% and 100%, release 96.7% and 80% by the top bench alone, which binds at a release (25 of 30 before the grade's test patch), top 93.3% and 95% | `signoff run --release` | met |
-| Gate-level simulation | every run passes on the final netlists | 24 of 24 at each level (seeds 1 to 3 and all ones); 240 of 240 at each level from random starts 1 to 20, and 80 of 80 with the release bench | 24 of 24 at each level (seeds 1 to 3 and all ones); 240 of 240 at each level from random starts 1 to 20, and 80 of 80 with the release bench | whole runs; `make gatesim-seeds`, `make gatesim-seeds-1125` (`runs/gatesim_seeds.rst`) | met for what was run |
-| Coverage | 90% lines and branches | passed at every level | passed at every level | whole runs | met |
-| SLVT share | at most 32% | 14.0% of 139,437 cells | 10.7% of 137,561 cells | `make check-slvt` | met |
-| Scan chains | at most 250 flops | 98 chains, at most 227 flops | 98 chains, at most 227 flops, all shift through | `make check-scan` | met |
-| Test logic on the register files | one mux level on inputs, none on read data | met | met | `make check-testlogic` | met |
-| Outline | 11,245 / 8,487 / 74,955 um2 | 11,244.6 / 8,486.1 / 74,954.2 | 11,244.6 / 8,486.1 / 74,954.2 | whole runs | met |
-| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 synthesized | 4 x 22,343 + 21,358 + 2,264 = 112,994 synthesized; 4 x 25,787 + 23,604 + 10,809 = 137,561 placed | whole runs | |
-| Global-route overflow before detailed routing | no worse than release 1.1's | 3 slice, 18 release, 8 top on the router's last pass (the runs table's earlier rows give 3, 1 and 38) | 2 slice, 2 release, 18 top on the same count | flow logs | met against the runs table |
-| Excess credits, ECO (release 1.1) | as specified | every case met | the same RTL and bench | bench run `credits` | met |
-| Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back, 1 for the lone starved word; `pending_room` proved by induction at 8 words with 6-bit counts (50 of 63); at 64 words the induction is undecided | release 1.1's RTL and patches, unchanged | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | met in every run; proved at 8 words only |
-| ECO changes (release 1.1) | no start cell moved | 12 cells added at the release partition and 16 at the top, none moved or removed, 28 and 45 nets rerouted (2 at the top that the edits do not join); frozen placement, pins, pin order, outline and clock tree hold | not an ECO: built whole from the patched RTL | `rob_release_eco`, `rob_top_eco` | met |
-| ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | whole runs; `make check-flat` | met |
-| ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
+| Target | Limit (1.1 / grade) | Release 1.1, 1.0625 GHz | Release 1.2, 1.125 GHz | Release 1.3, spare cells | Source | State |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 941 / 888 ps | +11.8 slice, +9.1 release, +103.4 top; +27.2 flat | +29.0 slice, +46.2 release, +78.6 top; +23.4 flat in every mode | +34.7 slice, +39.8 release, +107.7 top; +23.6 flat in every mode | whole runs; `make check-flat` | met |
+| Hold at FF | 0 ps | +6.3, +6.7, +7.5; +7.3 flat | +2.8, +3.4, +8.2 against the published pin budgets; +8.3 flat | +10.9, +8.3, +8.2 against the published pin budgets; +8.1 flat | as above | met |
+| Completions and descriptors per 1,000 cycles | at least 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench run `workload` | met |
+| Idle-head latency | at most 20 cycles | 15 | 15 | 15 | bench run `latency` | met |
+| March test | at most 12,000 cycles | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | bench run `bist`; `make check-march-flat` | met |
+| Clock insertion | at most 595 ps | 523.0 slow, 288.1 fast | 520.5 slow, 288.9 fast | 536.0 slow, 293.1 fast | `make check-flat` | met |
+| Clock skew | at most 100 ps | 23.0 slow, 17.7 fast | 28.5 slow, 29.5 fast | 32.4 slow, 26.3 fast | `make check-flat` | met |
+| Clock-path slew | 80 ps (grade's constraints) | not limited | 66.7 ps worst (top, slow); every tree pin of every level, corner and mode read | 68.2 ps worst (slice, slow), 63.3 release, 63.1 top | `make check-clock-slew` | met |
+| Die ports against the neighbours' clock | no negative slack | hold +20.5, setup +41.9 | hold +20.4 (egress, fast), setup +72.5 (credit, slow), at 888 ps with the 355 and 444 ps budgets | hold +20.0 (egress, fast), setup +38.5 (credit, slow) | `make check-neighbour` | met |
+| Die pins | release 1.1's | | all 545 signal pins on release 1.1's layer and place, within the 1 nm grid | `make check-die-pins` | all 545 signal pins as release 1.2 | met |
+| Partition pin budgets | the routed top within every published budget | not checked | all 1,181 partition pins in every mode at both corners; least margins 0.1 ps (maximum) and 0.0 ps (minimum) | all 1,181 pins; least margins 0.1 ps (maximum) and 0.0 ps (minimum), against budgets derived again | `make check-pin-budgets` | met |
+| Static IR drop | 1% partition, 2% top, 3% summed | 0.45/0.43 slice, 0.84/0.78 release, 1.77/1.94 top; sums 2.61/2.72 | 0.47/0.46 slice, 0.88/0.82 release, 1.49/1.61 top; sums 2.37/2.43 (VDD/VSS, %) | 0.50/0.46 slice, 0.88/0.82 release, 1.49/1.62 top; sums 2.37/2.44 | whole runs | met |
+| Workload power | none | 33.5 slice, 23.2 release, 160.5 mW unit | 34.9 slice, 24.0 release, 167.0 mW unit (estimates) | 34.9 slice, 23.8 release, 166.9 mW unit (estimates) | whole runs | |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27/30 and 20/20, release 30/30 and 16/20, top 27/30 and 19/20 (the grade's draw of the same release RTL shows a gap in this bench, review V3) | slice 90% and 100%, release 96.7% and 80% by the top bench alone, which binds at a release (25 of 30 before the grade's test patch), top 93.3% and 95% | slice 90% and 100%, release 100% and 80% by the top bench alone (mutant 15 caught by the loss priority phase), top 93.3% and 95% | `signoff run --release` | met |
+| Gate-level simulation | every run passes on the final netlists | 24 of 24 at each level (seeds 1 to 3 and all ones); 240 of 240 at each level from random starts 1 to 20, and 80 of 80 with the release bench | 24 of 24 at each level (seeds 1 to 3 and all ones); 240 of 240 at each level from random starts 1 to 20, and 80 of 80 with the release bench | 24 of 24 at each level (seeds 1 to 3 and all ones) | whole runs; `make gatesim-seeds`, `make gatesim-seeds-1125` (`runs/gatesim_seeds.rst`) | met for what was run |
+| Coverage | 90% lines and branches | passed at every level | passed at every level | passed at every level | whole runs | met |
+| SLVT share | at most 32% | 14.0% of 139,437 cells | 10.7% of 137,561 cells | 13.4% of 138,417 cells, spares left out | `make check-slvt` | met |
+| Spare cells | every site within 30 um of one group and 50 um of a second | none | none | 145 groups; worst 27.1 and 47.1 um; groups complete, tied, unconnected, unmoved in the placed and final layouts | `make check-spares` | met |
+| Scan chains | at most 250 flops | 98 chains, at most 227 flops | 98 chains, at most 227 flops, all shift through | 98 chains, at most 227 flops, all shift through; 145 spare flops on no chain | `make check-scan` | met |
+| Test logic on the register files | one mux level on inputs, none on read data | met | met | met | `make check-testlogic` | met |
+| Outline | 11,245 / 8,487 / 74,955 um2 | 11,244.6 / 8,486.1 / 74,954.2 | 11,244.6 / 8,486.1 / 74,954.2 | as release 1.2 | whole runs | met |
+| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 synthesized | 4 x 22,343 + 21,358 + 2,264 = 112,994 synthesized; 4 x 25,787 + 23,604 + 10,809 = 137,561 placed | synthesized as release 1.2; 4 x 25,895 + 23,726 + 11,111 = 138,417 placed without spares, 140,157 with the 1,740 spares | whole runs | |
+| Global-route overflow before detailed routing | no worse than release 1.1's | 3 slice, 18 release, 8 top on the router's last pass (the runs table's earlier rows give 3, 1 and 38) | 2 slice, 2 release, 18 top on the same count | 7 slice, 3 release, 18 top on the router's last incremental pass (release 1.2's clean run gives 24, none and 30 on that count) | flow logs | met against the runs table |
+| Excess credits, ECO (release 1.1) | as specified | every case met | the same RTL and bench | the same RTL and bench | bench run `credits` | met |
+| Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back, 1 for the lone starved word; `pending_room` proved by induction at 8 words with 6-bit counts (50 of 63); at 64 words the induction is undecided | release 1.1's RTL and patches, unchanged | release 1.1's RTL and patches, unchanged | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | met in every run; proved at 8 words only |
+| ECO changes (release 1.1) | no start cell moved | 12 cells added at the release partition and 16 at the top, none moved or removed, 28 and 45 nets rerouted (2 at the top that the edits do not join); frozen placement, pins, pin order, outline and clock tree hold | not an ECO: built whole from the patched RTL | not an ECO | `rob_release_eco`, `rob_top_eco` | met |
+| ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | not an ECO | whole runs; `make check-flat` | met |
+| ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | the sign-off's `equiv` proves each netlist with spares equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
 
 `DOMAINS_PER_SLICE` is 15, the value whose slice came nearest the
 22,000-cell estimate (`runs/domains_per_slice.rst`), so domains 60 to 63 are
@@ -96,6 +116,13 @@ a patched copy, the pin budgets and the check that holds the routed top to
 them, the die pin plan, the clock-path slew limit and its check, the M8 strap
 plan, the test patch of the counter pipelines, and the grade's own checks
 and views. Review rows V1 and V2 are covered by the clean run of `301b2c9`.
+For release 1.3: one copy of every flow script, with each build's settings
+(`flow/settings.mk`, `grade_1125/flow/settings.mk`), shown by rebuilding
+releases 1.1 and 1.2 byte for byte; the spare groups, their stage, their
+check and the own checks that leave them out; the budgets derived again; the
+loss priority test, which catches mutant 15; release 1.2's own build; and
+the base manifest. Review rows C1 and C2 are covered by the clean run of
+`b8d74f4`.
 
 Open:
 - `pending_room` is proved by induction at 8 words with 6-bit counts only. At
@@ -115,11 +142,11 @@ Open:
 - Release 1.1's top bench has the gap of review V3: the grade's draw of the
   same release RTL found five counter-pipeline mutants that it does not
   catch. Release 1.1 keeps its bench and record, so this stays open for it.
-- Mutant 15 of the grade's release partition draw (the loss-event priority
-  among the slices) survives the top bench after one test; the runs record
-  gives its cause. The phase that catches mutant 28 depends on exact cycle
-  alignment, so a later change of the release latency could leave it unseen
-  without failing the run.
+- The phases that catch mutants 15 and 28 of the grade's release partition
+  draw depend on exact cycle alignment, so a later change of the loss or
+  release latency or of the write-back's search order could leave them
+  unseen without failing the run (`runs/release_1_3.rst`,
+  `runs/grade_1125.rst`).
 - The scan window that catches slice mutant 6 passes gate-level simulation on
   release 1.1's layout only up to 3 cycles, since the top's shifted reset
   registers meet the partitions' unshifted RTL. The design's assertions start
@@ -136,13 +163,19 @@ Open:
   a replacement of both partitions must be timed flat with the top. Budgets
   that split each path's slack were tried in three rounds and given up
   (`runs/grade_1125.rst`). Several pins meet their budgets by under 1 ps.
-  The partitions' hold against the published budgets is +2.8 ps (slice) and
-  +3.4 ps (release).
+  In release 1.3 widened minima keep a cushion of 3 ps, not 5 ps, because
+  the slice could not take 5 ps at `scan_in[0]`. The partitions' hold
+  against the published budgets is +10.9 ps (slice) and +8.3 ps (release).
+- Release 1.3's top layout repairs hold on its core-clock data inputs from
+  15 ps before the die budget's launch, the difference measured on this
+  build between the flat mean clock arrival and the top's own at the fast
+  corner. A top with another tree must measure it again; `make check-flat`
+  fails where it no longer covers the difference.
+- A spare flop that a later fix puts to use is on no scan chain, so scan
+  test does not reach that flop. The slice's SLVT share rose from 12.7% to
+  16.3% with the spares' layout (13.4% over the unit, against 32%).
 - A third M9 strap under every bump was not built by the grid generator, so
   the grade's supply fix rests on M8 alone.
-- The grade's layout files overlay copies of release 1.1's scripts where a
-  number changes (`grade_1125/flow/`), so that release 1.1's own files stay
-  as they were built.
 
 ## Hand-off views
 
@@ -169,7 +202,11 @@ simulation and equivalence tools, described with the step each runs in
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | `make signoff-1.1`, then `make signoff-1125`; 96 minutes from an empty build with the release bars at `301b2c9` |
 | `make signoff-1.1` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
-| `make signoff-1125` | release 1.2: `signoff lock` in the checkout, the grade's copy built to GDS with its test patch, `signoff run` at `rob_slice_1125`, `rob_release_1125` and `rob_top_1125` from the copy, then the grade's own checks (the pin budget check among them) and hand-off views, about 42 minutes |
+| `make signoff-1125` | release 1.3: `signoff lock` in the checkout, the grade's copy built to GDS with its spares and both test patches, `signoff run` at `rob_slice_1125`, `rob_release_1125` and `rob_top_1125` from the copy, then the grade's own checks (the spare and pin budget checks among them) and hand-off views |
+| `make release-1.2`, `make signoff-1.2` | release 1.2 without spares, built and signed off in `build/release_1.2` with its own budgets, top constraints and records |
+| `make check-spares` | (in the grade's copy, run by `make signoff-1125`) every level's spare groups in its spare stage, placed and final DEF |
+| `make spare-maps-1125` | the spare maps `doc/images/LEVEL_spares.png` from the grade's placed DEF files |
+| `make base-manifest-1.3`, `make check-base-1.3` | write the checksums of the grade's final DEF and GDS files to `runs/release_1_3_base.sha256`, or compare a rebuild with them |
 | `make handoff-1125` | the grade's hand-off views, in `build/grade_1125/build/handoff` |
 | `make derive-budgets-1125` | the grade partitions' published pin budgets from its routed levels, written into the constraints and limits |
 | `make check-pin-budgets` | (in the grade's copy, run by `make signoff-1125`) the routed top against the published pin budgets in every mode at both corners |
@@ -191,7 +228,8 @@ four-state check that no control output is unknown after reset, SLVT share,
 flat timing, insertion and skew across the levels, port timing against the
 neighbours' clock, the march on the routed netlists, the test logic around
 the register files, the hand-off views, and for the grade the clock-path slew
-at every tree pin, the die pin plan and the partition pin budgets. Each has a self-test in CI that
+at every tree pin, the die pin plan, the partition pin budgets and the spare
+cells. Each has a self-test in CI that
 shows it failing on a bad input. The proofs under `formal/` use SBY with
 Yosys, abc, yices and z3; each mutant proof comes with a failing case that
 must end in a counterexample.
