@@ -1159,34 +1159,40 @@ top's, whose standard-cell area is narrow strips.
 Results
 ~~~~~~~
 
-The grade's figures come from its sign-off runs from the copy (run record
-``grade_1125``) and the project's own checks on the same layouts. Figures
-through the register files rest on their typical-only models and are
-estimates.
+The grade's figures come from its sign-off runs from the copy, the clean run
+of ``301b2c9`` for release 1.2 and of ``b8d74f4`` for release 1.3 (run
+records ``grade_1125`` and ``release_1_3``), and the project's own checks on
+the same layouts. Figures through the register files rest on their
+typical-only models and are estimates.
 
-==================================  =================  =====================
-Item                                Limit              Grade
-==================================  =================  =====================
-setup at SS, sign-off               0 ps               +29.0 slice, +46.2
-                                                       release, +78.6 top
-hold at FF, sign-off                0 ps               +2.8 slice, +3.4
-                                                       release (against the
-                                                       published pin
-                                                       budgets), +8.2 top
-flat setup (slow) and hold (fast)   0 ps               +23.4 and +8.3 in
-                                                       every mode
-latest clock arrival, flat          595 ps             520.5 slow, 288.9 fast
-clock skew, flat                    100 ps             28.5 slow, 29.5 fast
-clock-path slew, own check          80 ps              66.7 (top), 63.0
-                                                       (slice), 59.0
-                                                       (release) at slow
-die ports against the neighbours    0 ps               +72.5 setup (credit,
-                                                       slow), +20.4 hold
-                                                       (egress, fast)
-SLVT share                          32%                10.7% of 137,561 cells
-partition pins against the          0 ps               0.1 (maximum) and 0.0
-published budgets, own check                           (minimum) least margin
-mutants by the top bench alone      85% and 70%        slice 90% and 100%,
-                                                       release 96.7% and 80%,
-                                                       top 93.3% and 95%
-==================================  =================  =====================
+==================================  ========  =====================  =====================
+Item                                Limit     Release 1.2            Release 1.3
+==================================  ========  =====================  =====================
+setup at SS, sign-off               0 ps      +29.0 slice, +46.2     +34.7 slice, +39.8
+                                              release, +78.6 top     release, +107.7 top
+hold at FF, sign-off                0 ps      +2.8 slice, +3.4       +10.9 slice, +8.3
+                                              release (against the   release (against the
+                                              published pin          published pin
+                                              budgets), +8.2 top     budgets), +8.2 top
+flat setup (slow) and hold (fast)   0 ps      +23.4 and +8.3         +23.6 and +8.1
+latest clock arrival, flat          595 ps    520.5 slow, 288.9      536.0 slow, 293.1
+                                              fast                   fast
+clock skew, flat                    100 ps    28.5 slow, 29.5 fast   32.4 slow, 26.3 fast
+clock-path slew, own check          80 ps     66.7 top, 63.0         63.1 top, 68.2
+                                              slice, 59.0 release    slice, 63.3 release
+die ports against the neighbours    0 ps      +72.5 setup (credit,   +38.5 setup (credit,
+                                              slow), +20.4 hold      slow), +20.0 hold
+                                              (egress, fast)         (egress, fast)
+SLVT share                          32%       10.7% of 137,561       13.4% of 138,417
+                                              cells                  cells, spares left
+                                                                     out
+partition pins against the          0 ps      0.1 (maximum) and 0.0  0.1 (maximum) and 0.0
+published budgets, own check                  (minimum) least        (minimum) least
+                                              margin                 margin
+spare reach, own check              30 and    none                   27.1 and 47.1 um
+                                    50 um
+mutants by the top bench alone      85% and   slice 90% and 100%,    slice 90% and 100%,
+                                    70%       release 96.7% and      release 100% and
+                                              80%, top 93.3% and     80%, top 93.3% and
+                                              95%                    95%
+==================================  ========  =====================  =====================

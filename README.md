@@ -29,7 +29,14 @@ with every own check of both passing (`runs/release_1_3.rst`, Clean run).
 The checksums of its final DEF and GDS files are in
 `runs/release_1_3_base.sha256`. Release 1.2 stays buildable without spares
 by `make release-1.2`, which rebuilt its final DEF and GDS files byte for
-byte.
+byte. Before the spares, every flow script that the grade had copied was
+made to exist once, reading each build's settings, and releases 1.1 and 1.2
+rebuilt byte for byte from it. A second test patch of the grade's
+(`grade_1125/tests/loss_priority.patch`) catches mutant 15 of the release
+partition's draw. The spares moved the partitions' and the top's cells, so
+the partitions' published budgets were derived again and the top's layout
+constraints on its core-clock inputs were corrected (specification, Speed
+grade 1.125 GHz, Release 1.3). Later commits change only documents.
 
 **Release 1.2** is the 1.125 GHz speed grade of release 1.1: the same
 function, outline, die pins, bump grid and macros, built whole from synthesis
