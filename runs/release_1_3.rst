@@ -344,3 +344,11 @@ GDS of ``rob_slice_1125``, ``rob_release_1125`` and ``rob_top_1125``.
 ``make check-base-1.3`` compares a rebuild with it and fails on any file
 that differs or is missing, and its self-test shows that. Run at once on the
 clean run's build, it passed on all six files.
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of ``8f1b561`` with an empty HOME
+(``CI=true``) passed 21 steps and failed none in 950 s (15.8 minutes), the
+new ``spares-1125`` (28 s), ``selftest-spares`` and ``selftest-base-manifest``
+among them.

@@ -205,9 +205,9 @@ simulation and equivalence tools, described with the step each runs in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, 17.4 minutes at `47859b6` on a fresh clone with an empty HOME (18 passed, 0 failed): `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level and of the grade's three levels beside the grade's bench, the four-state reset check and the own checks' self-tests) |
+| `bash .ci/run` | the test command, 15.8 minutes at `8f1b561` on a fresh clone with an empty HOME (21 passed, 0 failed): `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level and of the grade's three levels beside the grade's bench, the grade's slice placed with its spares and the spare check on it, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
-| `make signoff` | `make signoff-1.1`, then `make signoff-1125`; 96 minutes from an empty build with the release bars at `301b2c9` |
+| `make signoff` | `make signoff-1.1`, then `make signoff-1125`; 81 minutes from an empty build with the release bars at `b8d74f4` |
 | `make signoff-1.1` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
 | `make signoff-1125` | release 1.3: `signoff lock` in the checkout, the grade's copy built to GDS with its spares and both test patches, `signoff run` at `rob_slice_1125`, `rob_release_1125` and `rob_top_1125` from the copy, then the grade's own checks (the spare and pin budget checks among them) and hand-off views |
 | `make release-1.2`, `make signoff-1.2` | release 1.2 without spares, built and signed off in `build/release_1.2` with its own budgets, top constraints and records |
