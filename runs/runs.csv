@@ -76,4 +76,4 @@ release_1_2_rebuild,all,final,,,,,,,make release-1.2 at 896f66e: final DEF and G
 release_1_3_clean,all,sign-off,34.7,0,10.9,7,0,,make signoff --release on a clean clone of b8d74f4: release 1.1 SIGNOFF PASS at its three levels; grade with spares SIGNOFF PASS at rob_slice_1125 (28) rob_release_1125 (28; mutants 30/30 by the top bench) rob_top_1125 (29); every own check of both passes with the spare check; exit 0 in 81 minutes
 release_1_3_cells,rob_slice_1125,final,34.7,0,10.9,7,0,,placed logic cells 25895 without spares and 26111 with its 18 groups (216 spare cells); synthesized 22343 as release 1.2
 release_1_3_cells,rob_release_1125,final,39.8,0,8.3,3,0,,placed logic cells 23726 without spares and 23894 with its 14 groups (168 spare cells); synthesized 21358 as release 1.2
-release_1_3_cells,rob_top_1125,final,107.7,0,8.2,18,0,,placed logic cells 11111 without spares and 11819 with its 59 groups (708 spare cells); unit 138417 without and 140157 with 1740 spare cells
+release_1_3_cells,rob_top_1125,final,107.7,0,8.2,18,0,,placed logic cells 11111 without spares and 11819 with its 59 groups (708 spare cells); synthesized 2261 (2264 in release 1.2; the top reads the partitions' new timing views); unit 138417 without and 140157 with 1740 spare cells

@@ -93,7 +93,7 @@ of release 1.3 explains each figure that became worse.
 | Scan chains | at most 250 flops | 98 chains, at most 227 flops | 98 chains, at most 227 flops, all shift through | 98 chains, at most 227 flops, all shift through; 145 spare flops on no chain | `make check-scan` | met |
 | Test logic on the register files | one mux level on inputs, none on read data | met | met | met | `make check-testlogic` | met |
 | Outline | 11,245 / 8,487 / 74,955 um2 | 11,244.6 / 8,486.1 / 74,954.2 | 11,244.6 / 8,486.1 / 74,954.2 | as release 1.2 | whole runs | met |
-| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 synthesized | 4 x 22,343 + 21,358 + 2,264 = 112,994 synthesized; 4 x 25,787 + 23,604 + 10,809 = 137,561 placed | synthesized as release 1.2; 4 x 25,895 + 23,726 + 11,111 = 138,417 placed without spares, 140,157 with the 1,740 spares | whole runs | |
+| Cells | about 116,000 | 4 x 22,355 + 21,627 + 2,257 = 113,304 synthesized | 4 x 22,343 + 21,358 + 2,264 = 112,994 synthesized; 4 x 25,787 + 23,604 + 10,809 = 137,561 placed | 4 x 22,343 + 21,358 + 2,261 = 112,991 synthesized (the top's synthesis reads the partitions' new timing views); 4 x 25,895 + 23,726 + 11,111 = 138,417 placed without spares, 140,157 with the 1,740 spares | whole runs | |
 | Global-route overflow before detailed routing | no worse than release 1.1's | 3 slice, 18 release, 8 top on the router's last pass (the runs table's earlier rows give 3, 1 and 38) | 2 slice, 2 release, 18 top on the same count | 7 slice, 3 release, 18 top on the router's last incremental pass (release 1.2's clean run gives 24, none and 30 on that count) | flow logs | met against the runs table |
 | Excess credits, ECO (release 1.1) | as specified | every case met | the same RTL and bench | the same RTL and bench | bench run `credits` | met |
 | Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back, 1 for the lone starved word; `pending_room` proved by induction at 8 words with 6-bit counts (50 of 63); at 64 words the induction is undecided | release 1.1's RTL and patches, unchanged | release 1.1's RTL and patches, unchanged | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | met in every run; proved at 8 words only |
