@@ -1019,8 +1019,11 @@ for a 128 x 64 macro, 2.12 mW for a 64 x 64 macro).
 The grade is built in a copy of the checkout (``build/grade_1125/src``),
 which takes both release 1.1 patches from ``eco/``, then the grade's own
 RTL patches by name from ``grade_1125/patches`` and test patches from
-``grade_1125/tests``, and the grade's settings and
-constraints from ``grade_1125/flow`` over ``flow/`` (``tools/grade.mk``). The
+``grade_1125/tests``, and the grade's settings file and
+constraints from ``grade_1125/flow`` over ``flow/`` (``tools/grade.mk``).
+Every flow script exists once, in ``flow/``, and reads what differs between
+the builds (the neighbours' period and budgets, the top's M8 straps, the top's
+pin script and the spares) from the build's settings file. The
 grade needed no RTL change, so ``grade_1125/patches`` holds none, and
 release 1.1's copy still takes exactly its two patches. Its levels are
 signed off as ``rob_slice_1125``, ``rob_release_1125`` and ``rob_top_1125``.

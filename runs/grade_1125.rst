@@ -215,6 +215,9 @@ the egress at full rate. One test has been written for it, and it has not
 had three attempts. Mutant 28 is caught by the last phase, at the third
 attempt.
 
+Release 1.3 adds a second test patch of the grade's, which catches mutant 15
+(run record ``release_1_3``, Mutant 15 and the loss priority).
+
 Pin budgets against the final top
 ---------------------------------
 
