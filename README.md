@@ -146,6 +146,11 @@ Open:
   only on a slice's return fields while they are not valid. In release 1.1
   the top's survivor 29 (no idle write-back in counter pipeline 0) can be
   shown only by the release partition's own bench.
+- Release 1.3.1 (twelve egress credits and revision 2, as a metal-only ECO
+  on release 1.3's spares) is begun only: its RTL and test patches stand in
+  `eco_1_3_1/` and pass the top bench together on the grade's copy, and no
+  build applies them yet. The ECO itself, its sign-off configurations and
+  its documents are not done.
 - Release 1.1's top bench has the gap of review V3: the grade's draw of the
   same release RTL found five counter-pipeline mutants that it does not
   catch. Release 1.1 keeps its bench and record, so this stays open for it.
