@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--hold-uncertainty", type=float, default=10.0)
     parser.add_argument("--default-inside", type=float, default=200.0)
     parser.add_argument("--budgets", action="append", required=True, metavar="LEVEL=FILE")
+    parser.add_argument("--list-below", type=float, help="also list every pin row that meets its budget by less than this many ps")
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()
 
@@ -44,6 +45,7 @@ def main():
     seen = defaultdict(set)
     misses = []
     worst = {}
+    narrow = {}
     checked = 0
     for row in rows:
         corner, mode, instance, port, mean, kind, times = row
@@ -70,6 +72,10 @@ def main():
         late, _, early, _ = outside_views(row, args)
         checked += 1
         for side, margin in (("max", latest - late), ("min", early - earliest)):
+            if args.list_below is not None and 0 <= margin < args.list_below:
+                near = (level, instance, port, side)
+                if near not in narrow or margin < narrow[near][0]:
+                    narrow[near] = (margin, corner, mode)
             key = (level, side)
             if key not in worst or margin < worst[key][0]:
                 worst[key] = (margin, port, instance, corner, mode)
@@ -93,6 +99,10 @@ def main():
     print(f"pin budgets: {checked} timed rows of {len(seen)} partition pins, 2 corners, {len(MODES)} modes")
     for (level, side), (margin, port, instance, corner, mode) in sorted(worst.items()):
         print(f"  {level:12s} {side}  least margin {margin:7.1f} ps at {instance}/{port} ({corner}, {mode})")
+    if args.list_below is not None:
+        print(f"pins that meet a budget by under {args.list_below:g} ps: {len(narrow)}")
+        for (level, instance, port, side), (margin, corner, mode) in sorted(narrow.items()):
+            print(f"  narrow {level} {instance}/{port} {side} {margin:.1f} ps ({corner}, {mode})")
     if misses:
         for miss in misses:
             print(f"  miss: {miss}")

@@ -298,6 +298,9 @@ class Judge:
         self.level = level
         self.faults = 0
         self.lines = 0
+        self.used = set()
+        self.reference_label = None
+        self.used_count = 0
 
     def fail(self, label, message):
         self.faults += 1
@@ -427,11 +430,18 @@ class Judge:
 
         members = {name: role for cells in groups.values() for role, name in cells.items()}
 
-        # every spare pin against its group's tie net
+        # every spare pin against its group's tie net; a spare that a
+        # metal-only ECO took into the logic is judged by its place alone
+        used_here = set()
         for number, cells in sorted(groups.items()):
             tie = f"spare_g{number}_lo"
             for role, name in sorted(cells.items()):
                 macro = self.masters[ROLES[role][0]]
+                if name in self.used and label != self.reference_label:
+                    used_here.add(name)
+                    for pin in macro["inputs"] | macro["outputs"]:
+                        pins.pop((name, pin), None)
+                    continue
                 for pin in sorted(macro["inputs"]):
                     nets = pins.pop((name, pin), [])
                     if not nets:
@@ -448,6 +458,10 @@ class Judge:
                     for net in nets:
                         self.fail(label, f"output {pin} of {name} is on {self.kind(layout, net)}, "
                                   f"and must be unconnected")
+        for name in sorted(self.used - used_here):
+            if label != self.reference_label:
+                self.fail(label, f"{name}, listed as used by the ECO, is no spare of any group")
+        self.used_count = len(used_here)
         for (instance, pin), nets in sorted(pins.items()):
             if instance in members:
                 master = ROLES[members[instance]][0]
@@ -599,7 +613,24 @@ def main():
     parser.add_argument("--reference", required=True, help="DEF written by the spare stage")
     parser.add_argument("--layout", action="append", default=[], help="a later DEF of the same level")
     parser.add_argument("--level", help="the design name that every DEF must carry")
+    parser.add_argument("--used", help="list of the spare cells that a metal-only ECO took into the logic "
+                        "(lines 'cell NAME MASTER'); they are judged in the later DEFs by place and size alone")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        try:
+            for line in pathlib.Path(args.used).read_text().splitlines():
+                words = line.split()
+                if not words or words[0] == "net":
+                    continue
+                if words[0] != "cell" or len(words) != 3:
+                    print(f"FAIL spares {args.level or '?'}: unparsed line in {args.used}: {line}")
+                    return 1
+                used.add(words[1])
+        except OSError as error:
+            print(f"FAIL spares {args.level or '?'}: cannot read {args.used}: {error.strerror}")
+            return 1
 
     try:
         sites, masters = read_lef(args.lef)
@@ -626,6 +657,9 @@ def main():
             level = layout.design
         if judge is None:
             judge = Judge(sites, masters, level)
+            judge.used = used
+            judge.reference_label = label
+            judge.used_count = 0
         judge.lines = 0
         try:
             result = judge.judge(layout, label)
@@ -650,8 +684,12 @@ def main():
         return 1
     first = max(result[0] for result in results)
     second = max(result[1] for result in results)
+    used_text = ""
+    if args.used:
+        cells = sum(len(ROLES) for _ in range(results[0][2]))
+        used_text = f"; {len(used)} spare cells used by the ECO, {cells - len(used)} left"
     print(f"PASS spares {level}: {len(results)} DEFs with {results[0][2]} groups each, worst reach "
-          f"{first:.2f} um to the nearest group and {second:.2f} um to the second")
+          f"{first:.2f} um to the nearest group and {second:.2f} um to the second{used_text}")
     return 0
 
 
