@@ -2,7 +2,8 @@
 # synthesis at a 0.888 ns core period in a copy of its own. The copy takes
 # both release 1.1 patches, then the grade's own RTL and test patches by
 # name, and grade_1125/flow over flow/, so every stage and check runs there
-# unchanged. A test patch may add lines only.
+# unchanged. A test patch may add lines only. A later release's own patches
+# (GRADE_EXTRA_PATCHES, tools/metal.mk) come last.
 GRADE_DIR := $(BUILD_DIR)/grade_1125
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_BUILD := $(GRADE_DIR)/build
@@ -35,7 +36,7 @@ grade-src:
 	  fi; \
 	done
 	@for patch in $(GRADE_PATCHES) $(addprefix grade_1125/patches/,$(GRADE_OWN_PATCHES)) \
-	  $(addprefix grade_1125/tests/,$(GRADE_TEST_PATCHES)); do \
+	  $(addprefix grade_1125/tests/,$(GRADE_TEST_PATCHES)) $(GRADE_EXTRA_PATCHES); do \
 	  patch -d $(GRADE_NEXT) -p1 --no-backup-if-mismatch --quiet < $(FLOW_ROOT)/$$patch || { echo "FAIL grade: $$patch does not apply"; exit 1; }; \
 	done
 	@cp -r $(GRADE_NEXT)/grade_1125/flow/. $(GRADE_NEXT)/flow/
@@ -46,7 +47,7 @@ grade-src:
 	@rsync -rlc --delete --exclude /build $(GRADE_NEXT)/ $(GRADE_SRC)/
 	@rm -rf $(GRADE_NEXT)
 	@ln -sfn $(GRADE_BUILD) $(GRADE_SRC)/build
-	@echo "grade 1125: $(words $(GRADE_PATCHES) $(GRADE_OWN_PATCHES) $(GRADE_TEST_PATCHES)) patches applied to a copy in $(GRADE_SRC)"
+	@echo "grade 1125: $(words $(GRADE_PATCHES) $(GRADE_OWN_PATCHES) $(GRADE_TEST_PATCHES) $(GRADE_EXTRA_PATCHES)) patches applied to a copy in $(GRADE_SRC)"
 
 grade-synth: grade-src
 	@$(GRADE_MAKE) synth-rob_slice synth-rob_release
@@ -130,12 +131,14 @@ derive-budgets-1125:
 	    $(GRADE_BUDGETS)/pins_slow.txt $(GRADE_BUDGETS)/pins_fast.txt || exit 1; \
 	done
 
-# release 1.1, then the grade, each from its own copy
+# release 1.1, then the grade (release 1.3), then release 1.3.1's metal-only
+# ECO on it, each from its own copy
 .PHONY: signoff-1.1
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1125 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3.1 || status=1; \
 	exit $$status
 
 # the die pins of the grade's routed top against its pin plan, which is

@@ -6,7 +6,10 @@ SPARES_LEF := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 # $(call spares_check,LEVEL,REFERENCE,LAYOUTS)
 spares_check = python3 $(CHECKS_ROOT)/scripts/check_spares.py --lef $(SPARES_LEF) --level $(1) \
   --reference $(2) $(addprefix --layout ,$(3))
-spares_level = $(call spares_check,$(1),$(BUILD_DIR)/$(1)/spares.def,$(foreach stage,$(2),$(BUILD_DIR)/$(1)/$(stage).def))
+# a level that a metal-only ECO edited (tools/metal.mk) lists the spares
+# that it used beside its layouts; they are judged by place and size alone
+spares_level = $(call spares_check,$(1),$(BUILD_DIR)/$(1)/spares.def,$(foreach stage,$(2),$(BUILD_DIR)/$(1)/$(stage).def)) \
+  $$([ -f $(BUILD_DIR)/$(1)/metal_nets.txt ] && echo --used $(BUILD_DIR)/$(1)/metal_nets.txt)
 
 .PHONY: check-spares check-spares-placed selftest-spares
 
