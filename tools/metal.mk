@@ -38,6 +38,21 @@ metal-src:
 metal-base:
 	@$(MAKE) --no-print-directory grade-final
 	@$(MAKE) --no-print-directory check-base-1.3
+	@$(MAKE) --no-print-directory metal-narrow-pins
+
+# the partition pins that meet their published budgets by under 1 ps in
+# release 1.3, listed before any edit: the ECO must leave their wires
+.PHONY: metal-narrow-pins
+metal-narrow-pins:
+	@mkdir -p $(METAL_DIR)
+	@$(GRADE_MAKE) LAYOUT_KEPT=1 check-pin-budgets > $(METAL_DIR)/base_pin_budgets.txt 2>&1 || \
+	  { tail -20 $(METAL_DIR)/base_pin_budgets.txt; echo "FAIL metal: release 1.3's pin budgets"; exit 1; }
+	@python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
+	  --budgets rob_slice=$(GRADE_SRC)/flow/constraints/rob_slice_budgets.tcl \
+	  --budgets rob_release=$(GRADE_SRC)/flow/constraints/rob_release_budgets.tcl \
+	  $(GRADE_BUILD)/checks/pin-budgets/pins_slow.txt $(GRADE_BUILD)/checks/pin-budgets/pins_fast.txt \
+	  --list-below 1 > $(METAL_DIR)/narrow_pins_1.3.txt
+	@grep -E "^pins that meet|narrow" $(METAL_DIR)/narrow_pins_1.3.txt
 
 # the slice stands as release 1.3 built it
 metal-slice: metal-src metal-base
@@ -125,12 +140,20 @@ signoff-1.3.1: metal
 	exit $$status
 
 # the ECO'd netlists against the patched RTL, scan and test mode held off;
-# the top keeps its partitions as boxes
+# the top keeps its partitions as boxes. A register whose reset value the ECO
+# changed keeps its layout name, whose synthesis suffix names the old value;
+# the copy given to the equivalence tool carries the reference's name
+# (scripts/register_names.py lists each)
 check-metal-equivalence:
-	@$(FLOW_ROOT)/tools/eqcheck.sh $(METAL_DIR)/eqcheck/rob_release rob_release $(call metal_results,rob_release)/6_final.v \
+	@mkdir -p $(METAL_DIR)/eqcheck_in
+	@for level in rob_release rob_top; do \
+	  python3 $(FLOW_ROOT)/scripts/register_names.py --reference $(METAL_BUILD)/$$level/synth/$$level.v \
+	    --netlist $(METAL_BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.v --out $(METAL_DIR)/eqcheck_in/$$level.v || exit 1; \
+	done
+	@$(FLOW_ROOT)/tools/eqcheck.sh $(METAL_DIR)/eqcheck/rob_release rob_release $(METAL_DIR)/eqcheck_in/rob_release.v \
 	  $(METAL_BUILD)/rob_release/synth/stages $(call level_files,$(METAL_SRC),$(METAL_SRC)/designs/rob_release.json)
 	@CLOCKS="clk reg_clk" BLACKBOX="rob_slice rob_release" HELD=test_mode \
-	  $(FLOW_ROOT)/tools/eqcheck.sh $(METAL_DIR)/eqcheck/rob_top rob_top $(call metal_results,rob_top)/6_final.v \
+	  $(FLOW_ROOT)/tools/eqcheck.sh $(METAL_DIR)/eqcheck/rob_top rob_top $(METAL_DIR)/eqcheck_in/rob_top.v \
 	  $(METAL_BUILD)/rob_top/synth/stages $(call level_files,$(METAL_SRC),$(METAL_SRC)/design.json)
 
 # the masks: every GDS layer of the merged unit that differs between release
@@ -141,8 +164,8 @@ check-metal-layers:
 	  --report $(METAL_DIR)/layers.txt
 
 # the ECO's own checks on their bad cases (tests/cases/metal_cases.py): the
-# splice, the mask list, the LEF compare and the spare check's list of used
-# spares
+# splice, the mask list, the LEF compare, the register names for the
+# equivalence run and the spare check's list of used spares
 SELFTESTS += selftest-metal
 .PHONY: selftest-metal
 selftest-metal: SELFTEST := $(CHECKS)/selftest-metal
@@ -157,6 +180,7 @@ selftest-metal:
 	$(call expect_fail,layers_m1,$(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_layers.py --before $$cases/before.gds --after $$cases/after_m1.gds --lyp $(ASAP7_DIR)/KLayout/asap7.lyp --first-via V1 --report $(SELFTEST)/layers.txt,'layers below V1 differ: M1'); \
 	$(call expect_fail,layers_none,$(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_layers.py --before $$cases/before.gds --after $$cases/before.gds --lyp $(ASAP7_DIR)/KLayout/asap7.lyp --first-via V1 --report $(SELFTEST)/layers.txt,'no layer differs'); \
 	$(call expect_fail,lef_moved,python3 $(FLOW_ROOT)/scripts/lef_equal.py $$cases/case.lef $$cases/case_moved.lef,'PIN blocks differ'); \
+	$(call expect_fail,register_names_none,python3 $(FLOW_ROOT)/scripts/register_names.py --reference $$cases/base.def --netlist $$cases/base.def --out $(SELFTEST)/renamed.v,'no register with a synthesis suffix'); \
 	$(call expect_fail,spares_used_functional,$(call spares_check,rob_case,$(CASES)/spares_good.def,$(CASES)/spares_routed.def) --used $(SELFTEST)/used_functional.txt,'u_functional. listed as used by the ECO. is no spare'); \
 	if [ $$failures -ne 0 ]; then echo "FAIL selftest-metal: $$failures cases went wrong"; exit 1; fi; \
 	python3 $(FLOW_ROOT)/scripts/metal_splice.py --base $$cases/base.def --routed $$cases/routed.def --nets $$cases/nets.txt --out $(SELFTEST)/out.def > $(SELFTEST)/good.log 2>&1 && \
