@@ -101,6 +101,71 @@ proc worst_through {pins side} {
   return {}
 }
 
+# the die budgets take the register nearest the mean clock arrival as their
+# reference (at_mean_arrival, which the SDC sources). Thousands of registers
+# lie within a femtosecond of the mean, so any change of a clock net's load
+# picks another one, whose shared clock path moves the pessimism removed on
+# die-port paths by tens of ps. PIN_REFERENCE_RECORD writes the reference
+# pins of this session to a file; PIN_REFERENCE_PINNED takes them from one,
+# so that a metal change is judged against the reference of the layout whose
+# budgets were published. A clock, corner or mode that the file lacks fails.
+set ::reference_file ""
+set ::reference_pinned {}
+if {[info exists ::env(PIN_REFERENCE_PINNED)]} {
+  if {[catch {open $::env(PIN_REFERENCE_PINNED)} handle]} {
+    fail "cannot read $::env(PIN_REFERENCE_PINNED)"
+    exit 1
+  }
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 4} {
+      fail "unparsed reference line: $line"
+      exit 1
+    }
+    lassign $line ref_corner ref_mode ref_clock ref_pin
+    dict set ::reference_pinned "$ref_corner $ref_mode $ref_clock" $ref_pin
+  }
+  close $handle
+}
+if {[info exists ::env(PIN_REFERENCE_RECORD)]} {
+  set ::reference_file $::env(PIN_REFERENCE_RECORD)
+}
+if {$::reference_file ne "" || [dict size $::reference_pinned]} {
+  rename source ::boundary_source
+  proc source {args} {
+    set code [catch {uplevel 1 [list ::boundary_source {*}$args]} result]
+    if {[file tail [lindex $args end]] eq "sdc.tcl" && [info procs ::at_mean_arrival] ne ""
+        && [string first boundary_at_mean_arrival [info body ::at_mean_arrival]] < 0} {
+      # each mode's SDC sources the helper again, which defines it anew
+      catch {rename ::boundary_at_mean_arrival {}}
+      rename ::at_mean_arrival ::boundary_at_mean_arrival
+      proc ::at_mean_arrival {clock} {
+        set key "$::corner $::SIGNOFF_MODE $clock"
+        if {[dict size $::reference_pinned]} {
+          if {![dict exists $::reference_pinned $key]} {
+            fail "no pinned reference for $key"
+            return [::boundary_at_mean_arrival $clock]
+          }
+          set pin [get_pins -quiet [dict get $::reference_pinned $key]]
+          if {![llength $pin]} {
+            fail "pinned reference [dict get $::reference_pinned $key] is no pin"
+            return [::boundary_at_mean_arrival $clock]
+          }
+          return [list -clock $clock -reference_pin $pin]
+        }
+        set result [::boundary_at_mean_arrival $clock]
+        set index [lsearch -exact $result -reference_pin]
+        if {$index >= 0} {
+          set handle [open $::reference_file a]
+          puts $handle [list $::corner $::SIGNOFF_MODE $clock [get_full_name [lindex $result [expr {$index + 1}]]]]
+          close $handle
+        }
+        return $result
+      }
+    }
+    return -code $code $result
+  }
+}
+
 set constraints $root/flow/constraints/rob_top.sdc
 if {[info exists ::env(SDC)]} {
   set constraints $::env(SDC)

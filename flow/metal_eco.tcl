@@ -453,6 +453,30 @@ foreach net [$block getNets] {
 }
 puts "metal: $held nets held as special nets"
 
+# the clock tree's wires keep their neighbours: a new wire beside a clock
+# wire would add coupling to it and move the clock's arrivals, and with them
+# the register that the port budgets take as the mean arrival. The routing
+# session gets a blockage over each clock wire on M2 and above, two tracks
+# wider on each side; leaf nets only from M4 up, so that the new wires still
+# reach pins beside the leaves.
+set blocked 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} continue
+  set leaf [string match *leaf* [$net getName]]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] < ($leaf ? 4 : 2)} continue
+      set bloat [expr {2 * [$layer getPitch]}]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+        [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]
+      incr blocked
+    }
+  }
+}
+puts "metal: $blocked clock wire shapes kept clear for the routing session"
+
 # --- route the joined nets -----------------------------------------------------
 
 source $platform/setRC.tcl
