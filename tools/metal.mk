@@ -41,11 +41,15 @@ metal-base:
 	@$(MAKE) --no-print-directory metal-narrow-pins
 
 # the partition pins that meet their published budgets by under 1 ps in
-# release 1.3, listed before any edit: the ECO must leave their wires
+# release 1.3, listed before any edit: the ECO must leave their wires. The
+# run records the die budgets' reference registers of release 1.3, against
+# which the ECO'd top is judged (flow/boundary_slack.tcl says why)
 .PHONY: metal-narrow-pins
 metal-narrow-pins:
 	@mkdir -p $(METAL_DIR)
-	@$(GRADE_MAKE) LAYOUT_KEPT=1 check-pin-budgets > $(METAL_DIR)/base_pin_budgets.txt 2>&1 || \
+	@rm -f $(METAL_DIR)/pin_references.txt
+	@$(GRADE_MAKE) LAYOUT_KEPT=1 PIN_REFERENCE_RECORD=$(METAL_DIR)/pin_references.txt check-pin-budgets \
+	  > $(METAL_DIR)/base_pin_budgets.txt 2>&1 || \
 	  { tail -20 $(METAL_DIR)/base_pin_budgets.txt; echo "FAIL metal: release 1.3's pin budgets"; exit 1; }
 	@python3 $(FLOW_ROOT)/scripts/check_pin_budgets.py --period 888 --shift-period 10000 \
 	  --budgets rob_slice=$(GRADE_SRC)/flow/constraints/rob_slice_budgets.tcl \
@@ -53,6 +57,9 @@ metal-narrow-pins:
 	  $(GRADE_BUILD)/checks/pin-budgets/pins_slow.txt $(GRADE_BUILD)/checks/pin-budgets/pins_fast.txt \
 	  --list-below 1 > $(METAL_DIR)/narrow_pins_1.3.txt
 	@grep -E "^pins that meet|narrow" $(METAL_DIR)/narrow_pins_1.3.txt
+	@[ $$(wc -l < $(METAL_DIR)/pin_references.txt) -eq 12 ] || \
+	  { echo "FAIL metal: $(METAL_DIR)/pin_references.txt lacks a corner, mode or clock"; exit 1; }
+	@sort -o $(METAL_DIR)/pin_references.txt $(METAL_DIR)/pin_references.txt
 
 # the slice stands as release 1.3 built it
 metal-slice: metal-src metal-base
@@ -133,7 +140,8 @@ signoff-1.3.1: metal
 	  echo "=== $$check $$(date -u +%FT%TZ)"; \
 	  case $$check in \
 	    check-metal-*) $(MAKE) --no-print-directory $$check || { status=1; echo "FAIL $$check"; } ;; \
-	    *) $(METAL_MAKE) LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125 $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; } ;; \
+	    *) $(METAL_MAKE) LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125 PIN_REFERENCE_PINNED=$(METAL_DIR)/pin_references.txt \
+	      $$check SCAN_STAGE=final SLVT_STAGE=final XPROP_STAGE=final || { status=1; echo "FAIL $$check"; } ;; \
 	  esac; \
 	done; \
 	echo "=== end $$(date -u +%FT%TZ)"; \
