@@ -12,7 +12,8 @@ testbench. G1 to G5 come from a review of the request for the 1.125 GHz
 grade, and P1 to P4 from a review of release 1.1's layouts and records that
 the grade acts on. V1 to V3 come from a review of the grade's sign-off at the
 release bars and of its published budgets, and C1 and C2 from the review of
-the request for release 1.3's spare cells. Every fix below is part of the specification. A case is covered by a run
+the request for release 1.3's spare cells. M1 to M4 come from the review of
+the request for release 1.3.1's metal-only ECO. Every fix below is part of the specification. A case is covered by a run
 of the top-level testbench, named as in the bench, or by a layout run, named
 as in the run records.
 
@@ -494,3 +495,50 @@ as in the run records.
        difference.
      - ``selftest-base-manifest`` in CI; the manifest of the clean run (run
        record ``release_1_3``, Base manifest).
+   * - M1
+     - The bench reads the changed constants. The bench and the reference
+       model took the credit count and the ``ID`` value from ``rob_pkg``, so
+       an RTL patch with 13 credits or a wrong ``ID`` would be expected by
+       both, and both equivalence checks compare against the same patched
+       RTL.
+     - high
+     - The test patch states 12 and 0x524F4202 in the bench as the
+       specification's figures, passes them to the model as parameters, and
+       fails at cycle 7 when the package holds other values.
+     - The top bench on the release 1.3.1 copy; the unchanged RTL fails its
+       package check (run record ``release_1_3_1``, Tests).
+   * - M2
+     - Metal-only against a rebuilt base. ``base_layers`` compares with the
+       start database of the same run, so a rebuild that moved one filler
+       would pass while the masks no longer fit the declared wafers.
+     - high
+     - The ECO's first stage rebuilds release 1.3 and runs ``make
+       check-base-1.3`` against the manifest declared with it; no edit runs
+       unless every level's final DEF and GDS equal it. The mask list
+       compares the merged unit's GDS layers with release 1.3's and fails on
+       any layer below V1.
+     - ``make metal`` in the clean run (run record ``release_1_3_1``, Clean
+       run); ``selftest-base-manifest`` and ``selftest-metal`` in CI.
+   * - M3
+     - The slice under ``levels``. ``rob_pkg`` changes and the slice compiles
+       it, so the slice's recorded inputs change and the top's ``levels``
+       check would fail on a slice signed off from the unpatched checkout.
+     - medium
+     - ``rob_slice_1125`` is signed off again from the ECO's copy on release
+       1.3's unchanged slice layout, before ``rob_top_metal``.
+     - ``make signoff-1.3.1`` (run record ``release_1_3_1``, Clean run).
+   * - M4
+     - Pins with no budget margin. Release 1.2's least minimum margin is
+       0.0 ps at ``u_release/egr_data[66]``, driven from ``rob_credit``; an
+       ECO router also moves nets that the edits do not join, and a
+       metal-only change cannot add a hold buffer.
+     - medium
+     - The partition pins under 1 ps are listed from release 1.3 before the
+       first edit; every net that the edits do not join is held as a special
+       net while the joined nets are routed, and the splice keeps the held
+       nets' base entries byte for byte. ``nets_rerouted`` is a goal at no
+       more than the nets joined, and ``make check-pin-budgets`` runs on the
+       ECO'd top.
+     - ``rob_release_metal`` and ``rob_top_metal`` goals; ``make
+       check-pin-budgets`` in the release 1.3.1 copy (run record
+       ``release_1_3_1``, Nets and pins).

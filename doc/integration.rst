@@ -149,9 +149,10 @@ Resets
 
 ``rst_n`` resets the egress link as a whole. The traffic manager's receive
 side, its buffer and its credit return, must be reset with the same
-``rst_n``. After the reset the unit holds 16 credits and sends up to 16 words
-without waiting, so the traffic manager must then have 16 free entries and owe
-no credit for a word received before the reset. The engine cluster must restart
+``rst_n``. After the reset the unit holds its C credits (16, or 12 from
+release 1.3.1) and sends up to C words without waiting, so the traffic manager
+must then have C free entries and owe no credit for a word received before
+the reset. The engine cluster must restart
 the sequence numbers of every domain at 0 after ``rst_n``, because every
 domain then expects sequence 0.
 
@@ -175,24 +176,26 @@ may be made at the 4th ``reg_clk`` edge.
 Credits
 -------
 
-``EGRESS_CREDITS`` is 16 and must equal the traffic manager's buffer depth.
-The traffic manager returns one credit in each cycle in which ``egr_credit``
-is high, one for each entry it frees, and never more than it has received
-words. The credit loop is 6 cycles when the traffic manager returns a credit
-in the cycle after it samples the word, so it may take up to 11 cycles and
-still keep one word per cycle. A slower return lowers the rate to 16 words per
-loop. With in-order traffic a credit pause of any length loses nothing,
+``EGRESS_CREDITS`` (C) must equal the traffic manager's buffer depth: 16 up
+to release 1.3, and 12 from release 1.3.1, whose traffic manager holds 12
+words per egress link. The traffic manager returns one credit in each cycle in
+which ``egr_credit`` is high, one for each entry it frees, and never more than
+it has received words. The credit loop is 6 cycles when the traffic manager
+returns a credit in the cycle after it samples the word, so it may take up to
+C - 5 cycles (11 with 16 credits, 7 with 12) and still keep one word per
+cycle. A slower return lowers the rate to C words per loop. Release 1.3.1
+tells itself by ``ID``, which reads 0x524F4202 there and 0x524F4201 before. With in-order traffic a credit pause of any length loses nothing,
 because the unit stages up to 128 descriptors and then lowers ``cmp_ready``.
 Completions that wait behind a gap in their domain's ring do not lower it.
 
-From release 1.1 the unit never holds more than 16 credits. A credit that
-finds 16 held is discarded and sets ``STATUS`` bit 2 (credit overrun), which
+From release 1.1 the unit never holds more than C credits. A credit that
+finds C held is discarded and sets ``STATUS`` bit 2 (credit overrun), which
 software clears by writing 1 to it and which only ``reg_rst_n`` also clears.
 The check has a limit that the chip team should know: an early credit,
-returned while fewer than 16 are held, looks exactly like a correct one. It is
+returned while fewer than C are held, looks exactly like a correct one. It is
 taken without a flag, and the word that it lets out can over-run the traffic
 manager's buffer. The count then stays one ahead, and bit 2 is set only when
-a later credit, which may be a correct one, finds 16 held. A set bit 2 means
+a later credit, which may be a correct one, finds C held. A set bit 2 means
 that the traffic manager returned more credits than it received words, not
 that a word was lost. During a march words launched inside the unit still
 take credits, so an excess credit in that time may pass without a flag.
@@ -204,7 +207,7 @@ Latencies
 Path                                                    Cycles
 ======================================================  ==========================
 completion at an idle head to its launch on egress      15 (bound 20)
-credit loop                                             6 (16 credits)
+credit loop                                             6 (16 credits; 12 from 1.3.1)
 register access                                         at most 24 ``reg_clk``
 counter read after a core reset                         at most 40 ``reg_clk``
 ``cmp_ready`` low after ``rst_n`` rises                 64 to 80
@@ -494,3 +497,28 @@ LEF keeps release 1.1's outline and pins. Its Liberty, the partitions' LEF
 pin positions, and every GDS, netlist, SPEF and chain order are the grade's
 own. The register files have a typical view only, so every view that times
 a path through a macro is an estimate.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 changed in metal only (specification, Release
+1.3.1 metal-only ECO): the egress link starts every core reset with 12
+credits and never holds more than 12, a credit that finds 12 held is
+discarded and sets ``STATUS`` bit 2, a traffic manager that returns each
+credit within 7 cycles of sampling the word keeps full rate, and ``ID`` reads
+0x524F4202. Nothing else changes at the ports or registers, and software that
+reads ``ID`` can tell the two releases apart.
+
+The unit drops into the same place as release 1.3. The outline, the die pins,
+the bump grid, the power grid, the clock tree and every cell and its place
+are release 1.3's, and the release partition's LEF equals release 1.3's. Only
+wires and vias differ, on the layers that the run record lists as the masks
+to be made, none of them below V1. The release partition's timing views, the
+top's and the partition's GDS, netlists, SPEF and the unit's Liberty are new;
+the scan chains and their order are unchanged. ``make signoff`` builds
+release 1.3.1 in ``build/release_1.3.1``, and ``make -C build/release_1.3.1/src
+BUILD_DIR=$PWD/build/release_1.3.1/build LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125
+handoff`` writes its views to ``build/release_1.3.1/build/handoff``, in the
+same files and formats as release 1.3's. The ECO used 4 of the release
+partition's 168 spare cells and 7 of the top's 708; the slices' 216 are
+untouched, and every group is still in place for a later fix.

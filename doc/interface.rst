@@ -87,7 +87,9 @@ high, and the unit takes one completion in every cycle. During a credit pause
 with in-order traffic, ``cmp_ready`` falls before the number of completions
 transferred since the pause began exceeds the words sent in it by more than
 192 (the 128 staging entries, the completions in flight and a margin), and
-rises again when credits return. In-order traffic loses nothing during a pause
+rises again when credits return. A pause that begins with every credit held
+lets at most C words out (see Egress port), so at most 192 + C completions are
+taken in it: 208 with 16 credits, 204 with release 1.3.1's 12. In-order traffic loses nothing during a pause
 of any length. The bound holds for in-order traffic only. A completion that
 waits behind a gap in its ring does not count toward the hold, so with
 reordered traffic ``cmp_ready`` may stay high during a pause, and an arrival
@@ -204,36 +206,50 @@ Bits       Field
 =========  ===============================================
 
 The traffic manager returns one credit in every cycle in which ``egr_credit``
-is high. At the end of a core reset the unit holds ``EGRESS_CREDITS`` (16)
-credits. It sends a word only while it holds a credit, so the words sent since
-the end of the last core reset never exceed 16 plus the credits returned in
-that time. The traffic manager must not return more credits than it has
-received words since its own reset, which is the core reset (see the
-integration notes).
+is high. At the end of a core reset the unit holds C = ``EGRESS_CREDITS``
+credits, the traffic manager's buffer depth:
 
-The unit never holds more than 16 credits. A word is launched at the edge that
+=============================  ====  ==================================  ===========================
+Release                        C     Full rate with each credit          Words sent in a credit
+                                     returned within, after sampling     pause, at most
+                                     the word
+=============================  ====  ==================================  ===========================
+1.0.1, 1.1, 1.2, 1.3           16    11 cycles                           16
+1.3.1                          12    7 cycles                            12
+=============================  ====  ==================================  ===========================
+
+It sends a word only while it holds a credit, so the words sent since the end
+of the last core reset never exceed C plus the credits returned in that time.
+The traffic manager must not return more credits than it has received words
+since its own reset, which is the core reset (see the integration notes).
+
+The unit never holds more than C credits. A word is launched at the edge that
 raises ``egr_valid`` for it. A credit sampled at edge ``t`` is judged at edge
-``t + 2`` against the credits held then, which are 16 plus the credits taken
+``t + 2`` against the credits held then, which are C plus the credits taken
 from edges before ``t`` less the words launched at edges up to ``t + 2``. If
-fewer than 16 are held, the credit is taken, whether or not a word is launched
-in that cycle. If 16 are held, the credit is excess. It is discarded even when
+fewer than C are held, the credit is taken, whether or not a word is launched
+in that cycle. If C are held, the credit is excess. It is discarded even when
 a word is launched at the next edge, because that word cannot yet have reached
 the traffic manager, and ``STATUS`` bit 2 (credit overrun) is set at edge
 ``t + 3``. A read shows no credit sampled after the edge that raises its
-``reg_ack``.
+``reg_ack``. In release 1.3.1 the 13th word after a core reset waits for a
+returned credit and is launched 4 edges after that credit is sampled, and a
+credit that finds 12 held is excess, with a launch in its cycle or without.
 
 The rule cannot catch every faulty credit. An early credit, returned while
-fewer than 16 are held, cannot be told from a correct one, so it is taken
+fewer than C are held, cannot be told from a correct one, so it is taken
 without a flag, and the traffic manager's buffer can still be over-run by the
 word that it lets out. The count then runs one ahead of the traffic manager,
-and the next credit that finds 16 held, which can be a correct one, is
+and the next credit that finds C held, which can be a correct one, is
 discarded and sets bit 2.
 
 The credit loop, from a word's launch to the launch of the word sent on its
 returned credit, is 6 cycles when the traffic manager asserts ``egr_credit`` in
-the cycle after it samples the word. Full rate needs the loop to be no longer
-than 16 cycles, so a traffic manager that returns each credit within 11 cycles
-of sampling the word keeps one word per cycle.
+the cycle after it samples the word, and one cycle longer for each cycle that
+the return comes later. Full rate needs the loop to be no longer than C
+cycles, so a traffic manager that returns each credit within C - 5 cycles of
+sampling the word (11 cycles with 16 credits, 7 with 12) keeps one word per
+cycle. One cycle later the loop carries C words in C + 1 cycles.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +304,8 @@ of unmapped addresses, of a write-only register, and of unused bits return 0.
 =======  ===============  ======  ============  ==============  ==========================================
 Address  Name             Access  Reset value   Reset by        Contents
 =======  ===============  ======  ============  ==============  ==========================================
-0x0000   ``ID``           RO      0x524F4201                    constant
+0x0000   ``ID``           RO      0x524F4201,                   constant: 0x524F4201 up to release
+                                  0x524F4202                    1.3, 0x524F4202 from release 1.3.1
 0x0004   ``TIMEOUT``      RW      1024          ``reg_rst_n``   [15:0] loss timeout in core cycles.
                                                                 A write below 64 is stored as 64
 0x0008   ``BURST``        RW      8             ``reg_rst_n``   [4:0] burst limit. A write of 0 is
@@ -496,13 +513,13 @@ march start while the core is in reset     waits, then starts when the reset end
 credit returned in the 8 cycles after      order free: judged as in traffic (taken, or
 ``rst_n`` falls                            discarded with ``STATUS`` bit 2 set) or ignored
 credit returned while ``rst_n`` is low      ignored, ``STATUS`` bit 2 unchanged. The unit holds
-(after those 8 cycles)                     16 credits after the reset
+(after those 8 cycles)                     C credits after the reset (16, or 12 from 1.3.1)
 credit returned in the 8 cycles after      order free: ignored, or discarded with ``STATUS``
 ``rst_n`` rises                            bit 2 set. The traffic manager must not return one,
                                            because it has received no word
-credit returned in a cycle with a word     taken if fewer than 16 are held, and the credits
+credit returned in a cycle with a word     taken if fewer than C are held, and the credits
 sent                                       held do not change. Discarded with ``STATUS`` bit 2
-                                           set if 16 are held
+                                           set if C are held
 credit returned during a march             judged as in traffic. Words that the unit launched
                                            inside after the start still took credits although
                                            egress holds them back, so the count can be lower

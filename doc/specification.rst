@@ -188,7 +188,7 @@ free, the partition raises ``cmp_hold`` and the top lowers ``cmp_ready``. The
 credits run ``cmp_ready`` fell 119 cycles into a credit pause with one domain
 at full rate.
 
-The credit counter is reset to ``EGRESS_CREDITS`` (16), which must equal the
+The credit counter is reset to ``EGRESS_CREDITS`` (16; 12 from release 1.3.1), which must equal the
 traffic manager's buffer depth. It rises by one in each cycle in which the
 credit returns and falls by one for each word sent. The credit loop, from the
 launch of a word to the launch of the word that uses its returned credit,
@@ -1001,6 +1001,76 @@ locked limits, a frozen table against the 1.0.1 layout (placement, pins and
 their order, outline and clock tree, with the new pin and flop listed) and
 goals for cells added and moved, nets rerouted, and setup and hold at most
 5 ps below release 1.0.1's.
+
+
+Release 1.3.1 metal-only ECO
+----------------------------
+
+Release 1.3.1 gives the egress link 12 credits in place of 16, since the
+traffic manager holds 12 words per link, and makes ``ID`` read 0x524F4202.
+Nothing else changes at the ports or registers. The base layers of release
+1.3 are fixed, so the change is made in metal from release 1.3's spare cells
+(Floorplan, Spare cells). The RTL patch (``eco_1_3_1/rtl.patch``) changes
+``EGRESS_CREDITS`` and ``ID_VALUE`` in ``rob_pkg`` and nothing else, and the
+test patch (``eco_1_3_1/tests.patch``) states 12 and 0x524F4202 in the bench
+as the specification's figures, fails when the package differs from them, and
+adds the phases of the change. The build applies both to a copy after release
+1.1's two patches and the grade's test patches (``tools/metal.mk``); the slices
+are not touched.
+
+==================  ================================================================
+Level               Edit
+==================  ================================================================
+``rob_credit``      The gate that gives credits == 16 (an AND of one literal of
+                    each count bit, found by its truth table over the five count
+                    registers) has its inputs of bits 4, 3 and 2 moved to the
+                    other polarity of their bit, so that it gives credits == 12
+                    and the credit taken and the discarded credit follow it; bit
+                    3's true polarity comes from a spare inverter. The reset
+                    value becomes 12: after the gate that merges the reset into
+                    a count bit (checked to give release 1.3's value), a spare
+                    AND2 with ``reset_n`` (bit 4) or OR2 with its complement
+                    (bits 3 and 2) drives the register. 4 spares.
+``rob_csr``         When a read of address 0 is performed, ``access_rdata`` bit 0
+                    takes 0 and bit 1 takes 1. The condition is the AND of nets
+                    that the design already has (address decodes and the
+                    state's), found by their truth tables, and ``core_rst_n``,
+                    from three spare gates and an inverter. Bit 0 gets a spare
+                    AND2 before its register, fed from the logic ahead of the
+                    two hold buffers that it replaces in the path; bit 1 gets a
+                    spare OR2 on the shallowest input of the OR gate that forms
+                    its read value. 7 spares.
+==================  ================================================================
+
+The edits (``flow/metal_rob_release.tcl``, ``flow/metal_rob_top.tcl``) run on
+each level's final DEF in a session of their own (``flow/metal_eco.tcl``).
+They find every register by name and every net and spare by query, and they
+connect only release 1.3's spare cells and nets: no cell is added, removed,
+moved, resized or swapped, and the fill stays. Every net that the edits do
+not join is then made a special net, its wires copied as special wires, so
+the router holds it, and only the joined nets are routed again.
+``scripts/metal_splice.py`` puts their routing into release 1.3's DEF and
+stops if any cell, pin, supply net or held net changed. The partition pins,
+the die pins, the power grid and the clock tree stay as they are.
+
+Before any edit the build compares the rebuilt release 1.3 with its declared
+manifest (``make check-base-1.3``) and lists the partition pins that meet
+their budgets by under 1 ps. Each ECO level is signed off in its own
+configuration (``signoff/rob_release_metal.toml``,
+``signoff/rob_top_metal.toml``) with the grade's locked limits, a frozen table
+against release 1.3's final DEF (base layers, pins, pin order, outline and
+clock tree), and goals: no cell added, removed, moved or resized, no more nets
+rerouted than the edits join, and setup and hold at most 5 ps below release
+1.3's records. The slice is signed off again from the ECO's copy on release
+1.3's layout, because it compiles the changed package. The ECO'd netlists are
+proved equal to the patched RTL by the sign-off command and by the project's
+equivalence run with scan and test mode held off; the copy given to the
+equivalence tool carries the reference's names for the three count registers,
+whose reset value changed under their layout names. The release partition's
+new timing views serve the top, and its LEF equals release 1.3's but for the
+order of its pin blocks. The GDS layers that differ between release 1.3's and
+1.3.1's merged unit are the masks to be made (``make check-metal-layers``),
+and the check fails if any layer below the first routing via (V1) differs.
 
 
 Speed grade 1.125 GHz
