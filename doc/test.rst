@@ -167,7 +167,10 @@ chain, and the scan check leaves them out by their name and counts them. The lon
 are those of release 1.1, whose ECO added one flop to release chain 6 (die
 chain 78, now 227 flops), the partition's ``u_credit.overrun``, and one to die
 chain 96 (now 151 flops), the top's ``u_csr.overrun_flag``. In release 1.0.1
-these chains held 226 and 150 flops and were true.
+these chains held 226 and 150 flops and were true. Release 1.3.1's
+metal-only ECO uses no spare flop and changes no scan connection, so its
+chains, their order file and their lengths are release 1.3's; ``make
+check-scan`` on its layouts traced all 98 die chains.
 
 Because every flop passes ``QN`` to the next scan input and the stitch adds no
 inverter, the flop at position ``p`` of a chain (counted from 0 at the flop
