@@ -506,7 +506,7 @@ as in the run records.
        specification's figures, passes them to the model as parameters, and
        fails at cycle 7 when the package holds other values.
      - The top bench on the release 1.3.1 copy; the unchanged RTL fails its
-       package check (run record ``release_1_3_1``, Tests).
+       package check (run record ``release_1_3_1``, Patches).
    * - M2
      - Metal-only against a rebuilt base. ``base_layers`` compares with the
        start database of the same run, so a rebuild that moved one filler
@@ -535,10 +535,14 @@ as in the run records.
      - medium
      - The partition pins under 1 ps are listed from release 1.3 before the
        first edit; every net that the edits do not join is held as a special
-       net while the joined nets are routed, and the splice keeps the held
-       nets' base entries byte for byte. ``nets_rerouted`` is a goal at no
+       net while the joined nets are routed, two tracks clear of every clock
+       wire, and the splice keeps the held nets' base entries byte for byte.
+       The ECO'd top's pin budgets are judged at release 1.3's reference
+       registers, which the sign-off helper would otherwise pick anew on any
+       change of a clock net's load. ``nets_rerouted`` is a goal at no
        more than the nets joined, and ``make check-pin-budgets`` runs on the
        ECO'd top.
      - ``rob_release_metal`` and ``rob_top_metal`` goals; ``make
-       check-pin-budgets`` in the release 1.3.1 copy (run record
-       ``release_1_3_1``, Nets and pins).
+       check-pin-budgets`` in the release 1.3.1 copy at release 1.3's
+       reference registers (run record ``release_1_3_1``, Base compare and
+       the pins before the edits; Pin budgets and the reference register).

@@ -77,3 +77,6 @@ release_1_3_clean,all,sign-off,34.7,0,10.9,7,0,,make signoff --release on a clea
 release_1_3_cells,rob_slice_1125,final,34.7,0,10.9,7,0,,placed logic cells 25895 without spares and 26111 with its 18 groups (216 spare cells); synthesized 22343 as release 1.2
 release_1_3_cells,rob_release_1125,final,39.8,0,8.3,3,0,,placed logic cells 23726 without spares and 23894 with its 14 groups (168 spare cells); synthesized 21358 as release 1.2
 release_1_3_cells,rob_top_1125,final,107.7,0,8.2,18,0,,placed logic cells 11111 without spares and 11819 with its 59 groups (708 spare cells); synthesized 2261 (2264 in release 1.2; the top reads the partitions' new timing views); unit 138417 without and 140157 with 1740 spare cells
+release_1_3_1_dev,rob_release_metal,eco,39.8,0,8.3,,0,,make metal and signoff --record at b1cd490 (development build): 4 spares used of 168; 16 nets joined and 16 rerouted; no cell added removed moved or resized; SIGNOFF PASS 28
+release_1_3_1_dev,rob_top_metal,eco,107.6,0,8.2,,0,,make metal and signoff --record at b1cd490 (development build): 7 spares used of 708; 16 nets joined and 16 rerouted; no cell added removed moved or resized; SIGNOFF PASS 29; masks V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+release_1_3_1_dev,rob_slice_1125,sign-off,34.7,0,10.9,,0,,signed off again from the release 1.3.1 copy on release 1.3's slice layout; SIGNOFF PASS 27
