@@ -7,7 +7,8 @@ release partition and top, built from release 1.3's spare cells
 (specification, Release 1.3.1 metal-only ECO). The figures below come from
 the development build at ``b1cd490`` (``make metal``, then the three sign-off
 runs with ``--record`` and every own check, 01:41 to 02:16 UTC on 2026-12-26)
-unless a section names the clean run.
+unless a section names the clean run, whose layouts and sign-off figures are
+equal to them.
 
 Patches
 -------
@@ -221,8 +222,50 @@ placement), and M7 to M9, the pads and every device layer are equal.
 Clean run
 ---------
 
-Pending: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
-``b1cd490`` with an empty build, started at 02:17 UTC.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran on a fresh
+clone of ``b1cd490`` with an empty build from 02:17 to 04:21 UTC, and make
+exited 0 after 124 minutes.
+
+- Release 1.1: SIGNOFF PASS with the release bars at ``rob_slice`` (28
+  passed), ``rob_release_eco`` (29) and ``rob_top_eco`` (30), and every own
+  check of release 1.1 passed.
+- ``signoff lock``: LOCK PASS.
+- Release 1.3: SIGNOFF PASS at ``rob_slice_1125`` (28), ``rob_release_1125``
+  (28) and ``rob_top_1125`` (29), against the records of
+  ``runs/signoff.csv``, and every own check of the grade passed.
+- Release 1.3.1: the base compare printed ``PASS manifest: 6 files equal``
+  before any edit, the partition's LEF compare passed, and the sign-off gave
+  SIGNOFF PASS with the release bars at ``rob_slice_1125`` from the ECO's
+  copy (28), ``rob_release_metal`` (29) and ``rob_top_metal`` (30,
+  ``levels``, ``frozen``, ``equiv``, ``goals`` and ``record`` among them),
+  against the records in ``grade_1125/release_1.3.1/runs/signoff.csv``.
+  Every own check passed in the ECO's copy: the floorplan checks of the
+  three levels, scan (98 die chains), SLVT, four-state, flat timing, the
+  neighbours, clock slew, die pins, the pin budgets at release 1.3's
+  references, the march on the routed netlists, the test logic, the spare
+  check with the used spares listed, both equivalence proofs, the mask list
+  (10 layers, none below V1) and the hand-off views (40).
+
+::
+
+   SIGNOFF PASS rob_slice_1125: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_release_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS spares rob_top: 3 DEFs with 59 groups each, worst reach 27.14 um to the nearest group and 45.93 um to the second; 7 spare cells used by the ECO, 701 left
+   PASS pin budgets: every partition pin of the routed top lies within its budget
+   PASS layers: 10 layers differ, none below V1
+
+The clean run's final DEF and GDS of the ECO'd release partition and top are
+equal byte for byte to the development build's, and its sign-off figures
+equal the table above (release setup +39.782 ps, top +107.647 ps, hold
++8.345 and +8.205 ps, 16 nets rerouted at each level).
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of ``b1cd490`` (empty HOME, CI=true): 22
+passed, 0 failed, 1,119 s, while the clean run used the machine beside it.
+``selftest-metal`` is the new step.
 
 Open
 ----

@@ -80,3 +80,4 @@ release_1_3_cells,rob_top_1125,final,107.7,0,8.2,18,0,,placed logic cells 11111 
 release_1_3_1_dev,rob_release_metal,eco,39.8,0,8.3,,0,,make metal and signoff --record at b1cd490 (development build): 4 spares used of 168; 16 nets joined and 16 rerouted; no cell added removed moved or resized; SIGNOFF PASS 28
 release_1_3_1_dev,rob_top_metal,eco,107.6,0,8.2,,0,,make metal and signoff --record at b1cd490 (development build): 7 spares used of 708; 16 nets joined and 16 rerouted; no cell added removed moved or resized; SIGNOFF PASS 29; masks V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 release_1_3_1_dev,rob_slice_1125,sign-off,34.7,0,10.9,,0,,signed off again from the release 1.3.1 copy on release 1.3's slice layout; SIGNOFF PASS 27
+release_1_3_1_clean,all,sign-off,39.8,0,8.3,,0,,make signoff --release on a clean clone of b1cd490: release 1.1 and release 1.3 SIGNOFF PASS at their three levels; release 1.3.1 base compare equal then SIGNOFF PASS at rob_slice_1125 (28) rob_release_metal (29) rob_top_metal (30); every own check passes; ECO'd DEF and GDS equal to the development build; exit 0 in 124 minutes

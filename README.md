@@ -10,7 +10,25 @@ a hardened reorder slice (`rob_slice`), a hardened release partition
 (`rob_release`) and the top logic (`rob_top`), with 36 register-file macros,
 memory BIST and full scan.
 
-![Routed top level of release 1.3: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top_1125.png)
+![Routed top level of release 1.3, whose cells and places release 1.3.1 keeps: four slices in the west, the spine between their rows, the release partition in the east](doc/images/rob_top_1125.png)
+
+**Release 1.3.1** is release 1.3 changed in metal only: the egress link
+starts every core reset with 12 credits and never holds more than 12, since
+the traffic manager holds 12 words per link, and `ID` reads 0x524F4202
+(specification, Release 1.3.1 metal-only ECO; `runs/release_1_3_1.rst`). The
+change is two lines of `rob_pkg` (`eco_1_3_1/rtl.patch`) and a test patch
+that states 12 and the new `ID` in the bench and fails on a package that
+differs (`eco_1_3_1/tests.patch`). `make metal` rebuilds release 1.3,
+compares it with its declared checksums, then edits the routed release
+partition and top with 4 and 7 of their spare cells, found with every net
+by query; no cell is added, removed, moved or resized, every net that the
+edits do not join keeps its wires, and 10 masks change (V1 and M2 to M6).
+Release 1.3.1 is declared at commit `b1cd490`. On a fresh clone of that
+commit with an empty build, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS with the release bars at release 1.1's three levels, release
+1.3's three grade levels, and `rob_slice_1125` from the ECO's copy,
+`rob_release_metal` and `rob_top_metal`, with every own check passing
+(`runs/release_1_3_1.rst`, Clean run). Later commits change only documents.
 
 **Release 1.3** is release 1.2 with groups of spare cells in the base layers
 of every level, so that a later fix of a few gates can be made in metal only
@@ -36,7 +54,9 @@ rebuilt byte for byte from it. A second test patch of the grade's
 partition's draw. The spares moved the partitions' and the top's cells, so
 the partitions' published budgets were derived again and the top's layout
 constraints on its core-clock inputs were corrected (specification, Speed
-grade 1.125 GHz, Release 1.3). Later commits change only documents.
+grade 1.125 GHz, Release 1.3). Later commits change documents and add
+release 1.3.1, whose build first checks that release 1.3 rebuilds equal to
+its checksums.
 
 **Release 1.2** is the 1.125 GHz speed grade of release 1.1: the same
 function, outline, die pins, bump grid and macros, built whole from synthesis
@@ -101,6 +121,23 @@ of release 1.3 explains each figure that became worse.
 | ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | not an ECO | whole runs; `make check-flat` | met |
 | ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | the sign-off's `equiv` proves each netlist with spares equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
 
+Release 1.3.1 against release 1.3, from the development build at
+`b1cd490` and its sign-off runs (`runs/release_1_3_1.rst`):
+
+| Target | Limit | Release 1.3 | Release 1.3.1 | Source | State |
+|---|---|---|---|---|---|
+| Egress credits, `ID` | 12, 0x524F4202 (interface specification) | 16, 0x524F4201 | 12, 0x524F4202; 13th word waits for a credit, full rate at 7 cycles late, 12 words per loop at 8 | bench runs `resets`, `credits`; package check | met |
+| Metal only | no cell added, removed, moved, resized; base layers, pins, pin order, outline, clock tree frozen | | 0 cells changed at both levels; frozen tables hold; 4 of 168 and 7 of 708 spares used | `rob_release_metal`, `rob_top_metal`; `make check-spares` | met |
+| Base before the edits | equal to `runs/release_1_3_base.sha256` | declared | 6 files equal | `make check-base-1.3` in `make metal` | met |
+| Nets rerouted | no more than the nets the edits join | | 16 of 16 (release), 16 of 16 (top) | `nets_rerouted` goals | met |
+| Setup and hold | at most 5 ps below release 1.3 | +34.7/+39.8/+107.7, +10.9/+8.3/+8.2 ps | +34.7/+39.8/+107.6, +10.9/+8.3/+8.2 ps | whole runs | met |
+| Flat timing | at most 5 ps below release 1.3 | +23.6 setup, +8.1 hold | +23.6, +8.1 | `make check-flat` | met |
+| Partition pin budgets | within every published budget | least margins 0.1 and 0.0 ps | 0.1 and 0.0 ps at release 1.3's reference registers; at the ECO'd top's own, slice scan rows miss by up to 8.2 ps | `make check-pin-budgets` | met at release 1.3's references |
+| Equivalence | ECO'd netlists equal the patched RTL | | proved at both levels by `equiv` and by the equivalence tool | `equiv`; `make check-metal-equivalence` | met |
+| Masks | none below the first routing via | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | `make check-metal-layers` | met |
+| Partition LEF | equal to release 1.3's | | equal but for the order of the pin blocks | `scripts/lef_equal.py` in `make metal` | met |
+| Mutants at the release bars | 85% and 70% | release 30/30 and 16/20, top 28/30 and 19/20 | the same | `signoff run` | met |
+
 `DOMAINS_PER_SLICE` is 15, the value whose slice came nearest the
 22,000-cell estimate (`runs/domains_per_slice.rst`), so domains 60 to 63 are
 unowned and their completions are counted as late.
@@ -129,14 +166,21 @@ releases 1.1 and 1.2 byte for byte; the spare groups, their stage, their
 check and the own checks that leave them out; the budgets derived again; the
 loss priority test, which catches mutant 15; release 1.2's own build; and
 the base manifest. Review rows C1 and C2 are covered by the clean run of
-`b8d74f4`.
+`b8d74f4`. For release 1.3.1: the RTL and test patches, the base compare
+before the edits, the metal-only edits of the release partition and the top
+from their spares with every other net held, the two metal sign-off
+configurations with frozen tables and goals, the slice signed off again from
+the ECO's copy, both equivalence proofs, the new partition views with the
+LEF compare, the pin budgets on the ECO'd top, the mask list, and the
+documents; review rows M1 to M4 are covered by the runs named there.
 
 Open:
 - `pending_room` is proved by induction at 8 words with 6-bit counts only. At
   64 words the same induction ended undecided after 10 minutes, so the real
   size rests on runs and on the invariants, which give 205 against 255 on
   paper.
-- An early credit while fewer than 16 are held is taken without a flag, as
+- An early credit while fewer than 16 are held (12 from release 1.3.1) is
+  taken without a flag, as
   the interface specification states; a counter cannot tell it from a
   correct one. During a march an excess credit may pass without a flag.
 - At the top the ECO's router moved two nets that the edits do not join
@@ -146,11 +190,13 @@ Open:
   only on a slice's return fields while they are not valid. In release 1.1
   the top's survivor 29 (no idle write-back in counter pipeline 0) can be
   shown only by the release partition's own bench.
-- Release 1.3.1 (twelve egress credits and revision 2, as a metal-only ECO
-  on release 1.3's spares) is begun only: its RTL and test patches stand in
-  `eco_1_3_1/` and pass the top bench together on the grade's copy, and no
-  build applies them yet. The ECO itself, its sign-off configurations and
-  its documents are not done.
+- Release 1.3.1's top is judged against the published pin budgets at
+  release 1.3's die reference registers. The sign-off helper takes the
+  register nearest the mean clock arrival, and thousands lie within a
+  femtosecond of it, so the ECO's new wires picked another one; at that
+  reference the slices' scan rows miss their budgets by up to 8.2 ps though
+  no slice path changed (`runs/release_1_3_1.rst`, Pin budgets and the
+  reference register).
 - Release 1.1's top bench has the gap of review V3: the grade's draw of the
   same release RTL found five counter-pipeline mutants that it does not
   catch. Release 1.1 keeps its bench and record, so this stays open for it.
