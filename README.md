@@ -121,8 +121,9 @@ of release 1.3 explains each figure that became worse.
 | ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | not an ECO | whole runs; `make check-flat` | met |
 | ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | the sign-off's `equiv` proves each netlist with spares equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
 
-Release 1.3.1 against release 1.3, from the development build at
-`b1cd490` and its sign-off runs (`runs/release_1_3_1.rst`):
+Release 1.3.1 against release 1.3, from the clean run of `b1cd490`, whose
+layouts and sign-off figures equal the development build's
+(`runs/release_1_3_1.rst`):
 
 | Target | Limit | Release 1.3 | Release 1.3.1 | Source | State |
 |---|---|---|---|---|---|
@@ -236,6 +237,12 @@ Open:
   the grade's supply fix rests on M8 alone.
 
 ## Hand-off views
+
+Release 1.3.1's views come from its copy: `make -C build/release_1.3.1/src
+BUILD_DIR=$PWD/build/release_1.3.1/build LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125
+handoff` (also run by `make signoff`) writes them to
+`build/release_1.3.1/build/handoff`; the clean run checked all 40 against
+their manifest.
 
 `make eco-handoff` (also run by `make signoff`) writes release 1.1's views to
 `build/eco/build/handoff`, and `make handoff` release 1.0.1's to
