@@ -264,7 +264,8 @@ CI
 --
 
 ``bash .ci/run`` on a fresh clone of ``b1cd490`` (empty HOME, CI=true): 22
-passed, 0 failed, 1,119 s, while the clean run used the machine beside it.
+passed, 0 failed, 1,119 s, while the clean run used the machine beside it;
+at ``2e2a547`` alone, 22 passed, 0 failed, 957 s (16.0 minutes).
 ``selftest-metal`` is the new step.
 
 Open
