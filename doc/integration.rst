@@ -48,6 +48,9 @@ Clock             Period        Use
 both              10 ns         scan shift
 ================  ============  ==========================================
 
+``reg_clk`` may be stopped between register accesses while ``reg_rst_n`` is
+high, and traffic runs on without it (interface specification, Ports).
+
 The insertion of ``clk`` from the unit's ``clk`` pin to every flop and
 register file clock pin was measured flat across the routed levels, with the
 extracted parasitics of every level and the 5% derates (``make check-flat``).
@@ -149,10 +152,9 @@ Resets
 
 ``rst_n`` resets the egress link as a whole. The traffic manager's receive
 side, its buffer and its credit return, must be reset with the same
-``rst_n``. After the reset the unit holds its C credits (16, or 12 from
-release 1.3.1) and sends up to C words without waiting, so the traffic manager
-must then have C free entries and owe no credit for a word received before
-the reset. The engine cluster must restart
+``rst_n``. After the reset the unit holds its C credits (see Credits) and
+sends up to C words without waiting, so the traffic manager must then have C
+free entries and owe no credit for a word received before the reset. The engine cluster must restart
 the sequence numbers of every domain at 0 after ``rst_n``, because every
 domain then expects sequence 0.
 
@@ -184,9 +186,12 @@ it has received words. The credit loop is 6 cycles when the traffic manager
 returns a credit in the cycle after it samples the word, so it may take up to
 C - 5 cycles (11 with 16 credits, 7 with 12) and still keep one word per
 cycle. A slower return lowers the rate to C words per loop. Release 1.3.1
-tells itself by ``ID``, which reads 0x524F4202 there and 0x524F4201 before. With in-order traffic a credit pause of any length loses nothing,
-because the unit stages up to 128 descriptors and then lowers ``cmp_ready``.
-Completions that wait behind a gap in their domain's ring do not lower it.
+tells itself by ``ID``, which reads 0x524F4202 there and 0x524F4201 before.
+With in-order traffic a credit pause of any length loses nothing, because the
+unit stages up to 128 descriptors and then lowers ``cmp_ready``. Completions
+that wait behind a gap in their domain's ring do not lower it. Once lowered
+in a pause, ``cmp_ready`` stays low after the pause until the descriptors
+ready in the rings have drained (interface specification, Completion port).
 
 From release 1.1 the unit never holds more than C credits. A credit that
 finds C held is discarded and sets ``STATUS`` bit 2 (credit overrun), which
@@ -207,7 +212,7 @@ Latencies
 Path                                                    Cycles
 ======================================================  ==========================
 completion at an idle head to its launch on egress      15 (bound 20)
-credit loop                                             6 (16 credits; 12 from 1.3.1)
+credit loop                                             6 (full rate up to C)
 register access                                         at most 24 ``reg_clk``
 counter read after a core reset                         at most 40 ``reg_clk``
 ``cmp_ready`` low after ``rst_n`` rises                 64 to 80

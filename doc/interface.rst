@@ -41,7 +41,9 @@ Port              Dir   Width  Clock        Budget              Edge
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 5 fF in the constraints. ``clk`` runs at 941 ps and ``reg_clk`` at 5 ns.
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. Traffic does not depend on
+``reg_clk``, which may stop while no register access is outstanding and
+``reg_rst_n`` is high.
 
 The unit has three modes, set by the pins below. Functional traffic runs only
 in ``func``.
@@ -78,22 +80,32 @@ Bits       Field
 ``cmp_ready`` is low for these causes only:
 
 * the core reset and the counter clear after it (see Resets),
-* back-pressure, while the staging buffer in front of egress is close to full
-  during a credit pause,
+* back-pressure, while more than 109 descriptors are granted and not yet
+  sent,
 * a memory test, from its start until the end of the next core reset.
 
-With credits returned at full rate and no memory test, ``cmp_ready`` stays
-high, and the unit takes one completion in every cycle. During a credit pause
-with in-order traffic, ``cmp_ready`` falls before the number of completions
-transferred since the pause began exceeds the words sent in it by more than
-192 (the 128 staging entries, the completions in flight and a margin), and
-rises again when credits return. A pause that begins with every credit held
-lets at most C words out (see Egress port), so at most 192 + C completions are
-taken in it: 208 with 16 credits, 204 with release 1.3.1's 12. In-order traffic loses nothing during a pause
-of any length. The bound holds for in-order traffic only. A completion that
-waits behind a gap in its ring does not count toward the hold, so with
-reordered traffic ``cmp_ready`` may stay high during a pause, and an arrival
-beyond its ring's window is dropped as late.
+While credits are returned at full rate, no backlog is left from a credit
+pause and no memory test runs, ``cmp_ready`` stays high, and the unit takes
+one completion in every cycle.
+
+Back-pressure begins only in a credit pause, when the granted descriptors
+fill the staging buffer in front of egress. Every word sent after the pause
+makes room for another grant, so back-pressure lasts until the descriptors
+ready in the rings have been granted and the count has fallen to 109. While
+credits return at full rate, egress sends one word in every cycle in that
+time.
+
+During a credit pause with in-order traffic, ``cmp_ready`` falls before the
+number of completions transferred since the pause began exceeds the words sent
+in it by more than 192 (the 128 staging entries, the completions in flight and
+a margin). Once the credits return at full rate, it rises within 40 cycles. A
+pause that begins with every credit held lets at most C words out (see Egress
+port), so at most 192 + C completions are taken in it: 208 with 16 credits,
+204 with release 1.3.1's 12. In-order traffic loses nothing during a pause of
+any length. The bound holds for in-order traffic only. A completion that waits
+behind a gap in its ring does not count toward the hold, so with reordered
+traffic ``cmp_ready`` may stay high during a pause, and an arrival beyond its
+ring's window is dropped as late.
 
 Ordering
 --------
@@ -151,15 +163,22 @@ sequence numbers and counts one timeout.
 The release partition grants at most once per cycle. It serves the ready
 domains in round-robin order of domain number and keeps a domain for up to
 ``BURST`` consecutive grants while it has descriptors ready. A lone ready
-domain is granted in every cycle. The interleaving of domains on egress
-follows from this rule and from cycle timing, and a testbench that checks each
-domain's own order need not predict it.
+domain is granted in every cycle. A descriptor counts as ready from the 3rd
+cycle after the state update that stores it. The arbiter sees at most 7
+descriptors of a domain at a time, and its own grants 4 cycles late, so a
+domain with fewer than ``BURST`` + 8 descriptors ready may end its burst
+early. While every waiting domain has at least ``BURST`` + 8 and the staging
+buffer has room, every burst is exactly ``BURST`` grants, and the bursts
+follow round-robin order. The interleaving of domains on egress follows from
+this rule and from cycle timing, and a testbench that checks each domain's own
+order need not predict it.
 
 Lost completions
 ~~~~~~~~~~~~~~~~
 
-Each domain has a loss timer. It restarts at 0 whenever E changes. It counts
-one per cycle while all of these hold:
+Each domain has a loss timer. It restarts at 0 whenever E changes. From the
+cycle after the state update that starts it, it counts one per cycle while
+all of these hold:
 
 * the head slot is empty,
 * another slot of the ring is filled or skipped, or the ahead record is valid,
@@ -168,10 +187,14 @@ one per cycle while all of these hold:
 When the timer has reached ``TIMEOUT`` the head is declared lost. A slice
 declares at most one loss in every four cycles, because the loss token turns
 round the four slices, so the unit declares at most one per cycle. The first
-loss of a slice waits at most 4 cycles for the token, and each further domain
-of the same slice whose timer has also reached ``TIMEOUT`` waits 4 cycles more.
-The token is also held back while a counter write-back is urgent (see the
-specification), which ordinary traffic never causes. A loss counts one timeout and then takes one of two forms:
+loss of a slice takes effect at a state update 1 to 4 cycles after its timer
+reaches ``TIMEOUT``, and each further domain of the same slice whose timer has
+also reached ``TIMEOUT`` waits 4 cycles more. The token is also held back
+while a counter write-back is urgent (see the specification), which ordinary
+traffic never causes. In an otherwise idle unit, a completion stored directly
+behind an empty head is therefore launched on egress ``TIMEOUT`` + 16 to
+``TIMEOUT`` + 19 cycles after its transfer. A loss counts one timeout and
+then takes one of two forms:
 
 * if the ring holds a filled or skipped slot, the head is retired (E + 1),
 * if the ring is empty and the ahead record is valid, E jumps to the recorded
@@ -184,11 +207,15 @@ or passes it (its offset from E is then outside 1 to 32,767). The record lets a 
 recover from a lost completion whose followers were dropped ahead of the
 window, which would otherwise block it until its sequence numbers wrap.
 
-Timers are frozen in every cycle in which ``cmp_ready`` is low for
-back-pressure and for 8 cycles after it rises, so a completion that the
-engines held back during the pause reaches its slice before any timer moves
-on. A loss whose timer had already reached ``TIMEOUT`` before the freeze may
-or may not be declared during it.
+For back-pressure the timers are frozen in step with the completions. A timer
+counts at the first 3 edges after the edge that lowers ``cmp_ready``, while
+the completions already transferred reach the state update. It then does not
+count from the 4th edge after that fall up to and including the 11th edge
+after the edge that raises ``cmp_ready``. A completion that the engines held
+back and offer again as ``cmp_ready`` rises therefore meets its timer no
+further on than it would have with ``cmp_ready`` high, so the hold causes no
+loss of its own. A loss whose timer had already reached ``TIMEOUT`` before the
+freeze may or may not be declared during it.
 
 Egress port
 -----------
@@ -282,18 +309,18 @@ cycle, with the read data on ``reg_rdata`` for a read and 0 for a write.
 ``reg_rdata`` is not specified while ``reg_ack`` is low.
 
 Only one request is outstanding at a time. A request is outstanding from the
-edge that samples it up to and including the edge that samples its
-acknowledge. The master may make the next request at the first edge after the
-acknowledge. A request while another is outstanding is ignored and gets no
+edge that samples it up to and including the edge that launches its
+acknowledge, so the next request may be sampled at the edge that samples
+``reg_ack``. A request while another is outstanding is ignored and gets no
 acknowledge. Requests during the register reset are covered under Resets.
 
 ``reg_ack`` follows a request within 24 ``reg_clk`` cycles while the core is
-out of reset and not clearing its counters. An access that arrives while the
-core is in reset waits, and is acknowledged within 24 ``reg_clk`` cycles of the
-edge at which ``rst_n`` is sampled high. A counter read also waits for the counter clear, and is
-acknowledged within 40 ``reg_clk`` cycles of the edge at which ``rst_n`` is
-sampled high. Addresses must be word aligned, and the outcome of an access
-with ``reg_addr[1:0]`` other than 0 is not specified.
+out of reset. The counter clear after a core reset delays only counter reads.
+An access that arrives while the core is in reset waits, and is acknowledged
+within 24 ``reg_clk`` cycles of the edge at which ``rst_n`` is sampled high.
+A counter read made during the reset or the clear is acknowledged within 40
+``reg_clk`` cycles of that edge. Addresses must be word aligned, and the
+outcome of an access with ``reg_addr[1:0]`` other than 0 is not specified.
 
 Register map
 ~~~~~~~~~~~~
@@ -326,27 +353,30 @@ Address  Name             Access  Reset value   Reset by        Contents
 0x1204   lates            RO      0             ``rst_n``       word 0x1204 + 8d: late arrivals of d
 =======  ===============  ======  ============  ==============  ==========================================
 
-``TIMEOUT`` and ``BURST`` take effect within 8 cycles of the write. A new
-``TIMEOUT`` applies to running timers, so a timer that is already past a
-lowered value expires at its next token. A new ``BURST`` applies from the next
-grant and never reorders or loses a word.
+A write of ``TIMEOUT`` or ``BURST`` takes effect before the edge that launches
+its ``reg_ack``. A new ``TIMEOUT`` applies to running timers, so a timer that
+is already past a lowered value expires at its next token. A new ``BURST``
+applies from the next grant and never reorders or loses a word.
 
 ``STATUS`` bit 2 is set by every discarded credit (see Egress port) and is
 cleared by a write with bit 2 at 1 and by ``reg_rst_n``. It is kept through
-core resets, like the march results. Bits 0 and 1 follow the unit, and writes
-to them are ignored. A write that clears bit 2 in the cycle in which a
-discarded credit sets it leaves the bit set. At the ports this means that a
-discarded credit sampled at least 4 cycles before the ``reg_clk`` edge that
-samples the clearing request is cleared by it, one sampled after the edge that
-raises the write's ``reg_ack`` leaves bit 2 set, and for one in between the
-order is free. A read whose request is sampled at least 4 cycles after a
+core resets, like the march results. Bits 0 and 1 show the unit at one core
+cycle between the request and the acknowledge, and writes to them are ignored.
+Bit 0 is 1 in the cycle before each cycle in which ``cmp_ready`` is low for
+the counter clear or back-pressure. A write that clears bit 2 in the cycle in
+which a discarded credit sets it leaves the bit set. At the ports this means
+that a discarded credit sampled at least 4 cycles before the ``reg_clk`` edge
+that samples the clearing request is cleared by it, one sampled after the edge
+that raises the write's ``reg_ack`` leaves bit 2 set, and for one in between
+the order is free. A read whose request is sampled at least 4 cycles after a
 discarded credit returns bit 2 set unless a clear has taken effect since.
 
 ``BIST_STATUS`` bit 0 follows the march controller, which the core reset
-clears. Bits 1 and 2 are held until the next march starts or ``reg_rst_n`` is
-applied. ``BIST_FAIL0``, ``BIST_FAIL1`` and ``BIST_CYCLES`` are not specified
-from the start of a march until it is done. When it is done they hold its
-result, and they keep it through the core reset that must follow.
+clears. A march start clears ``BIST_STATUS`` bits 1 and 2, ``BIST_FAIL0``,
+``BIST_FAIL1`` and ``BIST_CYCLES``, so they read 0 until the march is done,
+and they stay 0 after a march that a core reset aborted. When the march is
+done they hold its result, and they keep it through the core reset that must
+follow, until the next march starts or ``reg_rst_n`` is applied.
 
 Counters
 ~~~~~~~~
@@ -390,7 +420,11 @@ core reset must follow it before traffic. From the edge that launches the
 acknowledge of the starting write until the end of that core reset,
 ``cmp_ready`` is low and ``egr_valid`` is low. Counters must not be read in
 that time, because their values are not specified. A core reset during a march
-aborts it, and done stays 0.
+aborts it, and done stays 0. A start that is performed just before a core
+reset (see Requests that meet) leaves no march running after that reset and
+needs no further one. ``cmp_ready`` then rises at the end of the reset's
+counter clear, as after any core reset, so it can be high when the
+acknowledge is launched.
 
 Scan
 ----
@@ -431,7 +465,7 @@ minimum length            16 ``clk`` cycles                     4 ``reg_clk`` cy
                                                                 running
 clears                    rings, E (0), timers, ahead records,  ``TIMEOUT`` (1024), ``BURST`` (8),
                           every pipeline, staging buffer,       ``BIST_STATUS`` bits 1 and 2,
-                          arbiter, credits (to 16), counters    ``BIST_FAIL0``, ``BIST_FAIL1``,
+                          arbiter, credits (to C), counters     ``BIST_FAIL0``, ``BIST_FAIL1``,
                           (0, by the clear), march controller   ``BIST_CYCLES``, ``STATUS`` bit 2,
                                                                 both halves of the register handshake
 keeps                     ``TIMEOUT``, ``BURST``, march         traffic, counters, a running march
@@ -442,9 +476,12 @@ completion port           ``cmp_ready`` low, rises 64 to 80     not affected
 egress port               ``egr_valid`` low until the first     not affected
                           word after the reset. Credits during
                           the reset are ignored
-register port             requests are taken and wait for the   requests ignored during the reset,
-                          end of the reset                      accepted from the 4th ``reg_clk``
-                                                                edge after ``reg_rst_n`` is high
+register port             requests are taken and wait for the   requests ignored during the reset
+                          end of the reset (see Requests that   and at the first 2 ``reg_clk`` edges
+                          meet)                                 after ``reg_rst_n`` rises. At the 3rd
+                                                                edge a request is ignored or
+                                                                performed, and from the 4th it is
+                                                                performed
 ========================  ====================================  ====================================
 
 After a core reset every domain expects sequence 0. The counter clear takes
@@ -458,8 +495,8 @@ or may not have taken effect, but ``TIMEOUT`` and ``BURST`` hold their reset
 values after the reset in either case. A counter read that was already passed
 to the core runs to its end there and its result is discarded. An access made
 after the reset then waits up to 64 core cycles longer. A counter read that
-the core reset cuts off is made again after the clear and returns the count
-after the reset.
+the core reset cuts off in the release partition is made again after the
+clear and returns the count after the reset.
 
 The two resets together act as each does alone. The register port accepts
 requests from the 4th ``reg_clk`` edge after ``reg_rst_n`` is high, and they
@@ -502,8 +539,8 @@ counter read and update of the same word   the read returns the word with every 
                                            in flight is free within the bounds under Counters
 counter read during the clear after a      waits for the clear, returns 0 plus events after it
 core reset
-``TIMEOUT`` or ``BURST`` write during      takes effect within 8 cycles, nothing lost or
-traffic                                    reordered
+``TIMEOUT`` or ``BURST`` write during      takes effect before its ``reg_ack`` is launched,
+traffic                                    nothing lost or reordered
 march start during traffic                 words launched before the acknowledge of the start
                                            are correct words in domain order. After it egress
                                            and completions stop until a core reset. The words
@@ -513,7 +550,7 @@ march start while the core is in reset     waits, then starts when the reset end
 credit returned in the 8 cycles after      order free: judged as in traffic (taken, or
 ``rst_n`` falls                            discarded with ``STATUS`` bit 2 set) or ignored
 credit returned while ``rst_n`` is low      ignored, ``STATUS`` bit 2 unchanged. The unit holds
-(after those 8 cycles)                     C credits after the reset (16, or 12 from 1.3.1)
+(after those 8 cycles)                     C credits after the reset
 credit returned in the 8 cycles after      order free: ignored, or discarded with ``STATUS``
 ``rst_n`` rises                            bit 2 set. The traffic manager must not return one,
                                            because it has received no word
@@ -535,9 +572,19 @@ after it rises
 write to ``STATUS`` during a core reset    waits, like every access, and takes effect after the
                                            reset
 register request while one is outstanding  ignored, no acknowledge
-request while ``reg_rst_n`` is low or in   ignored, no acknowledge. The master must not make it
-the 3 ``reg_clk`` cycles after it rises
+request while ``reg_rst_n`` is low or      ignored with no acknowledge, except that one at the
+before the 4th ``reg_clk`` edge after it   3rd edge may be performed instead (see Resets). The
+rises                                      master must not make it
 ``reg_rst_n`` during an access             as under Resets
-``rst_n`` during an access                 the access waits and completes after the reset. A
-                                           counter read returns the count after the clear
+``rst_n`` falling from 3 cycles before     order free. The access is either performed before
+the ``reg_clk`` edge that samples a        the reset or waits and is performed after it.
+request up to the edge that samples its    Performed before, a read returns the value before
+``reg_ack``                                the reset, and a march start leaves no march running
+                                           after the reset (see Memory test), with the march
+                                           results cleared, or unchanged if the reset stops the
+                                           start before the march controller. Performed after,
+                                           a counter read returns the count after the clear,
+                                           and a march starts when the reset ends
+request made while ``rst_n`` has been low  waits and is performed after the reset. A counter
+for longer                                 read returns the count after the clear
 =========================================  ====================================================

@@ -188,16 +188,18 @@ free, the partition raises ``cmp_hold`` and the top lowers ``cmp_ready``. The
 credits run ``cmp_ready`` fell 119 cycles into a credit pause with one domain
 at full rate.
 
-The credit counter is reset to ``EGRESS_CREDITS`` (16; 12 from release 1.3.1), which must equal the
-traffic manager's buffer depth. It rises by one in each cycle in which the
+The credit counter is reset to ``EGRESS_CREDITS`` (C), which must equal the
+traffic manager's buffer depth. The interface specification gives C for each
+release (Egress port). The counter rises by one in each cycle in which the
 credit returns and falls by one for each word sent. The credit loop, from the
 launch of a word to the launch of the word that uses its returned credit,
 passes the top credit register, the release credit register, the counter, the
 release egress register and the top egress register. It is 6 cycles when the
 traffic manager returns the credit in the cycle after it samples the word.
-Full rate needs a loop of at most 16 cycles, so the traffic manager may return
-each credit up to 10 cycles later than that. The credits run keeps one word
-per cycle with every credit 4 cycles late.
+Full rate needs a loop of at most C cycles, so the traffic manager may return
+each credit up to C - 6 cycles later than that, within C - 5 cycles of
+sampling the word. The credits run keeps one word per cycle with every credit
+4 cycles late.
 
 Counters
 ~~~~~~~~
@@ -314,22 +316,26 @@ is still transferred. No stage behind the input register can stall, because
 the slices never stall their feed, so that completion always flows on. Each
 cause of a fall allows for it. The hold leaves 19 staging entries, a core
 reset discards whatever is in flight, and a march stops traffic until the next
-core reset. ``cmp_ready`` therefore depends only on the
-core reset, ``cmp_hold`` and the march. The top freezes the loss timers
-(``arr_paused``) while ``cmp_hold`` keeps ``cmp_ready`` low and for 8 cycles
-after it rises.
+core reset. ``cmp_ready`` therefore depends only on the core reset,
+``cmp_hold`` and the march. The top also drives the loss-timer freeze
+(``arr_paused``, see Special cases, Lost completions).
 
 The register port crosses into ``clk`` by a four-phase handshake. The front
 end raises a request level with the address and data held, the ``clk`` half
 sees it through a synchronizer, performs the access and raises an acknowledge
 level with the read data held, and the front end sees that through its own
 synchronizer, pulses ``reg_ack`` and drops the request. The ``clk`` half drops
-the acknowledge when it sees the request low. After either reset the front end
-ignores an acknowledge until it has seen it low. The tracker of a counter read
-passed to the release partition belongs to the core and is reset by ``rst_n``,
-because its partner is. ``TIMEOUT``, ``BURST`` and the march results are reset
-by ``reg_rst_n`` only, so they survive the core reset that must follow a
-march.
+the acknowledge when it sees the request low. From the edge after the one that
+pulses ``reg_ack``, the front end takes a new request and holds it until it
+has seen the acknowledge low, and after either reset it likewise ignores an
+acknowledge until it has seen it low. The handshake is not reset by ``rst_n``,
+so an access that the ``clk`` half performs in the cycles before the core
+reset reaches the register block keeps its effect, and its acknowledge crosses
+back at its usual time. The tracker of a counter read passed to the release
+partition belongs to the core and is reset by ``rst_n``, because its partner
+is, and a read that it drops is made again after the clear. ``TIMEOUT``,
+``BURST`` and the march results are reset by ``reg_rst_n`` only, so they
+survive the core reset that must follow a march.
 
 ``reg_rst_n`` is synchronized into ``reg_clk`` for the front end, and the
 output of that synchronizer is synchronized again into ``clk`` for the ``clk``
@@ -396,9 +402,17 @@ sequence plus one and one timeout is counted.
 The timers are frozen while the unit itself holds off completions. Without
 the freeze, a credit pause longer than the timeout with a gap at a domain's
 head would declare the head lost while its completion waited at the port for
-``cmp_ready``. The freeze lasts 8 cycles after ``cmp_ready`` rises, which covers
-the 4 cycles from the port to the state update, with margin for the registers
-that carry ``arr_paused`` to the slices.
+``cmp_ready``. The hold reaches the timers through four registers
+(``held_off`` and ``in_paused`` in ``rob_ingress``, the feed register's
+``arr_paused`` and ``paused`` in ``rob_slot_state``), and ``in_paused`` stays
+high 8 cycles longer than ``held_off``. A timer therefore still counts at
+the 3 edges after the edge that lowers ``cmp_ready`` and stops from the 4th
+edge after it up to and including the 11th edge after the edge that raises
+``cmp_ready``. The state update lags the port by 4 cycles, so the freeze is in
+step with the completions. It starts at the state update of the last
+completion transferred before ``cmp_ready`` falls, and a completion that was
+held back and is offered again as ``cmp_ready`` rises meets its timer no
+further on than it would have with ``cmp_ready`` high.
 
 Credit pauses
 ~~~~~~~~~~~~~
@@ -417,6 +431,15 @@ completion that waits behind a gap in its ring is not granted, so reordered
 traffic can go on filling rings during a pause without raising ``cmp_hold``,
 and an arrival beyond a ring's window is then dropped as late, as it would be
 outside a pause.
+
+The hold does not end when the credits return. Each word sent then makes
+room for another grant from the rings, so the grants outstanding stay above
+109 until the descriptors ready in the rings have been granted. With
+in-order traffic the rings hold few of them and ``cmp_ready`` rises soon
+after the return, but a backlog of reordered completions in many domains
+keeps it low until that backlog has gone. The engines are held in that time,
+because completions taken while it drains could overrun the window of an
+in-order domain that the round robin serves rarely.
 
 Resets
 ~~~~~~
@@ -449,7 +472,10 @@ request reaches it through its own synchronizer within 2 core cycles. Four
 both halves in reset together, so the minimum length of ``reg_rst_n`` is 4
 ``reg_clk`` cycles, with ``clk`` running. A counter read already in the
 release partition outlives the register reset and is discarded by the core's
-tracker.
+tracker. After the rise the front end first takes a request at the 3rd
+``reg_clk`` edge, or at the 4th when the synchronizer's first flop goes
+metastable. The ``clk`` half, 3 core cycles behind it, is then out of reset
+before such a request can reach it.
 
 Memory test
 ~~~~~~~~~~~
