@@ -27,6 +27,12 @@ read_spef $::env(SPEF)
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEWS)/${level}_$corner.lib
+
+# the sign-off view also carries scan_en, which the layout's view leaves
+# out: the top's layout is built against the first, and its sign-off times
+# scan_en into the partition through the second
+unset_case_analysis [get_ports scan_en]
+write_timing_model $::env(VIEWS)/${level}_signoff_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$level.lef
 }

@@ -54,6 +54,13 @@ names = [
 ]
 reason = "each slice reports 16 local domains, and the run report of local domain 15 is unused while DOMAINS_PER_SLICE is 15"
 
+# scan_en in shift keeps 2 ns of the 10 ns cycle inside the partition, and
+# the top delivers it no earlier than 70 ps after the partition's mean clock
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.070, 7.972]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

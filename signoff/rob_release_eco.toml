@@ -26,6 +26,13 @@ model = ["model/sram/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["model/sram/fakeregfile_64x64.sv"]
 
+# scan_en in shift keeps 2 ns of the 10 ns cycle inside the partition, and
+# the top delivers it no earlier than 70 ps after the partition's mean clock
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.070, 7.972]
+
 # ports are registered on both sides. The release partition keeps 200 ps of the
 # 913 ps left after uncertainty for its own pin paths, and 713 ps lie outside.
 [[timing.port]]

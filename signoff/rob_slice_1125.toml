@@ -32,6 +32,13 @@ model = ["model/sram/fakeregfile_64x64.sv"]
 # the port budgets of every pin stand in the included budgets file, written
 # with the constraints' pin budgets
 
+# scan_en in shift keeps 2 ns of the 10 ns cycle inside the partition, and
+# the top delivers it no earlier than 70 ps after the partition's mean clock
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.070, 7.972]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

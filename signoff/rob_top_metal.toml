@@ -34,14 +34,14 @@ model = ["model/sram/fakeregfile_64x64.sv"]
 name = "rob_slice"
 lef = "build/views/rob_slice.lef"
 gds = "build/rob_slice/final.gds"
-lib = { slow = "build/views/rob_slice_slow.lib", typical = "build/views/rob_slice_typical.lib", fast = "build/views/rob_slice_fast.lib" }
+lib = { slow = "build/views/rob_slice_signoff_slow.lib", typical = "build/views/rob_slice_signoff_typical.lib", fast = "build/views/rob_slice_signoff_fast.lib" }
 report = "build/signoff/rob_slice_1125/report.json"
 
 [[macro]]
 name = "rob_release"
 lef = "build/views/rob_release.lef"
 gds = "build/rob_release/final.gds"
-lib = { slow = "build/views/rob_release_slow.lib", typical = "build/views/rob_release_typical.lib", fast = "build/views/rob_release_fast.lib" }
+lib = { slow = "build/views/rob_release_signoff_slow.lib", typical = "build/views/rob_release_signoff_typical.lib", fast = "build/views/rob_release_signoff_fast.lib" }
 report = "build/signoff/rob_release_metal/report.json"
 
 # the scan ports carry data only in shift. In the other modes they keep a

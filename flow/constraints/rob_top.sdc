@@ -47,9 +47,8 @@ if {$mode eq "func"} {
   # resets reach the logic
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # every flop loads from its chain neighbour and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
-  # the reset distribution registers are held inactive
+  # the reset distribution registers are held inactive. scan_en is left
+  # free, so that its changes between shift and capture are timed
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # scan_en changes only between shift and capture at the 10 ns shift clock,
@@ -114,6 +113,13 @@ set_input_delay {*}$core -max 2250 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$register -max 2250 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+# the tester changes scan_en once for both shift clocks, so each clock's
+# registers take it against their own clock. The crossing bounds serve the
+# functional data between the clocks and would time it against the other.
+if {$mode eq "shift"} {
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+}
 set_input_delay {*}$core -max $test_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$register -max $test_budget [get_ports "scan_in\[$register_chain\]"]

@@ -37,9 +37,6 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports bist_sel]
   # the march runs with scan off
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # every flop loads from its chain neighbour and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -95,8 +92,13 @@ dict for {name budget} $pin_budgets {
 }
 
 # scan enable
+# scan_en changes only between shift and capture, at the 10 ns shift clock,
+# so the layout holds it low and buffers its tree by load and slew alone. In
+# shift it keeps 2 ns of the cycle inside the partition, and the top delivers
+# it no earlier than 70 ps after the partition's mean clock.
 if {$mode eq "merged"} {
-  # scan_en changes only between shift and capture at the 10 ns shift clock,
-  # so the layout holds it low and buffers its tree by load and slew alone
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {$period - 28.0 - 2000.0}] [get_ports scan_en]
+  set_input_delay {*}$outside -min 70.0 [get_ports scan_en]
 }
