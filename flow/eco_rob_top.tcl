@@ -75,4 +75,20 @@ set merged [eco_net eco_read_data_2_next]
 eco_cell OR2x2_ASAP7_75t_R eco_status_read_merge [list A $read_next B $read_flag Y $merged]
 eco_connect $neighbour D $merged
 
+# scan_en hold in shift: the pin's first loads take it too early for the
+# scan enables of the latest-clocked registers, so a chain of buffers now
+# stands between the pin and its tree
+set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set loads [$port_net getITerms]
+set delayed [eco_net eco_scan_en_delayed]
+foreach iterm $loads {
+  eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $delayed
+}
+set net $port_net
+for {set stage 1} {$stage <= 6} {incr stage} {
+  set next [expr {$stage < 6 ? [eco_net eco_scan_en_delay$stage] : $delayed}]
+  eco_cell BUFx2_ASAP7_75t_R eco_scan_en_delay_buffer$stage [list A $net Y $next]
+  set net $next
+}
+
 puts "eco: [llength $::eco_cells] cells added"

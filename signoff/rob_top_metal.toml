@@ -178,7 +178,7 @@ max = 0
 # the nets that the edits join (metal_nets.txt of the ECO run)
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 24
 
 # release 1.3 less 5 ps
 [[goal]]
