@@ -152,3 +152,37 @@ proc eco_scan_insert {inst neighbour} {
   eco_connect $inst SE [[$neighbour findITerm SE] getNet]
   eco_connect $neighbour SI [[$inst findITerm QN] getNet]
 }
+
+# a scan enable taken straight from the scan_en pin moves to the tree's
+# nearest scan enable net, so that the pin meets buffers alone
+proc eco_scan_enable_off_pin {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SE"} continue
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_d 1e18
+    foreach other [$block getInsts] {
+      set enable [$other findITerm SE]
+      if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [[$enable getNet] getName] eq [$port_net getName]} continue
+      set other_box [$other getBBox]
+      set d [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+      if {$d < $best_d} {
+        set best [$enable getNet]
+        set best_d $d
+      }
+    }
+    if {$best eq ""} {
+      error "no scan enable net of the tree for [$inst getName]"
+    }
+    eco_connect $inst SE $best
+    puts "eco: [$inst getName]/SE moves from the scan_en pin to [$best getName]"
+    incr moved
+  }
+  return $moved
+}

@@ -65,4 +65,8 @@ foreach pipe {0 1} {
   eco_connect [eco_inst $valid] D $held
 }
 
+# scan_en, timed in shift, reaches a scan enable straight from the pin,
+# which must meet a buffer first
+eco_scan_enable_off_pin
+
 puts "eco: [llength $::eco_cells] cells added"

@@ -405,6 +405,38 @@ proc metal_take_driver {net} {
   $driver disconnect
 }
 
+# a scan enable taken straight from the scan_en pin moves to the tree's
+# nearest scan enable net, so that the pin meets buffers alone
+proc metal_scan_enable_off_pin {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SE"} continue
+    set inst [$iterm getInst]
+    lassign [metal_center $inst] x y
+    set best ""
+    set best_d 1e18
+    foreach other [$block getInsts] {
+      set enable [$other findITerm SE]
+      if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [[$enable getNet] getName] eq [$port_net getName]} continue
+      lassign [metal_center $other] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$d < $best_d} {
+        set best [$enable getNet]
+        set best_d $d
+      }
+    }
+    if {$best eq ""} {
+      error "metal: no scan enable net of the tree for [$inst getName]"
+    }
+    metal_connect $iterm $best
+    puts "metal: [$inst getName]/SE moves from the scan_en pin to [$best getName]"
+    incr moved
+  }
+  return $moved
+}
+
 # --- the edits ---------------------------------------------------------------
 
 source $::env(EDITS)

@@ -95,7 +95,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 30
 
 # release 1.0.1 less 5 ps
 [[goal]]

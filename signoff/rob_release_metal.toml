@@ -99,10 +99,11 @@ figure = "cells_resized"
 max = 0
 
 # the nets that the edits join (metal_nets.txt of the ECO run): the four
-# spares' tie nets, the moved literals, the data inputs and the reset taps
+# spares' tie nets, the moved literals, the data inputs, the reset taps, and
+# the scan_en pin's net and the tree net that takes its one scan enable
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 18
 
 # release 1.3 less 5 ps
 [[goal]]

@@ -31,7 +31,7 @@ name = "rob_slice"
 lef = "build/views/rob_slice.lef"
 gds = "build/rob_slice/final.gds"
 lib = { slow = "build/views/rob_slice_signoff_slow.lib", typical = "build/views/rob_slice_signoff_typical.lib", fast = "build/views/rob_slice_signoff_fast.lib" }
-report = "build/signoff/rob_slice/report.json"
+report = "build/signoff/rob_slice_eco/report.json"
 
 [[macro]]
 name = "rob_release"

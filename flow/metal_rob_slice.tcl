@@ -1,0 +1,4 @@
+# release 1.3.1 at the slice: scan_en, timed in shift, reaches a scan enable
+# straight from the pin, which must meet a buffer first
+set moved [metal_scan_enable_off_pin]
+puts "metal: $moved scan enables moved off the scan_en pin"

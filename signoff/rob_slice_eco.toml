@@ -1,0 +1,80 @@
+# release 1.1 at the slice: release 1.0.1's routed slice with its one scan
+# enable on the scan_en pin moved to the tree (tools/eco.mk,
+# flow/eco_rob_slice.tcl). It runs from release 1.1's patched copy, whose
+# build holds the ECO'd layout and links release 1.0.1's build as build/base.
+include = "signoff/rob_slice.limits.toml"
+design = "designs/rob_slice.json"
+
+[files]
+synth = "build/rob_slice/synth/rob_slice.v"
+def = "build/rob_slice/final.def"
+gds = "build/rob_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rob_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/sram/fakeregfile_128x64.sv"]
+
+# the release partition's counter macros stand in the bench around the slice
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/sram/fakeregfile_64x64.sv"]
+
+# scan_en in shift keeps 2 ns of the 10 ns cycle inside the partition, and
+# the top delivers it no earlier than 70 ps after the partition's mean clock
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.070, 7.972]
+
+# ports are registered on both sides. The slice keeps 200 ps of the
+# 913 ps left after uncertainty for its own pin paths, and 713 ps lie outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.713]
+output_ns = [0.0, 0.713]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, so the synthesized netlist has the scan ports unconnected"
+
+[frozen]
+start = "build/base/rob_slice/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the scan_en pin's net and the tree net that takes the moved scan enable
+[[goal]]
+figure = "nets_rerouted"
+max = 2
+
+# release 1.0.1 less 5 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.006828
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.001311
