@@ -5,11 +5,11 @@ ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(ECO_DIR)/build
 ECO_PATCHES := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
-ECO_LEVELS := rob_release rob_top
+ECO_LEVELS := rob_slice rob_release rob_top
 eco_results = $(ECO_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ECO_THREADS ?= 8
-ECO_SIGNOFF := rob_release_eco rob_top_eco
-ECO_SIGNOFF_ALL := rob_slice $(ECO_SIGNOFF)
+ECO_SIGNOFF := rob_slice_eco rob_release_eco rob_top_eco
+ECO_SIGNOFF_ALL := $(ECO_SIGNOFF)
 
 # in the copy the layout stages count as done, since its build holds the
 # ECO'd results; LAYOUT_KEPT (tools/flow.mk) does the same for synthesis too,
@@ -22,7 +22,7 @@ ECO_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
   $(ECO_BUILD)/views/rob_slice.lef $(ECO_BUILD)/views/rob_release.lef
 
-.PHONY: eco eco-src eco-synth eco-rob_release eco-rob_top eco-views eco-equivalence
+.PHONY: eco eco-src eco-synth eco-rob_slice eco-rob_release eco-rob_top eco-views eco-equivalence
 
 # patched copy of the tracked files, with the 1.0.1 build beside it as base
 eco-src:
@@ -36,16 +36,10 @@ eco-src:
 	@ln -sfn $(BUILD_DIR) $(ECO_BUILD)/base
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_SRC)"
 
-# the slices stand as they are
-.PHONY: eco-slices
-eco-slices: eco-src views-rob_slice
-	@mkdir -p $(ECO_BUILD)/views
-	@cp $(BUILD_DIR)/views/rob_slice.lef $(BUILD_DIR)/views/rob_slice_*.lib $(BUILD_DIR)/views/rob_slice.stamp $(ECO_BUILD)/views/
-	@ln -sfn $(BUILD_DIR)/rob_slice $(ECO_BUILD)/rob_slice
 
 # the patched RTL synthesized, as the reference of the equivalence checks
 eco-synth: eco-rob_release
-	@$(ECO_MAKE) $(ECO_LAYOUT_KEEP) synth-rob_release synth-rob_top
+	@$(ECO_MAKE) $(ECO_LAYOUT_KEEP) synth-rob_slice synth-rob_release synth-rob_top
 
 # the ECO on a level's routed database: $(call eco_level,LEVEL,TOP LAYER,DATABASE)
 define eco_level
@@ -68,7 +62,17 @@ define eco_level
 	@$(PYTHON_EXE) $(FLOW_ROOT)/flow/stream_gds.py $(call eco_results,$(1))/6_final.gds $(ECO_BUILD)/$(1)/final.gds
 endef
 
-eco-rob_release: eco-slices final-rob_release
+# the slice keeps its cells: its one scan enable on the scan_en pin moves
+# to the tree
+eco-rob_slice: eco-src final-rob_slice
+	@if [ -L $(ECO_BUILD)/rob_slice ]; then rm $(ECO_BUILD)/rob_slice; fi
+	$(call eco_level,rob_slice,M6,ODB=$(call results,rob_slice)/6_final.odb)
+	@for corner in slow typical fast; do \
+	  LEVEL=rob_slice CORNER_NAME=$$corner VIEWS=$(ECO_BUILD)/views ODB=$(call eco_results,rob_slice)/6_final.odb \
+	  SPEF=$(call eco_results,rob_slice)/6_final.spef \
+	  $(LAYPNR) -exit $(FLOW_ROOT)/flow/write_views.tcl > $(ECO_BUILD)/views/rob_slice_$$corner.log 2>&1 || exit 1; done
+
+eco-rob_release: eco-rob_slice final-rob_release
 	$(call eco_level,rob_release,M6,ODB=$(call results,rob_release)/6_final.odb)
 	@for corner in slow typical fast; do \
 	  LEVEL=rob_release CORNER_NAME=$$corner VIEWS=$(ECO_BUILD)/views ODB=$(call eco_results,rob_release)/6_final.odb \

@@ -19,8 +19,10 @@ METAL_CELL_LEFS := $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(fl
   $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
 METAL_LIBS := $(foreach flavour,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(firstword $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib*)))))
+METAL_LEFS_rob_slice := $(METAL_CELL_LEFS)
 METAL_LEFS_rob_release := $(METAL_CELL_LEFS)
 METAL_LEFS_rob_top := $(METAL_CELL_LEFS) $(METAL_BUILD)/views/rob_slice.lef $(METAL_BUILD)/views/rob_release.lef
+METAL_LAYER_rob_slice := M6
 METAL_LAYER_rob_release := M6
 METAL_LAYER_rob_top := M7
 METAL_SCRIPTS := $(FLOW_ROOT)/flow/metal_eco.tcl $(FLOW_ROOT)/flow/metal_final.tcl $(FLOW_ROOT)/scripts/metal_splice.py \
@@ -61,12 +63,19 @@ metal-narrow-pins:
 	  { echo "FAIL metal: $(METAL_DIR)/pin_references.txt lacks a corner, mode or clock"; exit 1; }
 	@sort -o $(METAL_DIR)/pin_references.txt $(METAL_DIR)/pin_references.txt
 
-# the slice stands as release 1.3 built it
+# the slice keeps its cells and spares: its one scan enable on the scan_en
+# pin moves to the tree
 metal-slice: metal-src metal-base
 	@mkdir -p $(METAL_BUILD)/views
-	@cp $(GRADE_BUILD)/views/rob_slice.lef $(GRADE_BUILD)/views/rob_slice_*.lib $(GRADE_BUILD)/views/rob_slice.stamp $(METAL_BUILD)/views/
-	@ln -sfn $(GRADE_BUILD)/rob_slice $(METAL_BUILD)/rob_slice
 	@ln -sfn $(GRADE_BUILD) $(METAL_BUILD)/base
+	@if [ -L $(METAL_BUILD)/rob_slice ]; then rm $(METAL_BUILD)/rob_slice; fi
+	$(call metal_level,rob_slice)
+	@$(STAGE) $(METAL_BUILD)/views/rob_slice.stamp $(METAL_BUILD)/rob_slice/metal.stamp $(FLOW_ROOT)/flow/write_views.tcl -- \
+	  sh -c 'for corner in slow typical fast; do \
+	    LEVEL=rob_slice CORNER_NAME=$$corner VIEWS=$(METAL_BUILD)/views ODB=$(call metal_results,rob_slice)/6_final.odb \
+	    SPEF=$(call metal_results,rob_slice)/6_final.spef \
+	    $(LAYPNR) -exit $(METAL_SRC)/flow/write_views.tcl > $(METAL_BUILD)/views/rob_slice_$$corner.log 2>&1 || exit 1; done'
+	@python3 $(FLOW_ROOT)/scripts/lef_equal.py $(GRADE_BUILD)/views/rob_slice.lef $(METAL_BUILD)/views/rob_slice.lef
 
 # the ECO of one level on release 1.3's final DEF: edits and routing of the
 # joined nets (flow/metal_eco.tcl), the splice into the base DEF, the
@@ -75,7 +84,7 @@ metal-slice: metal-src metal-base
 define metal_level
 	@mkdir -p $(call metal_results,$(1)) $(METAL_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 	@$(STAGE) $(METAL_BUILD)/$(1)/metal.stamp $(GRADE_BUILD)/$(1)/final.def $(FLOW_ROOT)/flow/metal_$(1).tcl $(METAL_SCRIPTS) \
-	  $(if $(filter rob_top,$(1)),$(METAL_BUILD)/views/rob_release.lef $(METAL_BUILD)/rob_release/final.gds) -- \
+	  $(if $(filter rob_top,$(1)),$(METAL_BUILD)/views/rob_slice.lef $(METAL_BUILD)/rob_slice/final.gds $(METAL_BUILD)/views/rob_release.lef $(METAL_BUILD)/rob_release/final.gds) -- \
 	  sh -c 'LEVEL=$(1) DEF_IN=$(GRADE_BUILD)/$(1)/final.def LEFS="$(METAL_LEFS_$(1))" LIBS="$(METAL_LIBS)" \
 	      EDITS=$(FLOW_ROOT)/flow/metal_$(1).tcl OUT_DEF=$(METAL_BUILD)/$(1)/metal_routed.def \
 	      NETS_OUT=$(METAL_BUILD)/$(1)/metal_nets.txt TOP_LAYER=$(METAL_LAYER_$(1)) \
@@ -118,7 +127,7 @@ metal-rob_top: metal-rob_release
 
 # the patched RTL synthesized, as the reference of the equivalence checks
 metal-synth: metal-src
-	@$(METAL_MAKE) $(ECO_LAYOUT_KEEP) synth-rob_release synth-rob_top
+	@$(METAL_MAKE) $(ECO_LAYOUT_KEEP) synth-rob_slice synth-rob_release synth-rob_top
 
 metal: metal-rob_top metal-synth
 
@@ -126,7 +135,7 @@ metal: metal-rob_top metal-synth
 # layout, run again because it compiles the changed package; the release
 # partition and the top in their metal configurations; then the project's
 # own checks on the ECO'd unit, the equivalence runs and the mask list
-METAL_SIGNOFF := rob_slice_1125 rob_release_metal rob_top_metal
+METAL_SIGNOFF := rob_slice_metal rob_release_metal rob_top_metal
 METAL_CHECKS := $(filter-out handoff,$(GRADE_CHECKS)) check-metal-equivalence check-metal-layers handoff
 
 .PHONY: signoff-1.3.1 check-metal-equivalence check-metal-layers
