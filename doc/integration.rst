@@ -141,9 +141,9 @@ pin, both at the slow corner with derates.
 Beside each port group is the worst slack of the paths through it in the
 flat timing of the routed unit, over the modes ``func``, ``mbist`` and
 ``shift`` and, for the slices, over the four instances. The last column names
-the instance and mode of the worst setup path. ``scan_en`` is held constant in
-every mode, so no timed path passes it. The figures through the register
-files are estimates.
+the instance and mode of the worst setup path. ``scan_en`` is left out: it is
+timed in ``shift`` only, with the budgets that the test manual gives (Scan).
+The figures through the register files are estimates.
 
 .. include:: tables/partition_budgets.rst
 
@@ -516,14 +516,15 @@ reads ``ID`` can tell the two releases apart.
 
 The unit drops into the same place as release 1.3. The outline, the die pins,
 the bump grid, the power grid, the clock tree and every cell and its place
-are release 1.3's, and the release partition's LEF equals release 1.3's. Only
-wires and vias differ, on the layers that the run record lists as the masks
-to be made, none of them below V1. The release partition's timing views, the
-top's and the partition's GDS, netlists, SPEF and the unit's Liberty are new;
-the scan chains and their order are unchanged. ``make signoff`` builds
+are release 1.3's, and the partitions' LEFs equal release 1.3's. Only wires
+and vias differ, on the layers that the run record lists as the masks to be
+made, none of them below V1. The partitions' timing views, every level's GDS,
+netlists and SPEF and the unit's Liberty are new; the scan chains and their
+order are unchanged. ``make signoff`` builds
 release 1.3.1 in ``build/release_1.3.1``, and ``make -C build/release_1.3.1/src
 BUILD_DIR=$PWD/build/release_1.3.1/build LAYOUT_KEPT=1 HANDOFF_LIMITS=_1125
 handoff`` writes its views to ``build/release_1.3.1/build/handoff``, in the
 same files and formats as release 1.3's. The ECO used 4 of the release
-partition's 168 spare cells and 7 of the top's 708; the slices' 216 are
-untouched, and every group is still in place for a later fix.
+partition's 168 spare cells and 11 of the top's 708, 4 of them for the
+``scan_en`` delay, and none of the slices' 216; every group is still in place
+for a later fix.

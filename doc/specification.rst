@@ -985,8 +985,11 @@ Release 1.1 ECO
 Release 1.1 changes the function of release 1.0.1 by an ECO on its routed
 databases. The frozen RTL and scripts still build release 1.0.1, and the
 change is a patch in ``eco/`` that the build applies to a copy of the
-checkout (``tools/eco.mk``). The slices are not touched, so their 1.0.1 GDS
-and sign-off runs stand.
+checkout (``tools/eco.mk``). The slices keep their function, and an ECO of
+their own moves in metal the one scan enable that takes ``scan_en`` straight
+from the pin onto the pin's tree, so that the pin meets buffers alone when
+``scan_en`` is timed in ``shift`` (test manual, Scan). The release partition's
+ECO makes the same move.
 
 ======================  ============================================================
 Unit                    Change
@@ -1013,8 +1016,11 @@ beside the counter block's acknowledge register, whose port is on the same
 edge, so that the long wire is the flop's input with a whole cycle. The top
 gains 16 cells: the decode of a ``STATUS`` access, the flag's scan flop with
 its set, clear and reset gates, and a gate that ORs the flag into bit 2 of
-the read data register. Each new flop is a scan flop, joins the chain of its
-neighbour and takes that neighbour's clock leaf and scan enable. Existing
+the read data register. Six buffers between the ``scan_en`` pin and its tree
+bring the top to 22 cells, so that ``scan_en`` meets hold in ``shift`` at the
+scan enables that the pin reaches first (test manual, Scan). Each new flop is
+a scan flop, joins the chain of its neighbour and takes that neighbour's clock
+leaf and scan enable. Existing
 cells are locked while the new ones are placed in free sites, and only the
 nets that the edits join are routed again, apart from two neighbouring nets
 of the top that the router moved (see the run record).
@@ -1041,8 +1047,8 @@ Nothing else changes at the ports or registers. The base layers of release
 test patch (``eco_1_3_1/tests.patch``) states 12 and 0x524F4202 in the bench
 as the specification's figures, fails when the package differs from them, and
 adds the phases of the change. The build applies both to a copy after release
-1.1's two patches and the grade's test patches (``tools/metal.mk``); the slices
-are not touched.
+1.1's two patches and the grade's test patches (``tools/metal.mk``). The slices
+keep their function and gain only the scan enable move in the table below.
 
 ==================  ================================================================
 Level               Edit
@@ -1066,6 +1072,14 @@ Level               Edit
                     two hold buffers that it replaces in the path; bit 1 gets a
                     spare OR2 on the shallowest input of the OR gate that forms
                     its read value. 7 spares.
+``scan_en``         At the top, the buffers of the four spare groups nearest the
+                    ``scan_en`` pin, each the nearest to the last, stand between
+                    the pin and its tree, so that ``scan_en`` meets hold in
+                    ``shift`` at the scan enables that the pin reaches first.
+                    4 spares. In the slice and the release partition, the one
+                    scan enable that takes ``scan_en`` straight from the pin
+                    moves to the pin's tree, so that the pin meets buffers
+                    alone. No spare.
 ==================  ================================================================
 
 The edits (``flow/metal_rob_release.tcl``, ``flow/metal_rob_top.tcl``) run on
