@@ -217,20 +217,19 @@ functional use     0            0              ``clk`` 941 ps, ``reg_clk`` 5 ns
 =================  ===========  =============  ==================================
 
 The shift frequency is 100 MHz, the period of the ``shift`` mode's clocks in
-the locked sign-off limits. Both clocks run in shift, because chain 97 runs on
-``reg_clk`` and all the others on ``clk``. A full load and unload takes 227
-shift cycles, 2.27 us. In ``shift`` the scan inputs and outputs and
-``scan_en`` are timed with 2.25 ns of outside delay. ``scan_en`` is timed to
-every scan enable and clock-gate test enable, against ``clk`` at the ``clk``
-registers and against ``reg_clk`` at the ``reg_clk`` registers, and the top's
-sign-off times it into the partitions through their timing views. Each
-partition keeps 2 ns of the cycle for its own ``scan_en`` tree, and takes
-``scan_en`` no earlier than 70 ps after its mean clock arrival. At the tops
-of releases 1.1 and 1.3.1 a chain of buffers between the ``scan_en`` pin and
-its tree gives hold at the scan enables that the pin reaches first. Release
-1.3's top has no such chain and misses that hold (README, pending list).
-``test_mode`` is static through a scan test and is held at 1 in ``shift``, so
-no timed path starts at it.
+the locked sign-off limits. Both clocks run in shift, in phase, since chain 97
+runs on ``reg_clk`` and all the others on ``clk``. A full load and unload
+takes 227 shift cycles, 2.27 us. In ``shift`` the scan inputs and outputs and
+``scan_en`` are timed with 2.25 ns of outside delay. ``scan_en`` is timed
+against both clocks to every scan enable and clock-gate test enable, with hold
+against each register's own clock, and the top's sign-off times it into the
+partitions through their timing views. Each partition keeps 2 ns of the cycle
+for its own ``scan_en`` tree, and takes ``scan_en`` no earlier than 70 ps
+after its mean clock arrival. At the tops of releases 1.1 and 1.3.1 a chain of
+buffers between the ``scan_en`` pin and its tree gives hold at the scan
+enables that the pin reaches first. Release 1.3's top has no such chain and
+misses that hold (README, pending list). ``test_mode`` is static through a
+scan test and is held at 1 in ``shift``, so no timed path starts at it.
 
 ``test_mode`` must be held at 1 for the whole scan test, through shift and
 capture, and at 0 in every other mode.

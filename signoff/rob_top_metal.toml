@@ -87,12 +87,12 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, so the synthesized netlist has the top's own scan ports unconnected"
 
 # resets
-# the search does not run in shift, where test_mode holds every synchronized
-# reset inactive, so the entry names the two modes that it checks
+# in shift test_mode holds every synchronized reset inactive, but the raw
+# resets still reach the synchronizers' first stages
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 reason = "both resets are asynchronous at their pins and enter each clock domain only through a two-flop synchronizer"
 
 [[crossing]]

@@ -31,8 +31,13 @@ set_timing_derate -late 1.05
 # clk and reg_clk are asynchronous and meet only at two-flop synchronizers.
 # the bound keeps each crossing wire within one core cycle, so that the first
 # stage keeps its settling time; hold has no meaning between the two clocks.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# in shift both clocks are the tester's shift clock, in phase, so paths
+# between them take one shift cycle, and each register takes scan_en
+# against its own clock.
+if {$mode ne "shift"} {
+  set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+}
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -131,13 +136,6 @@ set_input_delay {*}$core -max 2250 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$register -max 2250 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-# the tester changes scan_en once for both shift clocks, so each clock's
-# registers take it against their own clock. The crossing bounds serve the
-# functional data between the clocks and would time it against the other.
-if {$mode eq "shift"} {
-  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-}
 set_input_delay {*}$core -max $test_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$register -max $test_budget [get_ports "scan_in\[$register_chain\]"]
