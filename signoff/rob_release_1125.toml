@@ -1,6 +1,6 @@
 # the 1.125 GHz speed grade. It runs from the grade's patched copy, where
 # flow/ holds the grade's settings and constraints (grade_1125/flow here).
-include = ["signoff/rob_release_1125.limits.toml", "signoff/rob_release_1125.budgets.toml"]
+include = ["signoff/rob_release_1125.limits.toml", "signoff/scan_enable_budget.toml", "signoff/rob_release_1125.budgets.toml"]
 design = "designs/rob_release_1125.json"
 
 [files]
@@ -53,13 +53,6 @@ names = [
   "run_count[189]", "run_count[190]", "run_count[191]",
 ]
 reason = "each slice reports 16 local domains, and the run report of local domain 15 is unused while DOMAINS_PER_SLICE is 15"
-
-# scan_en in shift keeps 2 ns of the 10 ns cycle inside the partition, and
-# the top delivers it no earlier than 70 ps after the partition's mean clock
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_ns = [0.070, 7.972]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,7 +2,7 @@
 # enable on the scan_en pin moved to the tree in metal (tools/metal.mk,
 # flow/metal_rob_slice.tcl). It runs from release 1.3.1's patched copy, whose
 # build holds the ECO'd layout and links release 1.3's build as build/base.
-include = ["signoff/rob_slice_1125.limits.toml", "signoff/rob_slice_1125.budgets.toml"]
+include = ["signoff/rob_slice_1125.limits.toml", "signoff/scan_enable_budget.toml", "signoff/rob_slice_1125.budgets.toml"]
 design = "designs/rob_slice_1125.json"
 
 [files]
@@ -33,13 +33,6 @@ model = ["model/sram/fakeregfile_64x64.sv"]
 
 # the port budgets of every pin stand in the included budgets file, written
 # with the constraints' pin budgets
-
-# scan_en in shift keeps 2 ns of the 10 ns cycle inside the partition, and
-# the top delivers it no earlier than 70 ps after the partition's mean clock
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_ns = [0.070, 7.972]
 
 [[inserted]]
 hold = { scan_en = 0 }
