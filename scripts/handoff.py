@@ -25,8 +25,10 @@ BIST_SELECT = {"rob_top": [f"u_slice{index}/bist_sel" for index in range(4)] + [
 CASES = {
     "func": {"bist_sel": "0"},
     "mbist": {"bist_sel": "1"},
-    "shift": {"scan_en": "1", "test_mode": "1"},
+    "shift": {"test_mode": "1"},
 }
+# pins that a mode leaves free, so that their paths are timed
+FREE = {"shift": ["scan_en"]}
 
 
 class Failure(Exception):
@@ -166,6 +168,9 @@ def check_sdc(text, level, mode, limits):
                 problems.append(f"{target} has no case value in {mode}")
             elif cases[target] != value:
                 problems.append(f"{target} held at {cases[target]} in {mode}, not {value}")
+    for pin in FREE.get(mode, []):
+        if pin in cases:
+            problems.append(f"{pin} held at {cases[pin]} in {mode}, where it is timed")
     if problems:
         raise Failure(f"{level}_{mode}.sdc: " + "; ".join(problems))
 
@@ -307,6 +312,12 @@ def main():
     writer.add_argument("--limits", default="", help="suffix of the limits files, such as _1125 for a speed grade")
     checker = commands.add_parser("check")
     checker.add_argument("folder", type=pathlib.Path)
+    constraints = commands.add_parser("sdc")
+    constraints.add_argument("sdc", type=pathlib.Path)
+    constraints.add_argument("--level", required=True, choices=LEVELS)
+    constraints.add_argument("--mode", required=True, choices=sorted(CASES))
+    constraints.add_argument("--root", type=pathlib.Path, required=True)
+    constraints.add_argument("--limits", default="")
     single = commands.add_parser("gds")
     single.add_argument("gds", type=pathlib.Path)
     single.add_argument("--top", required=True)
@@ -321,6 +332,15 @@ def main():
         return write(args)
     if args.command == "check":
         return check(args)
+    if args.command == "sdc":
+        limits = tomllib.loads((args.root / f"signoff/{args.level}{args.limits}.limits.toml").read_text())
+        try:
+            check_sdc(args.sdc.read_text(), args.level, args.mode, limits)
+        except Failure as failure:
+            print(f"FAIL handoff: {failure}")
+            return 1
+        print(f"PASS handoff: {args.sdc.name} holds the {args.mode} mode's cases")
+        return 0
     return gds(args)
 
 
