@@ -102,5 +102,7 @@ selftest-handoff:
 	expect manifest_tampered "rob_slice.v does not match its SHA-256" check $(HANDOFF_SELFTEST)/tampered; \
 	: > $(HANDOFF_SELFTEST)/tampered/rob_slice.v; \
 	expect manifest_empty_view "empty view rob_slice.v" check $(HANDOFF_SELFTEST)/tampered; \
+	expect shift_scan_enable_held "scan_en held at 1 in shift, where it is timed" \
+	  sdc $(HANDOFF_CASES)/handoff_shift_held.sdc --level rob_slice --mode shift --root $(HANDOFF_ROOT); \
 	if [ $$failures -ne 0 ]; then echo "FAIL selftest-handoff: $$failures cases missed"; exit 1; fi; \
 	echo "PASS selftest-handoff: every bad case failed with its message"
