@@ -81,3 +81,12 @@ release_1_3_1_dev,rob_release_metal,eco,39.8,0,8.3,,0,,make metal and signoff --
 release_1_3_1_dev,rob_top_metal,eco,107.6,0,8.2,,0,,make metal and signoff --record at b1cd490 (development build): 7 spares used of 708; 16 nets joined and 16 rerouted; no cell added removed moved or resized; SIGNOFF PASS 29; masks V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 release_1_3_1_dev,rob_slice_1125,sign-off,34.7,0,10.9,,0,,signed off again from the release 1.3.1 copy on release 1.3's slice layout; SIGNOFF PASS 27
 release_1_3_1_clean,all,sign-off,39.8,0,8.3,,0,,make signoff --release on a clean clone of b1cd490: release 1.1 and release 1.3 SIGNOFF PASS at their three levels; release 1.3.1 base compare equal then SIGNOFF PASS at rob_slice_1125 (28) rob_release_metal (29) rob_top_metal (30); every own check passes; ECO'd DEF and GDS equal to the development build; exit 0 in 124 minutes
+scan_enable_timing,rob_slice_eco,sign-off,11.8,0,6.3,,0,,release 1.1 slice ECO (one scan enable moved off the scan_en pin in metal; 0 cells; 2 nets); scan_en timed in shift: setup +942.9 hold +99.8 on its paths; SIGNOFF PASS 28 (make signoff --record at 5391660 development build)
+scan_enable_timing,rob_release_eco,sign-off,9.1,0,6.7,,0,,release 1.1 release partition ECO with the scan enable move (12 cells; 30 nets); scan_en setup +839.9 hold +64.2; SIGNOFF PASS 28
+scan_enable_timing,rob_top_eco,sign-off,103.4,0,7.5,,0,,release 1.1 top ECO with six scan enable buffers (22 cells; 52 nets); scan_en setup +4677.0 hold +49.8 (-21.6/-26.0 before the buffers); SIGNOFF PASS 29; every own check passes
+scan_enable_timing,rob_slice_1125,sign-off,34.7,0,10.9,,0,,release 1.3 as declared with scan_en timed: scan_en setup +992.9 hold +21.8; SIGNOFF FAIL on electrical port_buffers (scan_en meets a scan enable with no buffer); pending
+scan_enable_timing,rob_release_1125,sign-off,39.8,0,8.3,,0,,release 1.3 as declared: scan_en setup +1225.7 hold +14.3; SIGNOFF FAIL on electrical port_buffers; pending
+scan_enable_timing,rob_top_1125,sign-off,107.7,0,-26.9,,0,,release 1.3 as declared: scan_en hold -26.9 SS -19.0 TT -18.6 FF at u_regport.reg_rdata[25] and port_buffers; check-flat shift hold -27.4 slow -18.7 fast; pending
+scan_enable_timing,rob_slice_metal,sign-off,34.7,0,10.9,,0,,release 1.3.1 slice metal ECO (one scan enable moved off the pin; 0 spares; 2 nets); scan_en setup +997.2 hold +88.6; SIGNOFF PASS 28
+scan_enable_timing,rob_release_metal,sign-off,39.8,0,8.3,,0,,release 1.3.1 release partition metal ECO with the scan enable move (4 spares; 18 nets); scan_en setup +1229.8 hold +93.5; SIGNOFF PASS 28
+scan_enable_timing,rob_top_metal,sign-off,107.6,0,8.2,,0,,release 1.3.1 top metal ECO with four spare buffers after the scan_en pin (11 spares; 24 nets); scan_en setup +4386.6 hold +78.5; SIGNOFF PASS 29; masks V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7; check-pin-budgets fails by 0.3 ps at u_release/cnt_data[21] (pending)

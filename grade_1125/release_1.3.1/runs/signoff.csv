@@ -59,14 +59,14 @@ rob_release_metal,cell_area_um2,3418.92
 rob_release_metal,core_area_um2,8061.17
 rob_release_metal,die_area_um2,8486.08
 rob_release_metal,excepted_endpoints,0
-rob_release_metal,exceptions,5
+rob_release_metal,exceptions,4
 rob_release_metal,hold_slack_ns,0.008345
 rob_release_metal,period_ns,0.888
 rob_release_metal,power_mw,23.7719
-rob_release_metal,setup_slack_ns,0.039782
+rob_release_metal,setup_slack_ns,0.039783
 rob_release_metal,synth_cells,21516
-rob_release_metal,timed_endpoints,28757
-rob_release_metal,wire_length_um,116195
+rob_release_metal,timed_endpoints,33295
+rob_release_metal,wire_length_um,116196
 rob_slice,bench_completions_per_kcycle,1000
 rob_slice,bench_cycles,10692
 rob_slice,bench_descriptors_per_kcycle,1000
@@ -101,6 +101,23 @@ rob_slice_1125,setup_slack_ns,0.034663
 rob_slice_1125,synth_cells,22343
 rob_slice_1125,timed_endpoints,25592
 rob_slice_1125,wire_length_um,172214
+rob_slice_metal,bench_completions_per_kcycle,1000
+rob_slice_metal,bench_cycles,10870
+rob_slice_metal,bench_descriptors_per_kcycle,1000
+rob_slice_metal,bench_head_latency_cycles,15
+rob_slice_metal,bench_march_cycles,1290
+rob_slice_metal,cell_area_um2,3532.53
+rob_slice_metal,core_area_um2,10779.3
+rob_slice_metal,die_area_um2,11244.6
+rob_slice_metal,excepted_endpoints,0
+rob_slice_metal,exceptions,4
+rob_slice_metal,hold_slack_ns,0.010925
+rob_slice_metal,period_ns,0.888
+rob_slice_metal,power_mw,34.8963
+rob_slice_metal,setup_slack_ns,0.034663
+rob_slice_metal,synth_cells,22343
+rob_slice_metal,timed_endpoints,29462
+rob_slice_metal,wire_length_um,172211
 rob_top,bench_completions_per_kcycle,1000
 rob_top,bench_cycles,10676
 rob_top,bench_descriptors_per_kcycle,1000
@@ -163,13 +180,13 @@ rob_top_metal,bench_march_cycles,1290
 rob_top_metal,cell_area_um2,1265.73
 rob_top_metal,core_area_um2,72463.9
 rob_top_metal,die_area_um2,74954.2
-rob_top_metal,excepted_endpoints,414
-rob_top_metal,exceptions,14
-rob_top_metal,hold_slack_ns,0.008205
+rob_top_metal,excepted_endpoints,1179
+rob_top_metal,exceptions,13
+rob_top_metal,hold_slack_ns,0.008203
 rob_top_metal,max_delays_ns,0.888
 rob_top_metal,period_ns,0.888
 rob_top_metal,power_mw,166.918
-rob_top_metal,setup_slack_ns,0.107647
+rob_top_metal,setup_slack_ns,0.107646
 rob_top_metal,synth_cells,2265
-rob_top_metal,timed_endpoints,9139
-rob_top_metal,wire_length_um,209831
+rob_top_metal,timed_endpoints,9972
+rob_top_metal,wire_length_um,209998
