@@ -19,16 +19,33 @@ the traffic manager holds 12 words per link, and `ID` reads 0x524F4202
 change is two lines of `rob_pkg` (`eco_1_3_1/rtl.patch`) and a test patch
 that states 12 and the new `ID` in the bench and fails on a package that
 differs (`eco_1_3_1/tests.patch`). `make metal` rebuilds release 1.3,
-compares it with its declared checksums, then edits the routed release
-partition and top with 4 and 7 of their spare cells, found with every net
-by query; no cell is added, removed, moved or resized, every net that the
-edits do not join keeps its wires, and 10 masks change (V1 and M2 to M6).
-Release 1.3.1 is declared at commit `b1cd490`. On a fresh clone of that
-commit with an empty build, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS with the release bars at release 1.1's three levels, release
-1.3's three grade levels, and `rob_slice_1125` from the ECO's copy,
-`rob_release_metal` and `rob_top_metal`, with every own check passing
-(`runs/release_1_3_1.rst`, Clean run). Later commits change only documents.
+compares it with its declared checksums, then edits the routed slice,
+release partition and top with 0, 4 and 11 of their spare cells, found with
+every net by query; no cell is added, removed, moved or resized, every net
+that the edits do not join keeps its wires, and only metal and vias change
+(V1, V6 and M2 to M7). Release 1.3.1 was declared at commit `b1cd490`; at
+commit `fc2972d` its layouts also carry the scan enable repair below, and
+its figures come from the development run of that commit.
+
+**Scan enable timing.** At commit `fc2972d`, `scan_en` is timed in `shift` at
+every level of releases 1.1, 1.3 and 1.3.1, where before it was held by case
+analysis in every mode and no path started at it
+(`runs/scan_enable_timing.rst`). The top times it with its 2.25 ns budget
+against both shift clocks, which run in phase, into every partition through
+the partitions' sign-off timing views; each partition keeps 2 ns of the cycle
+for its own tree and takes `scan_en` no earlier than 70 ps after its mean
+clock. Meeting it took two repairs by ECO on the routed databases: at the
+tops, a chain of buffers between the pin and its tree (six new buffers in
+release 1.1, four spare buffers in release 1.3.1), which gives hold at the
+scan enables that the pin reached first; and in every partition, the one scan
+enable that took `scan_en` straight from the pin moved in metal onto the tree,
+so that the pin meets buffers alone. Release 1.1 and release 1.3.1 give
+SIGNOFF PASS at every level with `scan_en` timed; release 1.3.1's own pin
+budget check then misses one release partition output by 0.3 ps, which the
+move in that partition made 0.5 ps later (`signoff/pending`). Release 1.3,
+which release 1.3.1 is built on and which keeps its declared layout, misses
+hold at the top and the port buffer check at all three levels, and stands in
+`signoff/pending`.
 
 **Release 1.3** is release 1.2 with groups of spare cells in the base layers
 of every level, so that a later fix of a few gates can be made in metal only
@@ -87,13 +104,17 @@ as before. Release 1.0 was signed off on commit `b380ac4`.
 Figures that pass through the register files rest on their single-corner
 (typical) timing and power models and are estimates. Release 1.1's figures
 come from the clean run of `c19b35c`, release 1.2's from the clean run of
-`301b2c9` and release 1.3's from the clean run of `b8d74f4`. The runs record
+`301b2c9` and release 1.3's from the clean run of `b8d74f4`, except the scan
+enable row and release 1.1's ECO changes, which come from the development
+run at `fc2972d`; there release 1.1's setup and hold equal the clean run's
+to 0.1 ps, and release 1.3's equal them in `func` and `mbist`. The runs record
 of release 1.3 explains each figure that became worse.
 
 | Target | Limit (1.1 / grade) | Release 1.1, 1.0625 GHz | Release 1.2, 1.125 GHz | Release 1.3, spare cells | Source | State |
 |---|---|---|---|---|---|---|
 | Core clock, setup at SS | 941 / 888 ps | +11.8 slice, +9.1 release, +103.4 top; +27.2 flat | +29.0 slice, +46.2 release, +78.6 top; +23.4 flat in every mode | +34.7 slice, +39.8 release, +107.7 top; +23.6 flat in every mode | whole runs; `make check-flat` | met |
-| Hold at FF | 0 ps | +6.3, +6.7, +7.5; +7.3 flat | +2.8, +3.4, +8.2 against the published pin budgets; +8.3 flat | +10.9, +8.3, +8.2 against the published pin budgets; +8.1 flat | as above | met |
+| Hold at FF | 0 ps (func and mbist; shift in the scan enable row) | +6.3, +6.7, +7.5; +7.3 flat | +2.8, +3.4, +8.2 against the published pin budgets; +8.3 flat | +10.9, +8.3, +8.2 against the published pin budgets; +8.1 flat | as above | met |
+| Scan enable in shift | 2.25 ns outside, no negative slack at any level (test manual, Scan) | SIGNOFF PASS at `rob_slice_eco`, `rob_release_eco`, `rob_top_eco`; on `scan_en`'s own paths setup +942.9/+839.9/+4,677.0 ps (SS) and hold +99.8/+64.2/+49.8 ps (worst corner) | not timed: release 1.2 keeps its own constraints | top hold -26.9 ps (SS) and -18.6 ps (FF) at `u_regport.reg_rdata[25]`; the scan_en pin meets logic with no buffer at all three levels | whole runs at `fc2972d`; own timing of `scan_en`'s paths (`runs/scan_enable_timing.rst`) | met for release 1.1; missed for release 1.3 (pending) |
 | Completions and descriptors per 1,000 cycles | at least 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench run `workload` | met |
 | Idle-head latency | at most 20 cycles | 15 | 15 | 15 | bench run `latency` | met |
 | March test | at most 12,000 cycles | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | bench run `bist`; `make check-march-flat` | met |
@@ -117,27 +138,27 @@ of release 1.3 explains each figure that became worse.
 | Global-route overflow before detailed routing | no worse than release 1.1's | 3 slice, 18 release, 8 top on the router's last pass (the runs table's earlier rows give 3, 1 and 38) | 2 slice, 2 release, 18 top on the same count | 7 slice, 3 release, 18 top on the router's last incremental pass (release 1.2's clean run gives 24, none and 30 on that count) | flow logs | met against the runs table |
 | Excess credits, ECO (release 1.1) | as specified | every case met | the same RTL and bench | the same RTL and bench | bench run `credits` | met |
 | Counter pending counts | at most 203, below 255 (specification) | 129 and 128 through the urgent write-back, 1 for the lone starved word; `pending_room` proved by induction at 8 words with 6-bit counts (50 of 63); at 64 words the induction is undecided | release 1.1's RTL and patches, unchanged | release 1.1's RTL and patches, unchanged | release bench runs `urgent_releases`, `urgent_skips`, `starved_skips`; `make proof-pending` | met in every run; proved at 8 words only |
-| ECO changes (release 1.1) | no start cell moved | 12 cells added at the release partition and 16 at the top, none moved or removed, 28 and 45 nets rerouted (2 at the top that the edits do not join); frozen placement, pins, pin order, outline and clock tree hold | not an ECO: built whole from the patched RTL | not an ECO | `rob_release_eco`, `rob_top_eco` | met |
+| ECO changes (release 1.1) | no start cell moved | none at the slice, 12 cells added at the release partition and 22 at the top (16 for the overrun flag, 6 scan enable buffers), none moved or removed, 2, 30 and 52 nets rerouted (2 at the top that the edits do not join); frozen placement, pins, pin order, outline and clock tree hold | not an ECO: built whole from the patched RTL | not an ECO | `rob_slice_eco`, `rob_release_eco`, `rob_top_eco` | met |
 | ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | not an ECO | whole runs; `make check-flat` | met |
 | ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | the sign-off's `equiv` proves each netlist with spares equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
 
-Release 1.3.1 against release 1.3, from the clean run of `b1cd490`, whose
-layouts and sign-off figures equal the development build's
-(`runs/release_1_3_1.rst`):
+Release 1.3.1 against release 1.3, from the development run at `fc2972d`
+(`runs/scan_enable_timing.rst`; the credit change in `runs/release_1_3_1.rst`):
 
 | Target | Limit | Release 1.3 | Release 1.3.1 | Source | State |
 |---|---|---|---|---|---|
 | Egress credits, `ID` | 12, 0x524F4202 (interface specification) | 16, 0x524F4201 | 12, 0x524F4202; 13th word waits for a credit, full rate at 7 cycles late, 12 words per loop at 8 | bench runs `resets`, `credits`; package check | met |
-| Metal only | no cell added, removed, moved, resized; base layers, pins, pin order, outline, clock tree frozen | | 0 cells changed at both levels; frozen tables hold; 4 of 168 and 7 of 708 spares used | `rob_release_metal`, `rob_top_metal`; `make check-spares` | met |
+| Metal only | no cell added, removed, moved, resized; base layers, pins, pin order, outline, clock tree frozen | | 0 cells changed at all three levels; frozen tables hold; 0 of 216, 4 of 168 and 11 of 708 spares used | `rob_slice_metal`, `rob_release_metal`, `rob_top_metal`; `make check-spares` | met |
 | Base before the edits | equal to `runs/release_1_3_base.sha256` | declared | 6 files equal | `make check-base-1.3` in `make metal` | met |
-| Nets rerouted | no more than the nets the edits join | | 16 of 16 (release), 16 of 16 (top) | `nets_rerouted` goals | met |
-| Setup and hold | at most 5 ps below release 1.3 | +34.7/+39.8/+107.7, +10.9/+8.3/+8.2 ps | +34.7/+39.8/+107.6, +10.9/+8.3/+8.2 ps | whole runs | met |
-| Flat timing | at most 5 ps below release 1.3 | +23.6 setup, +8.1 hold | +23.6, +8.1 | `make check-flat` | met |
-| Partition pin budgets | within every published budget | least margins 0.1 and 0.0 ps | 0.1 and 0.0 ps at release 1.3's reference registers; at the ECO'd top's own, slice scan rows miss by up to 8.2 ps | `make check-pin-budgets` | met at release 1.3's references |
+| Nets rerouted | no more than the nets the edits join | | 2 of 2 (slice), 18 of 18 (release), 24 of 24 (top) | `nets_rerouted` goals | met |
+| Setup and hold | at most 5 ps below release 1.3 | +34.7/+39.8/+107.7, +10.9/+8.3/+8.2 ps in `func` and `mbist` | +34.7/+39.8/+107.6, +10.9/+8.3/+8.2 ps in every mode | whole runs | met |
+| Scan enable in shift | 2.25 ns outside, no negative slack (test manual, Scan) | top hold -26.9 ps (SS), -18.6 ps (FF); the pin meets logic unbuffered at all three levels | SIGNOFF PASS at all three levels; on `scan_en`'s paths setup +997.2/+1,229.8/+4,386.6 ps (SS), hold +88.6/+93.5/+78.5 ps (worst corner) | whole runs; own timing of `scan_en`'s paths | met in release 1.3.1; release 1.3 pending |
+| Flat timing | at most 5 ps below release 1.3 | +23.6 setup; in `shift` -27.4 ps hold on `scan_en` | +23.6 setup, every mode met | `make check-flat` | met in release 1.3.1 |
+| Partition pin budgets | within every published budget | least margins 0.1 and 0.0 ps | at release 1.3's reference registers, `u_release/cnt_data[21]` misses by 0.3 ps (slow, func and mbist) after the scan enable move; least minimum margin 0.0 ps | `make check-pin-budgets` | missed by 0.3 ps (pending) |
 | Equivalence | ECO'd netlists equal the patched RTL | | proved at both levels by `equiv` and by the equivalence tool | `equiv`; `make check-metal-equivalence` | met |
-| Masks | none below the first routing via | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | `make check-metal-layers` | met |
-| Partition LEF | equal to release 1.3's | | equal but for the order of the pin blocks | `scripts/lef_equal.py` in `make metal` | met |
-| Mutants at the release bars | 85% and 70% | release 30/30 and 16/20, top 28/30 and 19/20 | the same | `signoff run` | met |
+| Masks | none below the first routing via | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 | `make check-metal-layers` | met |
+| Partition LEF | equal to release 1.3's | | both equal but for the order of the pin blocks | `scripts/lef_equal.py` in `make metal` | met |
+| Mutants at the release bars | 85% and 70% | release 30/30 and 16/20, top 28/30 and 19/20 | the same, and slice 27/30 and 20/20 | `signoff run` | met |
 
 `DOMAINS_PER_SLICE` is 15, the value whose slice came nearest the
 22,000-cell estimate (`runs/domains_per_slice.rst`), so domains 60 to 63 are
@@ -173,9 +194,31 @@ from their spares with every other net held, the two metal sign-off
 configurations with frozen tables and goals, the slice signed off again from
 the ECO's copy, both equivalence proofs, the new partition views with the
 LEF compare, the pin budgets on the ECO'd top, the mask list, and the
-documents; review rows M1 to M4 are covered by the runs named there.
+documents; review rows M1 to M4 are covered by the runs named there. For the
+scan enable: `scan_en` timed in `shift` at every level with its 2.25 ns
+budget, the partitions' sign-off views that carry it to the top, and the ECOs
+that meet it in releases 1.1 and 1.3.1 (the tops' delay chains and the
+partitions' scan enables moved off the pin), with sign-off configurations for
+the ECO'd slices.
 
 Open:
+- Release 1.3 keeps its declared layout and misses the scan enable checks:
+  hold at its top by 26.9 ps and the port buffer at every level
+  (`signoff/pending`). Release 1.3.1, built on it, carries the repair.
+- The hand-off's timing views of the partitions and the unit are the
+  layout's, without `scan_en` arcs; only the partitions' sign-off views carry
+  them. Release 1.0.1 and release 1.2 keep their old constraints and records.
+- No clean run from a fresh clone was made at `fc2972d`: its figures come
+  from the development build (`runs/scan_enable_timing.rst`), where release
+  1.3 rebuilt equal to its declared checksums and every level that the
+  change did not edit rebuilt byte for byte.
+- Release 1.3.1's `u_release/cnt_data[21]` output misses its published
+  budget by 0.3 ps after the metal move of that partition's scan enable,
+  which was placed by nearness alone; it met it by 0.1 ps in release 1.3.
+- The partitions' 70 ps earliest arrival of `scan_en` was read once from the
+  tops by an own flat-timing script (`runs/scan_enable_timing.rst`); no check
+  in `make signoff` holds later layouts to it, though the tops' sign-off times
+  `scan_en` into every partition register through the views.
 - `pending_room` is proved by induction at 8 words with 6-bit counts only. At
   64 words the same induction ended undecided after 10 minutes, so the real
   size rests on runs and on the invariants, which give 205 against 255 on
@@ -266,7 +309,7 @@ simulation and equivalence tools, described with the step each runs in
 | `bash .ci/run` | the test command, 15.8 minutes at `8f1b561` on a fresh clone with an empty HOME (21 passed, 0 failed): `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level and of the grade's three levels beside the grade's bench, the grade's slice placed with its spares and the spare check on it, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | `make signoff-1.1`, then `make signoff-1125`; 81 minutes from an empty build with the release bars at `b8d74f4` |
-| `make signoff-1.1` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (the slice, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
+| `make signoff-1.1` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (`rob_slice_eco`, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
 | `make signoff-1125` | release 1.3: `signoff lock` in the checkout, the grade's copy built to GDS with its spares and both test patches, `signoff run` at `rob_slice_1125`, `rob_release_1125` and `rob_top_1125` from the copy, then the grade's own checks (the spare and pin budget checks among them) and hand-off views |
 | `make release-1.2`, `make signoff-1.2` | release 1.2 without spares, built and signed off in `build/release_1.2` with its own budgets, top constraints and records |
 | `make check-spares` | (in the grade's copy, run by `make signoff-1125`) every level's spare groups in its spare stage, placed and final DEF |
