@@ -306,7 +306,7 @@ simulation and equivalence tools, described with the step each runs in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, 15.8 minutes at `8f1b561` on a fresh clone with an empty HOME (21 passed, 0 failed): `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level and of the grade's three levels beside the grade's bench, the grade's slice placed with its spares and the spare check on it, the four-state reset check and the own checks' self-tests) |
+| `bash .ci/run` | the test command, 23.2 minutes at `9694e97` on a fresh clone with an empty HOME (22 passed, 0 failed): `make ci` (bench at every level, the patched design's benches and starved-word run, coverage of all the RTL, mutants of every level, the slice through global placement with its constraint and floorplan checks, equivalence of that netlist, early constraint checks of every level and of the grade's three levels beside the grade's bench, the grade's slice placed with its spares and the spare check on it, the four-state reset check and the own checks' self-tests) |
 | `make final-rob_top` | every level from RTL to GDS, about 6 minutes |
 | `make signoff` | `make signoff-1.1`, then `make signoff-1125`; 81 minutes from an empty build with the release bars at `b8d74f4` |
 | `make signoff-1.1` | release 1.1: every level to GDS, the ECO on a patched copy, `signoff run` at each level from the copy (`rob_slice_eco`, `rob_release_eco`, `rob_top_eco`), then the own checks on the ECO'd unit, the hand-off views and the ECO's equivalence proofs, about 55 minutes |
