@@ -166,6 +166,45 @@ if {$::reference_file ne "" || [dict size $::reference_pinned]} {
   }
 }
 
+# PATH_NET_PINS lists partition pins (instance/port, one a line); the run
+# then writes to PATH_NETS the nets of the worst setup and hold path through
+# each in every mode, by level, so that a metal ECO can keep its new wires
+# clear of them (flow/metal_eco.tcl). A pin that no timed path passes fails.
+set ::path_net_pins {}
+set ::path_nets {}
+if {[info exists ::env(PATH_NET_PINS)]} {
+  if {![info exists ::env(PATH_NETS)]} {
+    fail "PATH_NET_PINS is set without PATH_NETS"
+    exit 1
+  }
+  if {[catch {open $::env(PATH_NET_PINS)} handle]} {
+    fail "cannot read $::env(PATH_NET_PINS)"
+    exit 1
+  }
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(u_[a-z0-9]+)/(\S+)$} [string trim $line] -> instance port] || ![dict exists $partitions $instance]} {
+      fail "unparsed pin line: $line"
+      exit 1
+    }
+    dict lappend ::path_net_pins $instance $port
+  }
+  close $handle
+  if {![dict size $::path_net_pins]} {
+    fail "$::env(PATH_NET_PINS) lists no pin"
+    exit 1
+  }
+}
+
+# a net's level and its name there: inside a partition instance, or the top's
+proc net_of_level {name} {
+  foreach {instance module} $::partitions {
+    if {[string first $instance/ $name] == 0} {
+      return [list $module [string range $name [string length $instance/] end]]
+    }
+  }
+  return [list rob_top $name]
+}
+
 set constraints $root/flow/constraints/rob_top.sdc
 if {[info exists ::env(SDC)]} {
   set constraints $::env(SDC)
@@ -224,6 +263,60 @@ foreach mode $modes {
       }
       lappend rows [format "boundary %-5s %-6s %-9s %-10s %-6s %4d %9s %9s  %s" $corner $mode $instance \
         $group $direction [llength $pins] {*}$shown [join $ends {, }]]
+    }
+
+    # the nets of the worst paths through the listed pins (PATH_NET_PINS)
+    if {[dict exists $::path_net_pins $instance]} {
+      foreach port [dict get $::path_net_pins $instance] {
+        set pin [get_pins -quiet $instance/$port]
+        if {![llength $pin]} {
+          fail "$mode: $instance/$port is no pin"
+          continue
+        }
+        set direction [get_property $pin direction]
+        set leaves [get_pins -quiet -of_objects [get_nets -quiet $instance/$port] \
+          -filter "direction == [expr {$direction eq {input} ? {input} : {output}}]"]
+        foreach side {max min} {
+          # read from the report: in this timer a path point's pin property
+          # fails once the pin table below has timed a partition's pins
+          set text ""
+          if {[llength $leaves]} {
+            with_output_to_variable text [list report_checks -through $leaves -path_delay $side \
+              -group_path_count 1 -fields {nets input_pins} -digits 1]
+          }
+          # each stage's net as the report names it, and the nets of every
+          # pin of each cell on the path inside its own instance: a net that
+          # crosses a partition pin counts on both sides, and a side input
+          # sets the slew of the cell's output too
+          set names {}
+          foreach {-> name} [regexp -all -inline -line {^\s+(\S+) \(net\)$} $text] {
+            lappend names $name
+          }
+          foreach {-> name} [regexp -all -inline -line {^[-0-9. ]+ [\^v] (\S+) \(\S+\)$} $text] {
+            set object [get_pins -quiet $name]
+            if {[llength $object]} {
+              set object [get_pins -quiet -of_objects [get_cells -quiet -of_objects $object]]
+            } else {
+              set object [get_ports -quiet $name]
+            }
+            set nets [get_nets -quiet -of_objects $object]
+            if {![llength $nets]} {
+              fail "$mode: the path through $instance/$port passes $name, which has no net"
+              continue
+            }
+            foreach net $nets {
+              lappend names [get_full_name $net]
+            }
+          }
+          if {![llength $names] || ![regexp -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)$} $text]} {
+            fail "$mode: no timed $side path through $instance/$port"
+            continue
+          }
+          foreach name $names {
+            dict set ::path_nets [net_of_level $name] 1
+          }
+        }
+      }
     }
 
     # per pin, for deriving and checking the partition budgets: the latest
@@ -313,6 +406,14 @@ if {[info exists ::env(PIN_TABLE)]} {
   set out [open $::env(PIN_TABLE) w]
   puts $out [join $pin_rows \n]
   close $out
+}
+if {[dict size $::path_net_pins]} {
+  set out [open $::env(PATH_NETS) w]
+  foreach key [lsort [dict keys $::path_nets]] {
+    puts $out $key
+  }
+  close $out
+  puts "path nets: [dict size $::path_nets] nets on the worst paths through [llength [concat {*}[dict values $::path_net_pins]]] pins"
 }
 if {[llength $failures]} {
   puts "FAIL: boundary slack at the $corner corner, [llength $failures] failures"

@@ -8,7 +8,8 @@
 # Environment: LEVEL, DEF_IN (the base's final DEF), LEFS (cell, macro and
 # partition LEFs), LIBS (Liberty files, for the cells' functions), EDITS (the
 # level's edit script), OUT_DEF (this session's routed DEF), NETS_OUT (the
-# joined nets and the spare cells used), TOP_LAYER.
+# joined nets and the spare cells used), TOP_LAYER; PROTECTED (optional, the
+# nets to keep clear, below).
 set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -406,7 +407,8 @@ proc metal_take_driver {net} {
 }
 
 # a scan enable taken straight from the scan_en pin moves to the tree's
-# nearest scan enable net, so that the pin meets buffers alone
+# nearest scan enable net that lies on no narrow pin's path, so that the pin
+# meets buffers alone
 proc metal_scan_enable_off_pin {} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm scan_en] getNet]
@@ -420,6 +422,7 @@ proc metal_scan_enable_off_pin {} {
     foreach other [$block getInsts] {
       set enable [$other findITerm SE]
       if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [[$enable getNet] getName] eq [$port_net getName]} continue
+      if {[dict exists $::metal_protected [metal_plain [[$enable getNet] getName]]]} continue
       lassign [metal_center $other] ox oy
       set d [expr {abs($ox - $x) + abs($oy - $y)}]
       if {$d < $best_d} {
@@ -435,6 +438,37 @@ proc metal_scan_enable_off_pin {} {
     incr moved
   }
   return $moved
+}
+
+# --- the nets to keep clear --------------------------------------------------
+
+# PROTECTED (written by flow/boundary_slack.tcl; this level's lines) lists
+# the nets of the worst paths through the partition pins that meet their
+# published budgets by under 1 ps in the base, and the other nets of the
+# cells on them: a new wire beside or across one of them, or a new load on
+# it, would move that pin past its budget. A listed net that the level lacks
+# stops the session; an edit may not join one.
+set ::metal_protected {}
+if {[info exists ::env(PROTECTED)]} {
+  set names {}
+  foreach net [$block getNets] {
+    dict set names [metal_plain [$net getName]] $net
+  }
+  if {[catch {open $::env(PROTECTED)} handle]} {
+    error "metal: cannot read $::env(PROTECTED)"
+  }
+  while {[gets $handle line] >= 0} {
+    if {[catch {llength $line} count] || $count != 2} {
+      error "metal: unparsed line of $::env(PROTECTED): $line"
+    }
+    lassign $line level name
+    if {$level ne $::env(LEVEL)} continue
+    if {![dict exists $names $name]} {
+      error "metal: protected net $name is not in $::env(LEVEL)"
+    }
+    dict set ::metal_protected $name [dict get $names $name]
+  }
+  close $handle
 }
 
 # --- the edits ---------------------------------------------------------------
@@ -508,6 +542,40 @@ foreach net [$block getNets] {
   }
 }
 puts "metal: $blocked clock wire shapes kept clear for the routing session"
+
+# the nets on the narrow pins' paths (read above): none may be joined by an
+# edit, and each of their wires on M2 and above gets a blockage two tracks
+# wider on each side on its own layer, and one track wider on the layers
+# above and below (M2 and above), which a crossing wire would take. Their
+# clock nets keep the clock wires' blockage.
+if {[info exists ::env(PROTECTED)]} {
+  set tech [[ord::get_db] getTech]
+  set kept 0
+  set shapes 0
+  dict for {name net} $::metal_protected {
+    if {[lsearch -exact $::metal_nets $net] >= 0} {
+      error "metal: an edit joins $name, which lies on the path of a narrow pin"
+    }
+    if {[$net getSigType] eq "CLOCK"} continue
+    incr kept
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level < 2} continue
+        foreach {other tracks} [list [expr {$level - 1}] 1 $level 2 [expr {$level + 1}] 1] {
+          set layer [$tech findRoutingLayer $other]
+          if {$other < 2 || $layer eq "NULL"} continue
+          set bloat [expr {$tracks * [$layer getPitch]}]
+          odb::dbObstruction_create $block $layer [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+            [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]
+        }
+        incr shapes
+      }
+    }
+  }
+  puts "metal: $shapes wire shapes of $kept nets on the narrow pins' paths kept clear for the routing session"
+}
 
 # --- route the joined nets -----------------------------------------------------
 

@@ -159,7 +159,3 @@ foreach {bit old_value} {4 1 3 0 2 0} {
   metal_connect [metal_output_iterm $inst] $new_d
   puts "metal: [$inst getName] ([string toupper $role]) after [$old_gate getName] drives credits\[$bit\]/D: reset value $new_value"
 }
-
-# scan_en, timed in shift, reaches a scan enable straight from the pin,
-# which must meet a buffer first
-metal_scan_enable_off_pin

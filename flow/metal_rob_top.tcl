@@ -289,22 +289,3 @@ metal_connect [$inst findITerm A] $branch_old
 metal_connect [$inst findITerm B] $sel_high
 metal_connect [metal_output_iterm $inst] $branch_new
 puts "metal: [$inst getName] (OR2) joins sel to [$value_or getName]/[[$branch getMTerm] getName] before access_rdata\[1\]/D"
-
-# scan_en hold in shift: the pin's first loads take it too early for the
-# scan enables of the latest-clocked registers, so spare buffers from the
-# groups nearest the pin now stand between the pin and its tree
-set port [[ord::get_db_block] findBTerm scan_en]
-set port_net [$port getNet]
-set loads [$port_net getITerms]
-set box [$port getBBox]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
-set net $port_net
-for {set stage 1} {$stage <= 4} {incr stage} {
-  set net [metal_gate buf $x $y [list A $net] metal_scan_en_delay$stage]
-  lassign [metal_center [[metal_driver $net] getInst]] x y
-}
-foreach iterm $loads {
-  metal_connect $iterm $net
-}
-puts "metal: [llength $loads] loads of scan_en moved behind 4 spare buffers"

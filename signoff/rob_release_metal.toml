@@ -1,5 +1,6 @@
 # release 1.3.1: the metal-only ECO of the release partition on release
-# 1.3's routed grade layout (tools/metal.mk, flow/metal_rob_release.tcl). It
+# 1.3's routed grade layout (tools/metal.mk, flow/metal_rob_release.tcl and
+# then flow/metal_rob_release_scan_enable.tcl). It
 # runs from release 1.3.1's patched copy, whose build holds the ECO'd layout
 # and links release 1.3's build as build/base.
 include = ["signoff/rob_release_1125.limits.toml", "signoff/scan_enable_budget.toml", "signoff/rob_release_1125.budgets.toml"]

@@ -1,6 +1,6 @@
 # release 1.3.1 at the slice: release 1.3's routed slice with its one scan
 # enable on the scan_en pin moved to the tree in metal (tools/metal.mk,
-# flow/metal_rob_slice.tcl). It runs from release 1.3.1's patched copy, whose
+# flow/metal_rob_slice_scan_enable.tcl). It runs from release 1.3.1's patched copy, whose
 # build holds the ECO'd layout and links release 1.3's build as build/base.
 include = ["signoff/rob_slice_1125.limits.toml", "signoff/scan_enable_budget.toml", "signoff/rob_slice_1125.budgets.toml"]
 design = "designs/rob_slice_1125.json"

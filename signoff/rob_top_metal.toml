@@ -1,5 +1,6 @@
 # release 1.3.1: the metal-only ECO of the top on release 1.3's routed grade
-# layout (tools/metal.mk, flow/metal_rob_top.tcl), read with the release
+# layout (tools/metal.mk, flow/metal_rob_top.tcl and then
+# flow/metal_rob_top_scan_enable.tcl), read with the release
 # partition's new views. It runs from release 1.3.1's patched copy, whose
 # build holds the ECO'd layouts and links release 1.3's build as build/base.
 include = "signoff/rob_top_1125.limits.toml"
