@@ -163,12 +163,15 @@ selftest-die-pins:
 # the published partition budgets against the flat pin table of the grade's
 # routed top, in every mode at both corners; run in the grade's copy, whose
 # constraints hold the budgets. PIN_REFERENCE_RECORD and PIN_REFERENCE_PINNED
-# record or pin the die budgets' reference registers (flow/boundary_slack.tcl)
+# record or pin the die budgets' reference registers (flow/boundary_slack.tcl);
+# PATH_NET_PINS also writes the nets of the worst paths through the pins it
+# lists
 .PHONY: check-pin-budgets selftest-pin-budgets
 PIN_BUDGET_CHECK := $(CHECKS)/pin-budgets
 pin_table = CORNER_NAME=$(1) MODES="func mbist shift" PIN_TABLE=$(2)/pins_$(1).txt \
   $(if $(PIN_REFERENCE_RECORD),PIN_REFERENCE_RECORD=$(PIN_REFERENCE_RECORD)) \
   $(if $(PIN_REFERENCE_PINNED),PIN_REFERENCE_PINNED=$(PIN_REFERENCE_PINNED)) \
+  $(if $(PATH_NET_PINS),PATH_NET_PINS=$(PATH_NET_PINS) PATH_NETS=$(2)/path_nets_$(1).txt) \
   SDC=$(FLOW_ROOT)/flow/constraints/rob_top.sdc TOP_RESULTS=$(call routed,rob_top) \
   SLICE_RESULTS=$(call routed,rob_slice) RELEASE_RESULTS=$(call routed,rob_release) \
   laypnr -threads 4 -exit $(FLOW_ROOT)/flow/boundary_slack.tcl

@@ -62,6 +62,14 @@ metal-narrow-pins:
 	@[ $$(wc -l < $(METAL_DIR)/pin_references.txt) -eq 12 ] || \
 	  { echo "FAIL metal: $(METAL_DIR)/pin_references.txt lacks a corner, mode or clock"; exit 1; }
 	@sort -o $(METAL_DIR)/pin_references.txt $(METAL_DIR)/pin_references.txt
+	@awk '$$1 == "narrow" {print $$3}' $(METAL_DIR)/narrow_pins_1.3.txt | sort -u > $(METAL_DIR)/narrow_pins.txt
+	@[ -s $(METAL_DIR)/narrow_pins.txt ] || { echo "FAIL metal: no narrow pin listed"; exit 1; }
+	@$(GRADE_MAKE) LAYOUT_KEPT=1 PIN_REFERENCE_PINNED=$(METAL_DIR)/pin_references.txt \
+	  PATH_NET_PINS=$(METAL_DIR)/narrow_pins.txt check-pin-budgets > $(METAL_DIR)/narrow_paths.txt 2>&1 || \
+	  { tail -20 $(METAL_DIR)/narrow_paths.txt; echo "FAIL metal: the narrow pins' paths"; exit 1; }
+	@sort -u $(GRADE_BUILD)/checks/pin-budgets/path_nets_slow.txt $(GRADE_BUILD)/checks/pin-budgets/path_nets_fast.txt \
+	  > $(METAL_DIR)/narrow_nets.txt
+	@echo "metal: $$(wc -l < $(METAL_DIR)/narrow_nets.txt) nets on the worst paths through $$(wc -l < $(METAL_DIR)/narrow_pins.txt) narrow pins"
 
 # the slice keeps its cells and spares: its one scan enable on the scan_en
 # pin moves to the tree
@@ -77,23 +85,44 @@ metal-slice: metal-src metal-base
 	    $(LAYPNR) -exit $(METAL_SRC)/flow/write_views.tcl > $(METAL_BUILD)/views/rob_slice_$$corner.log 2>&1 || exit 1; done'
 	@python3 $(FLOW_ROOT)/scripts/lef_equal.py $(GRADE_BUILD)/views/rob_slice.lef $(METAL_BUILD)/views/rob_slice.lef
 
-# the ECO of one level on release 1.3's final DEF: edits and routing of the
-# joined nets (flow/metal_eco.tcl), the splice into the base DEF, the
-# database, netlist and wire check, timing and parasitics at each corner,
-# and the GDS. $(call metal_level,LEVEL)
+# the ECO of one level on release 1.3's final DEF, in one session after
+# another: edits and routing of the joined nets (flow/metal_eco.tcl), each
+# spliced into the DEF before it; then the database, netlist and wire check,
+# timing and parasitics at each corner, and the GDS. The release's declared
+# edits (flow/metal_LEVEL.tcl) run first, as declared; the scan enable
+# repair (flow/metal_LEVEL_scan_enable.tcl) runs after them, holds their
+# wires and keeps its new wires clear of the narrow pins' paths.
+# $(call metal_level,LEVEL)
+METAL_SESSIONS_rob_slice := scan_enable
+METAL_SESSIONS_rob_release := declared scan_enable
+METAL_SESSIONS_rob_top := declared scan_enable
+metal_edits = $(FLOW_ROOT)/flow/metal_$(1)$(if $(filter declared,$(2)),,_$(2)).tcl
 define metal_level
 	@mkdir -p $(call metal_results,$(1)) $(METAL_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
-	@$(STAGE) $(METAL_BUILD)/$(1)/metal.stamp $(GRADE_BUILD)/$(1)/final.def $(FLOW_ROOT)/flow/metal_$(1).tcl $(METAL_SCRIPTS) \
+	@$(STAGE) $(METAL_BUILD)/$(1)/metal.stamp $(GRADE_BUILD)/$(1)/final.def \
+	  $(foreach session,$(METAL_SESSIONS_$(1)),$(call metal_edits,$(1),$(session))) $(METAL_SCRIPTS) \
+	  $(METAL_DIR)/narrow_nets.txt \
 	  $(if $(filter rob_top,$(1)),$(METAL_BUILD)/views/rob_slice.lef $(METAL_BUILD)/rob_slice/final.gds $(METAL_BUILD)/views/rob_release.lef $(METAL_BUILD)/rob_release/final.gds) -- \
-	  sh -c 'LEVEL=$(1) DEF_IN=$(GRADE_BUILD)/$(1)/final.def LEFS="$(METAL_LEFS_$(1))" LIBS="$(METAL_LIBS)" \
-	      EDITS=$(FLOW_ROOT)/flow/metal_$(1).tcl OUT_DEF=$(METAL_BUILD)/$(1)/metal_routed.def \
-	      NETS_OUT=$(METAL_BUILD)/$(1)/metal_nets.txt TOP_LAYER=$(METAL_LAYER_$(1)) \
-	      $(LAYPNR) -threads $(METAL_THREADS) -exit $(FLOW_ROOT)/flow/metal_eco.tcl > $(METAL_BUILD)/$(1)/metal.log 2>&1 || \
-	      { tail -20 $(METAL_BUILD)/$(1)/metal.log; echo "FAIL metal $(1): the ECO session stopped"; exit 1; }; \
-	    grep -E "^metal:" $(METAL_BUILD)/$(1)/metal.log; \
-	    python3 $(FLOW_ROOT)/scripts/metal_splice.py --base $(GRADE_BUILD)/$(1)/final.def \
-	      --routed $(METAL_BUILD)/$(1)/metal_routed.def --nets $(METAL_BUILD)/$(1)/metal_nets.txt \
-	      --out $(call metal_results,$(1))/6_final.def && \
+	  sh -c 'def=$(GRADE_BUILD)/$(1)/final.def; \
+	    for session in $(METAL_SESSIONS_$(1)); do \
+	      case $$session in \
+	        declared) edits=$(FLOW_ROOT)/flow/metal_$(1).tcl; protected= ;; \
+	        *) edits=$(FLOW_ROOT)/flow/metal_$(1)_$$session.tcl; protected=PROTECTED=$(METAL_DIR)/narrow_nets.txt ;; \
+	      esac; \
+	      env LEVEL=$(1) DEF_IN=$$def LEFS="$(METAL_LEFS_$(1))" LIBS="$(METAL_LIBS)" \
+	        EDITS=$$edits OUT_DEF=$(METAL_BUILD)/$(1)/metal_routed_$$session.def \
+	        NETS_OUT=$(METAL_BUILD)/$(1)/metal_nets_$$session.txt TOP_LAYER=$(METAL_LAYER_$(1)) $$protected \
+	        $(LAYPNR) -threads $(METAL_THREADS) -exit $(FLOW_ROOT)/flow/metal_eco.tcl > $(METAL_BUILD)/$(1)/metal_$$session.log 2>&1 || \
+	        { tail -20 $(METAL_BUILD)/$(1)/metal_$$session.log; echo "FAIL metal $(1): the $$session session stopped"; exit 1; }; \
+	      grep -E "^metal:" $(METAL_BUILD)/$(1)/metal_$$session.log; \
+	      python3 $(FLOW_ROOT)/scripts/metal_splice.py --base $$def \
+	        --routed $(METAL_BUILD)/$(1)/metal_routed_$$session.def --nets $(METAL_BUILD)/$(1)/metal_nets_$$session.txt \
+	        --out $(METAL_BUILD)/$(1)/metal_$$session.def || exit 1; \
+	      def=$(METAL_BUILD)/$(1)/metal_$$session.def; \
+	    done; \
+	    cp $$def $(call metal_results,$(1))/6_final.def && \
+	    for session in $(METAL_SESSIONS_$(1)); do cat $(METAL_BUILD)/$(1)/metal_nets_$$session.txt; done | sort -u \
+	      > $(METAL_BUILD)/$(1)/metal_nets.txt && \
 	    LEFS="$(METAL_LEFS_$(1))" DEF=$(call metal_results,$(1))/6_final.def ODB=$(call metal_results,$(1))/6_final.odb \
 	      TOP_LAYER=$(METAL_LAYER_$(1)) $(LAYPNR) -threads 4 -exit $(FLOW_ROOT)/flow/metal_final.tcl > $(METAL_BUILD)/$(1)/metal_final.log 2>&1 || \
 	      { tail -20 $(METAL_BUILD)/$(1)/metal_final.log; echo "FAIL metal $(1): the spliced DEF does not read back clean"; exit 1; }; \
