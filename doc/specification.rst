@@ -1078,39 +1078,53 @@ Level               Edit
                     ``shift`` at the scan enables that the pin reaches first.
                     4 spares. In the slice and the release partition, the one
                     scan enable that takes ``scan_en`` straight from the pin
-                    moves to the pin's tree, so that the pin meets buffers
+                    moves to the nearest net of the pin's tree that lies on no
+                    narrow pin's path (below), so that the pin meets buffers
                     alone. No spare.
 ==================  ================================================================
 
-The edits (``flow/metal_rob_release.tcl``, ``flow/metal_rob_top.tcl``) run on
-each level's final DEF in a session of their own (``flow/metal_eco.tcl``).
-They find every register by name and every net and spare by query, and they
-connect only release 1.3's spare cells and nets: no cell is added, removed,
-moved, resized or swapped, and the fill stays. Every net that the edits do
-not join is then made a special net, its wires copied as special wires, so
-the router holds it, and only the joined nets are routed again.
-``scripts/metal_splice.py`` puts their routing into release 1.3's DEF and
-stops if any cell, pin, supply net or held net changed. The partition pins,
-the die pins, the power grid and the clock tree stay as they are.
+The edits run on each level's final DEF in sessions of their own
+(``flow/metal_eco.tcl``): first the credit and ``ID`` edits
+(``flow/metal_rob_release.tcl``, ``flow/metal_rob_top.tcl``), then the scan
+enable edits (``flow/metal_rob_slice_scan_enable.tcl``,
+``flow/metal_rob_release_scan_enable.tcl``,
+``flow/metal_rob_top_scan_enable.tcl``) on the DEF that the first session
+left. They find every register by name and every net and spare by query, and
+they connect only release 1.3's spare cells and nets: no cell is added,
+removed, moved, resized or swapped, and the fill stays. In each session every
+net that its edits do not join is made a special net, its wires copied as
+special wires, so the router holds it, and only the joined nets are routed
+again, two tracks clear of every clock wire (of the leaf nets from M4 up).
+``scripts/metal_splice.py`` puts each session's routing into the DEF before it
+and stops if any cell, pin, supply net or held net changed. The partition
+pins, the die pins, the power grid and the clock tree stay as they are.
 
 Before any edit the build compares the rebuilt release 1.3 with its declared
 manifest (``make check-base-1.3``) and lists the partition pins that meet
-their budgets by under 1 ps. Each ECO level is signed off in its own
-configuration (``signoff/rob_release_metal.toml``,
+their budgets by under 1 ps, the narrow pins, and the nets of the worst setup
+and hold paths through each of them in every mode at both corners, with every
+other net of the cells on those paths. The scan enable sessions may join none
+of these nets, and keep their new wires two tracks clear of their wires on the
+same layer and one track clear on the layers above and below, from M2 up,
+except on M2 within 1 um of a cell that the session's nets reach. A session
+stops if the router leaves a fault that is not against one of the session's
+own blockages. Each ECO level is signed off in its own configuration
+(``signoff/rob_slice_metal.toml``, ``signoff/rob_release_metal.toml``,
 ``signoff/rob_top_metal.toml``) with the grade's locked limits, a frozen table
 against release 1.3's final DEF (base layers, pins, pin order, outline and
 clock tree), and goals: no cell added, removed, moved or resized, no more nets
 rerouted than the edits join, and setup and hold at most 5 ps below release
-1.3's records. The slice is signed off again from the ECO's copy on release
-1.3's layout, because it compiles the changed package. The ECO'd netlists are
-proved equal to the patched RTL by the sign-off command and by the project's
-equivalence run with scan and test mode held off; the copy given to the
-equivalence tool carries the reference's names for the three count registers,
-whose reset value changed under their layout names. The release partition's
-new timing views serve the top, and its LEF equals release 1.3's but for the
-order of its pin blocks. The GDS layers that differ between release 1.3's and
-1.3.1's merged unit are the masks to be made (``make check-metal-layers``),
-and the check fails if any layer below the first routing via (V1) differs.
+1.3's records. The slice, whose one edit is its scan enable move, is signed
+off from the ECO's copy too, which compiles the changed package. The ECO'd
+netlists are proved equal to the patched RTL by the sign-off command and by
+the project's equivalence run with scan and test mode held off; the copy given
+to the equivalence tool carries the reference's names for the three count
+registers, whose reset value changed under their layout names. The partitions'
+new timing views serve the top, and their LEFs equal release 1.3's but for the
+order of their pin blocks. The GDS layers that differ between release 1.3's
+and 1.3.1's merged unit are the masks to be made (``make
+check-metal-layers``), and the check fails if any layer below the first
+routing via (V1) differs.
 
 
 Speed grade 1.125 GHz

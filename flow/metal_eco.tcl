@@ -546,12 +546,36 @@ puts "metal: $blocked clock wire shapes kept clear for the routing session"
 # the nets on the narrow pins' paths (read above): none may be joined by an
 # edit, and each of their wires on M2 and above gets a blockage two tracks
 # wider on each side on its own layer, and one track wider on the layers
-# above and below (M2 and above), which a crossing wire would take. Their
+# above and below (M2 and above), which a crossing wire would take. Within
+# 1 um of a cell that a joined net reaches, M2 stays open, where the new
+# wires reach the pins: with M2 blocked there too, the top's tie net
+# spare_g007_lo took an end-of-line spacing fault beside a held net. Their
 # clock nets keep the clock wires' blockage.
+proc metal_in_window {windows x0 y0 x1 y1} {
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[info exists ::env(PROTECTED)]} {
   set tech [[ord::get_db] getTech]
   set kept 0
   set shapes 0
+  set opened 0
+  # M2 stays open within 1 um of every cell that a joined net reaches, where
+  # the new wires reach the pins
+  set reach [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach net $::metal_nets {
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      lappend windows [list [expr {[$cell xMin] - $reach}] [expr {[$cell yMin] - $reach}] \
+        [expr {[$cell xMax] + $reach}] [expr {[$cell yMax] + $reach}]]
+    }
+  }
   dict for {name net} $::metal_protected {
     if {[lsearch -exact $::metal_nets $net] >= 0} {
       error "metal: an edit joins $name, which lies on the path of a narrow pin"
@@ -567,14 +591,21 @@ if {[info exists ::env(PROTECTED)]} {
           set layer [$tech findRoutingLayer $other]
           if {$other < 2 || $layer eq "NULL"} continue
           set bloat [expr {$tracks * [$layer getPitch]}]
-          odb::dbObstruction_create $block $layer [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
-            [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]
+          set x0 [expr {[$box xMin] - $bloat}]
+          set y0 [expr {[$box yMin] - $bloat}]
+          set x1 [expr {[$box xMax] + $bloat}]
+          set y1 [expr {[$box yMax] + $bloat}]
+          if {$other == 2 && [metal_in_window $windows $x0 $y0 $x1 $y1]} {
+            incr opened
+            continue
+          }
+          odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
         }
         incr shapes
       }
     }
   }
-  puts "metal: $shapes wire shapes of $kept nets on the narrow pins' paths kept clear for the routing session"
+  puts "metal: $shapes wire shapes of $kept nets on the narrow pins' paths kept clear for the routing session ($opened M2 blockages left open beside [llength $windows] pins of the joined nets)"
 }
 
 # --- route the joined nets -----------------------------------------------------
@@ -582,9 +613,38 @@ if {[info exists ::env(PROTECTED)]} {
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 global_route -allow_congestion
-detailed_route -bridge_antennas -no_timing -output_drc [file rootname $::env(OUT_DEF)]_drc.rpt
+set drc_report [file rootname $::env(OUT_DEF)]_drc.rpt
+detailed_route -bridge_antennas -no_timing -output_drc $drc_report
 set faults [check_wiring]
 puts "metal: check_wiring $faults faults"
+
+# the router's faults: those against a blockage of this session only (the
+# held nets' special wires meet the clock and path blockages) are not in the
+# final layout; any other, between nets, pins or cells, stops the session
+proc metal_route_faults {report} {
+  if {[catch {open $report} handle]} {
+    error "metal: cannot read the router's report $report"
+  }
+  set kinds 0
+  set faults {}
+  set type ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      incr kinds
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      if {[string first "obstruction:" $sources] < 0} {
+        lappend faults "$type: $sources"
+      }
+    }
+  }
+  close $handle
+  return [list $kinds $faults]
+}
+lassign [metal_route_faults $drc_report] markers route_faults
+puts "metal: router report: $markers markers, [llength $route_faults] of them not against a blockage of this session"
+if {[llength $route_faults]} {
+  error "metal: the router left [llength $route_faults] faults, first [lindex $route_faults 0]"
+}
 write_def $::env(OUT_DEF)
 
 set out [open $::env(NETS_OUT) w]
