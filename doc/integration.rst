@@ -528,3 +528,14 @@ same files and formats as release 1.3's. The ECO used 4 of the release
 partition's 168 spare cells and 11 of the top's 708, 4 of them for the
 ``scan_en`` delay, and none of the slices' 216; every group is still in place
 for a later fix.
+
+Release 1.3.1's top passes the pin budget check against every published budget
+of the partitions in every mode at both corners, judged at release 1.3's die
+reference registers (``make check-pin-budgets`` in the release's copy). As the
+check reads them, in 0.1 ps steps, the least margins are 0.0 ps on a maximum
+(``u_release/cnt_data[21]``, 0.1 ps in release 1.3) and 0.0 ps on a minimum
+(``u_release/ret_desc[185]``); read to 0.1 fs, ``cnt_data[21]`` lies 0.0009 ps
+past its 228 ps budget. The credit and ``ID`` edits are routed first, as
+declared; the scan enable edits follow in a session of their own, whose new
+wires keep clear of the worst paths through the 26 pins that meet a budget by
+under 1 ps.

@@ -152,13 +152,15 @@ check of the grade passed. Release 1.3.1's own checks passed but one::
    miss: slow func u_release cnt_data[21] output: 228.3 ps against the max budget of 228 ps, 0.3 ps over
    FAIL pin budgets: 2 pin rows lie outside their budgets
 
-That output met its published budget by 0.1 ps in release 1.3, one of the
-26 pins under 1 ps that release 1.3.1's record lists, and the metal move of
-the release partition's scan enable made it 0.5 ps later (692.4 to 692.9 ps
-at the slow corner). The move was placed by nearness alone, with no regard
-to those pins. Release 1.3.1's flat timing meets setup by 23.6 ps. Release
-1.3's failing items, its ``check-flat`` and this pin stand in
-``signoff/pending``.
+That output met its published budget by 0.1 ps in release 1.3, one of the 26
+pins under 1 ps that release 1.3.1's record lists, and in this run its
+driver's output arrived 0.5 ps later (692.4 to 692.9 ps at the slow corner).
+This record first laid that on the metal move of the release partition's scan
+enable; the cause was at the top, where the new scan enable nets, routed in
+one session with the declared edits, took a net of the ``ID`` edit along the
+output's top net (``runs/release_1_3_1_pin_budgets.rst``, which also gives the
+repair). Release 1.3.1's flat timing meets setup by 23.6 ps. Release 1.3's
+failing items, its ``check-flat`` and this pin stood in ``signoff/pending``.
 
 Release 1.3.1's masks are now V1, M2 to M7 and V2 to V6: the four spare
 buffers at the top lie up to a group pitch apart, and the router took their

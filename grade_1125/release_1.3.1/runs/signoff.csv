@@ -62,8 +62,8 @@ rob_release_metal,excepted_endpoints,0
 rob_release_metal,exceptions,4
 rob_release_metal,hold_slack_ns,0.008345
 rob_release_metal,period_ns,0.888
-rob_release_metal,power_mw,23.7719
-rob_release_metal,setup_slack_ns,0.039783
+rob_release_metal,power_mw,23.772
+rob_release_metal,setup_slack_ns,0.039782
 rob_release_metal,synth_cells,21516
 rob_release_metal,timed_endpoints,33295
 rob_release_metal,wire_length_um,116196
@@ -182,11 +182,11 @@ rob_top_metal,core_area_um2,72463.9
 rob_top_metal,die_area_um2,74954.2
 rob_top_metal,excepted_endpoints,1179
 rob_top_metal,exceptions,13
-rob_top_metal,hold_slack_ns,0.008203
+rob_top_metal,hold_slack_ns,0.008249
 rob_top_metal,max_delays_ns,0.888
 rob_top_metal,period_ns,0.888
 rob_top_metal,power_mw,166.918
-rob_top_metal,setup_slack_ns,0.107646
+rob_top_metal,setup_slack_ns,0.107644
 rob_top_metal,synth_cells,2265
 rob_top_metal,timed_endpoints,9972
-rob_top_metal,wire_length_um,209998
+rob_top_metal,wire_length_um,210010

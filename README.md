@@ -19,33 +19,35 @@ the traffic manager holds 12 words per link, and `ID` reads 0x524F4202
 change is two lines of `rob_pkg` (`eco_1_3_1/rtl.patch`) and a test patch
 that states 12 and the new `ID` in the bench and fails on a package that
 differs (`eco_1_3_1/tests.patch`). `make metal` rebuilds release 1.3,
-compares it with its declared checksums, then edits the routed slice,
-release partition and top with 0, 4 and 11 of their spare cells, found with
-every net by query; no cell is added, removed, moved or resized, every net
-that the edits do not join keeps its wires, and only metal and vias change
-(V1, V6 and M2 to M7). Release 1.3.1 was declared at commit `b1cd490`; at
-commit `fc2972d` its layouts also carry the scan enable repair below, and
-its figures come from the development run of that commit.
+compares it with its declared checksums, then edits the routed slice, release
+partition and top with 0, 4 and 11 of their spare cells, found with every net
+by query; no cell is added, removed, moved or resized, every net that the
+edits do not join keeps its wires, and only metal and vias change (V1 to V6
+and M2 to M7). Release 1.3.1 was declared at commit `b1cd490`; its layouts
+now also carry the scan enable repair below, made in metal sessions of their
+own after the declared edits, and its figures come from the clean run of
+commit `d98dfa6` (`runs/release_1_3_1_pin_budgets.rst`).
 
-**Scan enable timing.** At commit `fc2972d`, `scan_en` is timed in `shift` at
-every level of releases 1.1, 1.3 and 1.3.1, where before it was held by case
-analysis in every mode and no path started at it
-(`runs/scan_enable_timing.rst`). The top times it with its 2.25 ns budget
-against both shift clocks, which run in phase, into every partition through
-the partitions' sign-off timing views; each partition keeps 2 ns of the cycle
-for its own tree and takes `scan_en` no earlier than 70 ps after its mean
-clock. Meeting it took two repairs by ECO on the routed databases: at the
-tops, a chain of buffers between the pin and its tree (six new buffers in
-release 1.1, four spare buffers in release 1.3.1), which gives hold at the
-scan enables that the pin reached first; and in every partition, the one scan
-enable that took `scan_en` straight from the pin moved in metal onto the tree,
-so that the pin meets buffers alone. Release 1.1 and release 1.3.1 give
-SIGNOFF PASS at every level with `scan_en` timed; release 1.3.1's own pin
-budget check then misses one release partition output by 0.3 ps, which the
-move in that partition made 0.5 ps later (`signoff/pending`). Release 1.3,
-which release 1.3.1 is built on and which keeps its declared layout, misses
-hold at the top and the port buffer check at all three levels, and stands in
-`signoff/pending`.
+**Scan enable timing.** `scan_en` is timed in `shift` at every level of
+releases 1.1, 1.3 and 1.3.1, where before it was held by case analysis in
+every mode and no path started at it (`runs/scan_enable_timing.rst`). The top
+times it with its 2.25 ns budget against both shift clocks, which run in
+phase, into every partition through the partitions' sign-off timing views;
+each partition keeps 2 ns of the cycle for its own tree and takes `scan_en`
+no earlier than 70 ps after its mean clock. Meeting it took two repairs by
+ECO on the routed databases: at the tops, a chain of buffers between the pin
+and its tree (six new buffers in release 1.1, four spare buffers in release
+1.3.1), which gives hold at the scan enables that the pin reached first; and
+in every partition, the one scan enable that took `scan_en` straight from the
+pin moved in metal onto the tree, so that the pin meets buffers alone.
+Release 1.1 and release 1.3.1 give SIGNOFF PASS at every level with `scan_en`
+timed, and every own check of both passes, release 1.3.1's pin budget check
+among them (in its 0.1 ps steps; see Open): its scan enable edits run after
+the declared ones, hold their wires, and keep their new wires clear of the
+paths through the 26 partition pins that meet a budget by under 1 ps. Release
+1.3, which release 1.3.1 is built on and which keeps its declared layout,
+misses hold at the top and the port buffer check at all three levels, and
+stands in `signoff/pending`.
 
 **Release 1.3** is release 1.2 with groups of spare cells in the base layers
 of every level, so that a later fix of a few gates can be made in metal only
@@ -105,16 +107,16 @@ Figures that pass through the register files rest on their single-corner
 (typical) timing and power models and are estimates. Release 1.1's figures
 come from the clean run of `c19b35c`, release 1.2's from the clean run of
 `301b2c9` and release 1.3's from the clean run of `b8d74f4`, except the scan
-enable row and release 1.1's ECO changes, which come from the development
-run at `fc2972d`; there release 1.1's setup and hold equal the clean run's
-to 0.1 ps, and release 1.3's equal them in `func` and `mbist`. The runs record
-of release 1.3 explains each figure that became worse.
+enable row and release 1.1's ECO changes, which come from the clean run of
+`d98dfa6`; there release 1.1's setup and hold equal those of `c19b35c` to 0.1
+ps, and release 1.3's equal those of `b8d74f4` in `func` and `mbist`. The
+runs record of release 1.3 explains each figure that became worse.
 
 | Target | Limit (1.1 / grade) | Release 1.1, 1.0625 GHz | Release 1.2, 1.125 GHz | Release 1.3, spare cells | Source | State |
 |---|---|---|---|---|---|---|
 | Core clock, setup at SS | 941 / 888 ps | +11.8 slice, +9.1 release, +103.4 top; +27.2 flat | +29.0 slice, +46.2 release, +78.6 top; +23.4 flat in every mode | +34.7 slice, +39.8 release, +107.7 top; +23.6 flat in every mode | whole runs; `make check-flat` | met |
 | Hold at FF | 0 ps (func and mbist; shift in the scan enable row) | +6.3, +6.7, +7.5; +7.3 flat | +2.8, +3.4, +8.2 against the published pin budgets; +8.3 flat | +10.9, +8.3, +8.2 against the published pin budgets; +8.1 flat | as above | met |
-| Scan enable in shift | 2.25 ns outside, no negative slack at any level (test manual, Scan) | SIGNOFF PASS at `rob_slice_eco`, `rob_release_eco`, `rob_top_eco`; on `scan_en`'s own paths setup +942.9/+839.9/+4,677.0 ps (SS) and hold +99.8/+64.2/+49.8 ps (worst corner) | not timed: release 1.2 keeps its own constraints | top hold -26.9 ps (SS) and -18.6 ps (FF) at `u_regport.reg_rdata[25]`; the scan_en pin meets logic with no buffer at all three levels | whole runs at `fc2972d`; own timing of `scan_en`'s paths (`runs/scan_enable_timing.rst`) | met for release 1.1; missed for release 1.3 (pending) |
+| Scan enable in shift | 2.25 ns outside, no negative slack at any level (test manual, Scan) | SIGNOFF PASS at `rob_slice_eco`, `rob_release_eco`, `rob_top_eco`; on `scan_en`'s own paths setup +942.9/+839.9/+4,677.0 ps (SS) and hold +99.8/+64.2/+49.8 ps (worst corner) | not timed: release 1.2 keeps its own constraints | top hold -26.9 ps (SS) and -18.6 ps (FF) at `u_regport.reg_rdata[25]`; the scan_en pin meets logic with no buffer at all three levels | whole runs at `d98dfa6`; own timing of `scan_en`'s paths (`runs/scan_enable_timing.rst`) | met for release 1.1; missed for release 1.3 (pending) |
 | Completions and descriptors per 1,000 cycles | at least 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench run `workload` | met |
 | Idle-head latency | at most 20 cycles | 15 | 15 | 15 | bench run `latency` | met |
 | March test | at most 12,000 cycles | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | 1,290 on RTL and routed netlists | bench run `bist`; `make check-march-flat` | met |
@@ -142,8 +144,9 @@ of release 1.3 explains each figure that became worse.
 | ECO timing (release 1.1) | setup and hold at most 5 ps below 1.0.1 | release setup -1.9 ps, top +2.1 ps, hold and flat unchanged | not an ECO: built whole from the patched RTL | not an ECO | whole runs; `make check-flat` | met |
 | ECO equivalence (release 1.1) | ECO'd netlists equal the patched RTL | proved at both levels by the sign-off command and by the equivalence tool, scan and test mode held off | the sign-off's `equiv` proves each grade netlist equal to the patched RTL | the sign-off's `equiv` proves each netlist with spares equal to the patched RTL | `equiv`; `make check-eco-equivalence` | met |
 
-Release 1.3.1 against release 1.3, from the development run at `fc2972d`
-(`runs/scan_enable_timing.rst`; the credit change in `runs/release_1_3_1.rst`):
+Release 1.3.1 against release 1.3, from the clean run of `d98dfa6`
+(`runs/release_1_3_1_pin_budgets.rst`; the scan enable timing in
+`runs/scan_enable_timing.rst`; the credit change in `runs/release_1_3_1.rst`):
 
 | Target | Limit | Release 1.3 | Release 1.3.1 | Source | State |
 |---|---|---|---|---|---|
@@ -152,9 +155,9 @@ Release 1.3.1 against release 1.3, from the development run at `fc2972d`
 | Base before the edits | equal to `runs/release_1_3_base.sha256` | declared | 6 files equal | `make check-base-1.3` in `make metal` | met |
 | Nets rerouted | no more than the nets the edits join | | 2 of 2 (slice), 18 of 18 (release), 24 of 24 (top) | `nets_rerouted` goals | met |
 | Setup and hold | at most 5 ps below release 1.3 | +34.7/+39.8/+107.7, +10.9/+8.3/+8.2 ps in `func` and `mbist` | +34.7/+39.8/+107.6, +10.9/+8.3/+8.2 ps in every mode | whole runs | met |
-| Scan enable in shift | 2.25 ns outside, no negative slack (test manual, Scan) | top hold -26.9 ps (SS), -18.6 ps (FF); the pin meets logic unbuffered at all three levels | SIGNOFF PASS at all three levels; on `scan_en`'s paths setup +997.2/+1,229.8/+4,386.6 ps (SS), hold +88.6/+93.5/+78.5 ps (worst corner) | whole runs; own timing of `scan_en`'s paths | met in release 1.3.1; release 1.3 pending |
+| Scan enable in shift | 2.25 ns outside, no negative slack (test manual, Scan) | top hold -26.9 ps (SS), -18.6 ps (FF); the pin meets logic unbuffered at all three levels | SIGNOFF PASS at all three levels; on `scan_en`'s paths setup +997.2/+1,235.2/+4,373.2 ps (SS), hold +88.6/+91.4/+83.4 ps (worst corner) | whole runs; own timing of `scan_en`'s paths | met in release 1.3.1; release 1.3 pending |
 | Flat timing | at most 5 ps below release 1.3 | +23.6 setup; in `shift` -27.4 ps hold on `scan_en` | +23.6 setup, every mode met | `make check-flat` | met in release 1.3.1 |
-| Partition pin budgets | within every published budget | least margins 0.1 and 0.0 ps | at release 1.3's reference registers, `u_release/cnt_data[21]` misses by 0.3 ps (slow, func and mbist) after the scan enable move; least minimum margin 0.0 ps | `make check-pin-budgets` | missed by 0.3 ps (pending) |
+| Partition pin budgets | within every published budget | least margins 0.1 and 0.0 ps | at release 1.3's reference registers, all 1,181 pins in every mode at both corners; least margins 0.0 ps (maximum, `u_release/cnt_data[21]`) and 0.0 ps (minimum, `u_release/ret_desc[185]`) in the check's 0.1 ps steps; read to 0.1 fs, `cnt_data[21]` is 0.0009 ps over | `make check-pin-budgets`; `runs/release_1_3_1_pin_budgets.rst` | met by the check; 0.0009 ps over when read finer (open) |
 | Equivalence | ECO'd netlists equal the patched RTL | | proved at both levels by `equiv` and by the equivalence tool | `equiv`; `make check-metal-equivalence` | met |
 | Masks | none below the first routing via | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 | `make check-metal-layers` | met |
 | Partition LEF | equal to release 1.3's | | both equal but for the order of the pin blocks | `scripts/lef_equal.py` in `make metal` | met |
@@ -199,7 +202,11 @@ scan enable: `scan_en` timed in `shift` at every level with its 2.25 ns
 budget, the partitions' sign-off views that carry it to the top, and the ECOs
 that meet it in releases 1.1 and 1.3.1 (the tops' delay chains and the
 partitions' scan enables moved off the pin), with sign-off configurations for
-the ECO'd slices.
+the ECO'd slices. For release 1.3.1's pin budgets: the scan enable edits in
+metal sessions of their own after the declared edits, clear of the nets of
+the narrow pins' paths, with the router's faults checked in every session;
+and release 1.1's flat pin tables held to its 713/0 ps partition budgets
+before and after its ECO (`runs/release_1_3_1_pin_budgets.rst`).
 
 Open:
 - Release 1.3 keeps its declared layout and misses the scan enable checks:
@@ -208,13 +215,13 @@ Open:
 - The hand-off's timing views of the partitions and the unit are the
   layout's, without `scan_en` arcs; only the partitions' sign-off views carry
   them. Release 1.0.1 and release 1.2 keep their old constraints and records.
-- No clean run from a fresh clone was made at `fc2972d`: its figures come
-  from the development build (`runs/scan_enable_timing.rst`), where release
-  1.3 rebuilt equal to its declared checksums and every level that the
-  change did not edit rebuilt byte for byte.
-- Release 1.3.1's `u_release/cnt_data[21]` output misses its published
-  budget by 0.3 ps after the metal move of that partition's scan enable,
-  which was placed by nearness alone; it met it by 0.1 ps in release 1.3.
+- Release 1.3.1's `u_release/cnt_data[21]` output passes the pin budget
+  check at 0.0 ps, but read to 0.1 fs its margin is -0.0009 ps (+0.120 ps in
+  release 1.3, +0.066 ps as declared). The check reads arrivals in 0.1 ps
+  steps and cannot see this. Keeping M2 blocked beside the narrow pins' paths
+  gave +0.073 ps but left a routing fault at a spare group's tie net, and
+  opening M2 beside the edited cells costs the 0.073 ps; no repair tried so
+  far gives both (`runs/release_1_3_1_pin_budgets.rst`).
 - The partitions' 70 ps earliest arrival of `scan_en` was read once from the
   tops by an own flat-timing script (`runs/scan_enable_timing.rst`); no check
   in `make signoff` holds later layouts to it, though the tops' sign-off times
