@@ -153,7 +153,8 @@ Clean run
 ---------
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` ran on a fresh
-clone of ``d98dfa6`` with an empty build from 18:46 UTC on 2026-12-26.
+clone of ``d98dfa6`` with an empty build from 18:46 to 21:13 UTC on
+2026-12-26; make exited 2, on release 1.3's pending items alone.
 
 - Release 1.1: SIGNOFF PASS with the release bars at ``rob_slice_eco``,
   ``rob_release_eco`` (29 each) and ``rob_top_eco`` (30); every own check
